@@ -1,0 +1,87 @@
+{
+  "top": "mce_slice",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_sram_2p.sv",
+    "rtl/mce_corr.sv",
+    "rtl/mce_cordic.sv",
+    "rtl/mce_sincos.sv",
+    "rtl/mce_kernel_buffer.sv",
+    "rtl/mce_rotator.sv",
+    "rtl/mce_accumulator.sv",
+    "rtl/mce_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mce_tb",
+    "files": [
+      "rtl/mce_sync.sv",
+      "rtl/mce_reset_sync.sv",
+      "rtl/mce_clock_mux.sv",
+      "rtl/mce_clock_divider.sv",
+      "rtl/mce_distributor.sv",
+      "rtl/mce_sequencer.sv",
+      "rtl/mce_collector.sv",
+      "rtl/mce_regfile.sv",
+      "rtl/mce_mbist.sv",
+      "rtl/mce_top.sv",
+      "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
+      "tb/mce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=framing",
+      "+test=extreme",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=7",
+      "+test=mbist_guard",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=axi"
+    ],
+    "instance": "dut.u_slice0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mce_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mce_slice/config.mk",
+    "sdc": [
+      "constraints/mce_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Evaluating Sinusoidal Functions by a Low Complexity Cubic Spline Interpolator with Error Optimization (Mitra and Dhillon)"
+    ]
+  }
+}

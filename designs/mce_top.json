@@ -1,0 +1,99 @@
+{
+  "top": "mce_top",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_sram_2p.sv",
+    "rtl/mce_corr.sv",
+    "rtl/mce_cordic.sv",
+    "rtl/mce_sincos.sv",
+    "rtl/mce_kernel_buffer.sv",
+    "rtl/mce_rotator.sv",
+    "rtl/mce_accumulator.sv",
+    "rtl/mce_slice.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_reset_sync.sv",
+    "rtl/mce_clock_mux.sv",
+    "rtl/mce_clock_divider.sv",
+    "rtl/mce_distributor.sv",
+    "rtl/mce_sequencer.sv",
+    "rtl/mce_collector.sv",
+    "rtl/mce_regfile.sv",
+    "rtl/mce_mbist.sv",
+    "rtl/mce_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mce_tb",
+    "files": [
+      "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv",
+      "tb/mce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps",
+      "+test=framing",
+      "+test=extreme",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=7",
+      "+test=mbist_guard",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=axi"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mce_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "mce_slice"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mce_top/config.mk",
+    "sdc": [
+      "constraints/mce_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Evaluating Sinusoidal Functions by a Low Complexity Cubic Spline Interpolator with Error Optimization (Mitra and Dhillon)"
+    ]
+  }
+}

@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers with no part in it, who worked concrete cases through it by reading
+and arithmetic. A second reading of the plan added cases 12 to 17. Each row
+gives the failing case, its severity, the fix, and the test or run that
+covers it. A row whose cover is marked open has no test in place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A core reset released in the middle of an emission makes that beat
+       position 0 for good, so kernels straddle emissions and half a kernel
+       never leaves.
+     - high
+     - The sequencer starts a tile only at a tile start, checks the flags of
+       every beat, flushes the partial kernel and waits for the next tile
+       start (specification, Sequencing).
+     - testbench runs framing and reset_core, checked against the model
+   * - 2
+     - A kernel length that does not divide 512 (10, say) makes two kernels
+       complete two cycles apart while the angle unit is busy.
+     - high
+     - Only 8 and 16 are allowed, and elaboration stops for other values.
+     - the check in mce_pkg; all runs at 16
+   * - 3
+     - MBIST started while the slices still drain changes BIST_EN while a
+       functional MEN is high, and a cut kernel waits forever.
+     - high
+     - Disable flushes, each slice reports idle, the controller waits for
+       idle, keeps two idle cycles at the collars around each BIST_EN change
+       and blocks the stream for two cycles after it.
+     - testbench run mbist_guard with the guard assertion in the macro model
+   * - 4
+     - The register that feeds each slice's reset is a scan flop, so shifting
+       a 0 through it clears every slice flop in the middle of shift.
+     - high
+     - The test-mode bypass mux sits after the last register of every reset
+       path, at each slice's reset too.
+     - open: scan shift simulation through every chain on the final
+       netlists
+   * - 5
+     - A zero correlation (a kernel outside the previous field) makes the
+       CORDIC return about 100 degrees.
+     - medium
+     - Both parts of the correlation in [-256, 255] pass the kernel
+       unrotated.
+     - model tests and testbench run extreme
+   * - 6
+     - Cosine taken as the sine of pi/2 minus the reduced angle has the wrong
+       sign at 135 degrees, and a 14-bit reduced angle wraps at 0 degrees.
+     - high
+     - Cosine is the sine of the angle plus a quarter turn through the full
+       quadrant reduction, with a 15-bit reduced angle.
+     - model tests at 0, +-90, +-135, 180 degrees and over every angle; the
+       same vectors through the RTL evaluator
+   * - 7
+     - The kernel buffer was sized as two kernels, and the sizing parameter
+       moves only about 2% of a slice.
+     - medium
+     - The buffer depth is derived (specification, Kernel buffer depth), the
+       RTL asserts that it never overflows, and the kernel length is set from
+       the first synthesis.
+     - the occupancy assertion in every testbench run; the trial synthesis
+       record
+   * - 8
+     - With gaps, "written within 52 cycles" and the latency bound fail.
+     - medium
+     - The collision argument rests on the write landing about 20 cycles
+       after the kernel's last voxel and 496 voxels before the next read;
+       latency is specified for a gap-free stream.
+     - the no-collision assertion in the macro model on the gaps run;
+       latency_cycles from the workload run
+   * - 9
+     - With the tree's real clock slew the SRAM input hold fails on all 600
+       address and data pins at both corners.
+     - high
+     - The macro clocks are tapped at least 0.8 ns early, and delay cells
+       cover the rest.
+     - open: the slice's clock tree run and its hold report at both corners
+   * - 10
+     - The clock trunk through a cell-free channel has a slew of about
+       0.55 ns at the mux.
+     - medium
+     - The channel may hold repeaters and clock buffers, and the clock inputs
+       run up it on TopMetal1.
+     - open: clock slew at every clock tree pin on the final layout
+   * - 11
+     - The divider was reset by the core reset, so a core reset stopped
+       axi_clk_out and froze the AXI master.
+     - medium
+     - The divider is reset only from the AXI reset, synchronized.
+     - testbench run reset_core (axi_clk_out keeps running, the register
+       file answers)
+   * - 12
+     - An AXI reset asserted alone clears the stream enable between clock
+       edges, so core flops sample a changing value; a core reset likewise
+       changes status that the register file captures.
+     - high
+     - Both edges of both resets are synchronized into core_clk, so every
+       register of either domain changes only on a clock edge and the paths
+       between the domains stay timed.
+     - testbench runs reset_core, reset_axi and reset_both; setup and hold of
+       the reset paths in sign-off timing
+   * - 13
+     - A divider held in reset stops axi_clk_out, or runs it at the core
+       rate, so the outside master cannot finish its own reset.
+     - medium
+     - The divider keeps toggling through an AXI reset and is only cleared
+       for one cycle when the reset asserts; the minimum AXI reset length is
+       given in axi_clk_out cycles.
+     - testbench run reset_axi (axi_clk_out never stops)
+   * - 14
+     - After a tile cut short on its last emission, a scan converter that
+       counts 512 beats cannot find the next tile's start.
+     - medium
+     - ``out_first`` marks the first output beat of every tile, and the
+       interface says that a tile may be cut short.
+     - testbench runs reset_core and framing (outputs resume with
+       ``out_first``)
+   * - 15
+     - The plan never said what the four lanes carry, so a kernel could span
+       64 depths of one line.
+     - medium
+     - Each lane carries its own scan line with depth advancing one per beat,
+       and lines are multiples of the kernel length; this is an integration
+       requirement on the beamformer.
+     - specification, Function and rates; integration notes
+   * - 16
+     - With case analysis on scan_en in every mode its setup and hold are
+       never checked, so the last shift edge can race it.
+     - medium
+     - In shift mode scan_en has no case analysis and is timed from its pin
+       to every scan flop and clock gate.
+     - sign-off timing in the shift mode
+   * - 17
+     - A slice has no flush input and no idle output, so after a disable
+       MBIST can wait forever on a partial kernel.
+     - high
+     - The slice has ``vin_flush``, in order with ``vin_*``, and ``idle``;
+       the controller samples idle only after the flush has reached every
+       slice.
+     - testbench run mbist_guard (a request in the middle of a kernel)

@@ -1,0 +1,343 @@
+Gauze-MCE interface
+===================
+
+This document specifies what is seen at the ports of ``mce_top`` and
+``mce_slice`` and in the AXI4-Lite registers. The function behind them is in
+the specification (Gauze-MCE specification). All times are in core_clk
+cycles unless stated otherwise.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - timing
+   * - clk
+     - in
+     - 1
+     - south, middle
+     - core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - south, middle
+     - asynchronous, active low
+   * - in_valid, in_first, in_last
+     - in
+     - 1 each
+     - west
+     - 3.5 ns input, core_clk
+   * - in_data
+     - in
+     - 128
+     - west
+     - 3.5 ns input, core_clk
+   * - out_valid, out_first
+     - out
+     - 1 each
+     - east
+     - 4.3 ns output, core_clk
+   * - out_data
+     - out
+     - 192
+     - east
+     - 4.3 ns output, core_clk
+   * - s_axi_* (AXI4-Lite slave)
+     - both
+     - see below
+     - south, west part
+     - 7.8 ns each way, axi_clk_out
+   * - axi_aresetn
+     - in
+     - 1
+     - south, west part
+     - asynchronous, active low
+   * - axi_clk_out
+     - out
+     - 1
+     - south, west part
+     - forwarded clock, 57.6 MHz
+   * - scan_clk, scan_en, test_mode
+     - in
+     - 1 each
+     - south, middle
+     - scan_en 20 ns, scan_clk; test_mode static
+   * - scan_in, scan_out
+     - in, out
+     - 18 each
+     - south, middle
+     - 20 ns, scan_clk
+
+Input stream
+~~~~~~~~~~~~
+
+``in_valid`` marks a beat. ``in_data`` holds four voxels, lane ``n`` in bits
+``[32n+31:32n]`` with I in bits ``[32n+15:32n]`` and Q in bits
+``[32n+31:32n+16]``, both two's complement. ``in_first`` is high on every
+beat of a tile's first emission and ``in_last`` on every beat of its last
+emission. There is no back-pressure. Gaps (cycles with ``in_valid`` low) are
+allowed anywhere. ``in_first`` and ``in_last`` are ignored when ``in_valid``
+is low.
+
+Output stream
+~~~~~~~~~~~~~
+
+``out_valid`` marks a beat of compounded voxels. ``out_data`` holds four
+voxels, lane ``n`` in bits ``[48n+47:48n]`` with I in bits ``[48n+23:48n]``
+and Q in bits ``[48n+47:48n+24]``, both 24-bit two's complement.
+``out_first`` is high with the beat of position 0, the first output beat of
+a tile. Output beats leave in input order. A beat of a gap-free last emission
+leaves at most 60 cycles after it entered. A gap of ``g`` cycles in the input
+delays the kernel that it falls in by ``g`` cycles. A tile that is cut short
+(framing error, disable, reset or MBIST) may end with fewer than 512 output
+beats, and the next complete tile starts with ``out_first``.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - s_axi_awvalid, s_axi_awready
+     - in, out
+     - 1
+   * - s_axi_awaddr
+     - in
+     - 8
+   * - s_axi_wvalid, s_axi_wready
+     - in, out
+     - 1
+   * - s_axi_wdata
+     - in
+     - 32
+   * - s_axi_wstrb
+     - in
+     - 4
+   * - s_axi_bvalid, s_axi_bready
+     - out, in
+     - 1
+   * - s_axi_bresp
+     - out
+     - 2
+   * - s_axi_arvalid, s_axi_arready
+     - in, out
+     - 1
+   * - s_axi_araddr
+     - in
+     - 8
+   * - s_axi_rvalid, s_axi_rready
+     - out, in
+     - 1
+   * - s_axi_rdata
+     - out
+     - 32
+   * - s_axi_rresp
+     - out
+     - 2
+
+The interface follows AXI4-Lite on the rising edge of ``axi_clk_out``.
+Address bits 1 and 0 are ignored. A write needs both its address and its
+data; they may arrive in either order or together, and the write takes effect
+in the cycle in which the second of them is accepted. The slave accepts at
+most one write and one read at a time, raises BVALID or RVALID in the cycle
+after acceptance, and holds it until the master takes it. Byte lanes with
+WSTRB low are not written. A response is OKAY (0) for the addresses in the
+map and SLVERR (2) elsewhere; a read of an address outside the map returns
+0 and a write there changes nothing.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x00
+     - ID
+     - RO
+     - 31:0 identifier 0x4D434501
+     - 0x4D434501
+   * - 0x04
+     - CONTROL
+     - RW
+     - 0 stream_enable
+     - 0
+   * - 0x08
+     - STATUS
+     - RO
+     - 0 stream_enable as the core sees it, 1 tile_active, 2 slices_idle,
+       3 core_in_reset
+     - see text
+   * - 0x0C
+     - ERROR
+     - RW1C
+     - 0 framing, 1 mbist_drop, 2 mbist_refused
+     - 0
+   * - 0x10
+     - TILE_COUNT
+     - RO
+     - 31:0 tiles completed since core reset, wrapping
+     - 0
+   * - 0x14
+     - MBIST_CONTROL
+     - WO
+     - 0 start (write 1)
+     - reads 0
+   * - 0x18
+     - MBIST_STATUS
+     - RO
+     - 0 running (requested or running), 1 done, 2 pass (done and no fail
+       bit set)
+     - 0
+   * - 0x1C
+     - MBIST_FAIL
+     - RO
+     - 11:0 fail bit ``3s+m`` of slice ``s``, macro ``m``
+     - 0
+   * - 0x20
+     - KERNEL
+     - RO
+     - 7:0 KERNEL_LENGTH
+     - 16
+
+CONTROL and ERROR are cleared by an AXI reset. STATUS, TILE_COUNT and the
+MBIST registers show core-domain state: during a core reset they read
+``core_in_reset`` = 1 and zero elsewhere, and TILE_COUNT and the MBIST
+registers are cleared by it. The framing and mbist_drop error bits are set by
+the core, and a core reset does not clear bits that are already set.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI write of 1 to an ERROR bit in the cycle in which the core sets it
+     - the bit stays set (set wins)
+   * - a read and a write accepted in the same cycle, one address
+     - the read returns the value from before the write
+   * - a read and a write accepted in the same cycle, other addresses
+     - both are served, each as if alone
+   * - MBIST start while CONTROL.stream_enable is 1
+     - refused: no run, ``mbist_refused`` is set
+   * - stream enabled while a run is requested or running
+     - the run goes on; beats are dropped and ``mbist_drop`` is set until
+       two cycles after ``bist_en`` falls
+   * - MBIST start while a run is requested or running
+     - ignored
+   * - stream disabled in the middle of a tile
+     - the tile ends; complete kernels finish, the partial one is flushed
+   * - a port A read and a port B write of one address of one macro in one
+       cycle
+     - never occurs in function or in BIST; the testbench asserts it
+   * - a core reset during an AXI access
+     - the access completes normally; a read of a core register returns
+       its reset view
+   * - an AXI reset during a tile
+     - the stream is disabled and the tile ends as on a disable
+
+Slice ports
+-----------
+
+``mce_slice`` has no parameter; its kernel length comes from the package
+``mce_pkg``. The edges are those of a slice placed south of the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - clk
+     - in
+     - 1
+     - north (spine)
+     - core_clk, or scan_clk in shift mode
+   * - rst_n
+     - in
+     - 1
+     - north
+     - synchronous reset from the top's register stage
+   * - vin_valid, vin_first, vin_last, vin_flush
+     - in
+     - 1 each
+     - west, near the spine corner
+     - voxel valid, first and last emission, flush the partial kernel
+   * - vin_addr
+     - in
+     - 9
+     - west
+     - voxel position
+   * - vin_data
+     - in
+     - 32
+     - west
+     - voxel, ``{Q, I}``
+   * - vout_valid, vout_first
+     - out
+     - 1 each
+     - east, near the spine corner
+     - compounded voxel valid, position 0
+   * - vout_data
+     - out
+     - 48
+     - east
+     - ``{Q, I}``, 24 bits each
+   * - idle
+     - out
+     - 1
+     - north
+     - kernel buffer and pipeline empty
+   * - bist_en, bist_read, bist_write, bist_data
+     - in
+     - 1 each
+     - north
+     - MBIST mode, port A read, port B write, data background
+   * - bist_addr
+     - in
+     - 9
+     - north
+     - MBIST address
+   * - bist_fail
+     - out
+     - 3
+     - north
+     - sticky fail of u_ref, u_acc_i, u_acc_q
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     - north
+     - scan shift enable, test mode
+   * - scan_in, scan_out
+     - in, out
+     - 4 each
+     - north
+     - the slice's four chains
+
+``vin_flush`` is a one-cycle pulse, in order with ``vin_*``, and may come
+with or without ``vin_valid`` low. A voxel with ``vin_valid`` in the same
+cycle as ``vin_flush`` is not part of the flushed kernel; it is the start of
+a new one. ``idle`` is high when no voxel is in the slice and no write or
+output is pending, and it follows a flush within the slice's latency.
+
+The BIST bus is registered at the slice's edge and again at each collar.
+``bist_read`` and ``bist_write`` address one macro word each cycle with
+``bist_addr``, all three macros at once. A read compares the word three
+cycles later with ``bist_data`` replicated to 32 bits. ``bist_fail`` is
+registered and sticky, and cleared when ``bist_en`` rises.

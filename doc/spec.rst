@@ -1,0 +1,543 @@
+Gauze-MCE specification
+=======================
+
+Gauze-MCE is the motion-compensated compounding engine of a cardiac
+volumetric ultrasound ASIC, in IHP SG13G2 at 115.2 MHz. It sits between the
+delay-and-sum beamformer and the scan converter. Each diverging-wave emission
+arrives as a partial volume of 16-bit I/Q voxels. The engine aligns every
+emission in phase with the previous, already corrected one and sums 16
+emissions into one compounded volume. The ports and registers are specified
+in the interface document (Gauze-MCE interface).
+
+Function and rates
+------------------
+
+The input is a valid-only stream of 128-bit beats. A beat holds four voxels,
+lane ``n`` in bits ``[32n+31:32n]``, with I in the low half and Q in the high
+half of each lane. A tile is 2,048 voxels (512 beats) and is sent 16 times,
+once per emission, before the next tile starts. At one beat per cycle a tile
+takes 8,192 cycles, which is the required throughput. The engine never stalls
+and never drops a voxel of a well-formed stream.
+
+Lane ``n`` carries its own scan line. Depth advances by one with every beat,
+so the 512 voxels of one lane in one emission are consecutive depths of that
+line, or of several line segments whose lengths are multiples of
+``KERNEL_LENGTH``. The beamformer must deliver the data in this order, because
+a kernel that spans four lanes or two lines would average the phase of
+unrelated depths. This ordering is an integration requirement on the
+beamformer.
+
+Lane ``n`` goes to slice ``n``. Each slice therefore sees one voxel per cycle
+and owns the 512 voxel positions of its lane, addressed 0 to 511 in arrival
+order. A kernel is ``KERNEL_LENGTH`` = 16 consecutive positions of one
+emission, positions ``16j`` to ``16j+15``. Only 8 and 16 are allowed, because
+they are the only lengths from 8 to 16 that divide 512. The RTL stops
+elaboration for any other value. The first synthesis gave the cell counts in
+the run record of the trial synthesis, and 16 is kept.
+
+For every kernel a slice forms the lag-one correlation between the current
+emission ``x`` and the reference ``ref``, which is the previous emission after
+its own correction::
+
+    R = sum over the kernel of x[k] * conj(ref[k])
+
+The angle of ``R`` gives cosine and sine, and every voxel of the kernel is
+rotated by minus that angle. The rotated voxel becomes the reference of the
+next emission and is added into the 32-bit I and Q accumulators. On the last
+emission the accumulator plus the rotated voxel is rounded to 24-bit I and Q
+and leaves on the output stream instead of being written back. Lane order on
+the output equals lane order on the input.
+
+Arithmetic
+----------
+
+The model in ``model/mce_model.py`` is the bit-exact reference, and the RTL
+must match it on every output bit. ``a >>> n`` is an arithmetic shift right,
+which rounds toward minus infinity. All quantities are two's complement
+integers unless called unsigned.
+
+Correlation
+~~~~~~~~~~~
+
+For each voxel ``x = (xi, xq)`` and its reference ``r = (ri, rq)``, all
+16-bit signed::
+
+    re = xi*ri + xq*rq
+    im = xq*ri - xi*rq
+
+``R_re`` and ``R_im`` are the exact sums of ``re`` and ``im`` over the kernel,
+held as 38-bit signed values. No sum can overflow them.
+
+Zero correlation and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A kernel is passed unrotated when either
+
+* it belongs to the first emission of a tile, which has no reference, or
+* both ``R_re`` and ``R_im`` lie in [-256, 255] (bits 37 to 8 of each are all
+  equal).
+
+The second rule is needed because a vectoring CORDIC started at the origin
+returns about 100 degrees. A kernel outside the previous emission's field
+(a zero reference) would otherwise be turned by that angle.
+
+Angle
+~~~~~
+
+``R`` is first scaled down to 16 bits. ``s`` is the smallest shift from 0 to
+22 for which both ``R_re >>> s`` and ``R_im >>> s`` lie in [-32768, 32767].
+Then::
+
+    x0 = R_re >>> s          y0 = R_im >>> s
+    if x0 < 0:  x = -x0, y = -y0, z = 32768
+    else:       x =  x0, y =  y0, z = 0
+    X = x * 16               Y = y * 16          (22-bit signed)
+
+Sixteen vectoring iterations follow, for ``i`` from 0 to 15, each using the
+values of ``X`` and ``Y`` from before the iteration::
+
+    if Y >= 0:  X = X + (Y >>> i),  Y = Y - (X >>> i),  z = z + ATAN[i]
+    else:       X = X - (Y >>> i),  Y = Y + (X >>> i),  z = z - ATAN[i]
+
+``z`` is taken modulo 65536. The angle ``theta = z`` is a 16-bit unsigned
+binary angle, 65536 to a full turn. ``ATAN[i] = round(atan(2^-i) * 65536 /
+(2*pi))``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+   * - ATAN[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+     - 1
+     - 0
+
+``X`` stays below 2^21 in magnitude: the input is at most 46,341 in
+magnitude after the pre-rotation, times 16 and the CORDIC gain of 1.647.
+
+Cosine and sine
+~~~~~~~~~~~~~~~
+
+The evaluator is the three-interval piecewise cubic of "Evaluating Sinusoidal
+Functions by a Low Complexity Cubic Spline Interpolator with Error
+Optimization" (Mitra and Dhillon), section III.B for the spline and section
+IV.B for the optimized breakpoints of 0.634 and 1.115 rad. The spline is the
+clamped one of that section, with ``S(0) = 0``, ``S(pi/2) = 1``, ``S'(0) = 1``
+and ``S'(pi/2) = 0``.
+
+Quadrant reduction of a binary angle ``a`` gives a reduced angle ``u`` from 0
+to 16384 inclusive (15 bits, 16384 is a quarter turn) and a sign::
+
+    q = a[15:14], r = a[13:0]
+    u = r          for q = 0 and q = 2
+    u = 16384 - r  for q = 1 and q = 3
+    negative = (q >= 2)
+
+Sine is evaluated at ``a = theta`` and cosine at ``a = (theta + 16384) mod
+65536``, through the same reduction and sign logic. The breakpoints are
+``KU = 6613`` and ``LU = 11630`` in units of ``u`` (0.634 and 1.115 rad,
+rounded). The interval and offset are::
+
+    u <  KU        :  interval 1,  t = u
+    KU <= u < LU   :  interval 2,  t = u - KU
+    u >= LU        :  interval 3,  t = u - LU
+
+``t`` is below 8192. The cubic is evaluated in Horner form with 18 fraction
+bits::
+
+    p = ((A * t) >>> 13) + B
+    p = ((p * t) >>> 13) + C
+    p = ((p * t) >>> 13) + D
+    m = min(max((p + 64) >>> 7, 0), 2048)
+    value = -m if negative else m, then saturated to [-2048, 2047]
+
+The coefficients are those of the spline with the breakpoints at exactly
+``KU*pi/32768`` and ``LU*pi/32768``, with ``t/8192`` as the variable of each
+piece, times 2^18 and rounded. The model derives them and the RTL holds them
+as constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interval
+     - A
+     - B
+     - C
+     - D
+   * - 1
+     - -19945
+     - -647
+     - 205887
+     - 0
+   * - 2
+     - -13584
+     - -48948
+     - 165852
+     - 155290
+   * - 3
+     - -4788
+     - -73905
+     - 90614
+     - 235383
+
+Cosine and sine are 12-bit signed with 11 fraction bits. +1.0 is saturated to
+2047 and -1.0 is -2048. Over the quarter wave the cubic is within 1.3e-4 of
+the sine, and the 12-bit result within 0.76 LSB of it. The model is tested at
+0, +90, -90, +135, -135 and 180 degrees and over every angle against double
+precision.
+
+Rotation, reference and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a voxel ``v = (vi, vq)`` with cosine ``c`` and sine ``s`` of its kernel,
+the rotated voxel with 11 fraction bits is::
+
+    bypass:      wi = vi * 2048,       wq = vq * 2048
+    otherwise:   wi = vi*c + vq*s,     wq = vq*c - vi*s
+
+The new reference is ``sat16((w + 1024) >>> 11)`` for each part, saturated to
+[-32768, 32767]. The accumulator increment has 8 fraction bits,
+``d = (w + 4) >>> 3``. The three memories are updated as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - emission
+     - reference written
+     - accumulators written
+     - output
+   * - first
+     - the new reference
+     - ``d``
+     - none
+   * - middle
+     - the new reference
+     - ``acc + d`` (32 bits)
+     - none
+   * - last
+     - nothing
+     - nothing
+     - ``(acc + d + 128) >>> 8``, 24 bits each
+
+On the first emission the bypass makes ``d`` exactly ``v * 256``. With 16
+emissions of full-scale voxels the sum stays below 2^28, so neither the
+accumulators nor the 24-bit output can overflow. The reference word is
+``{Q, I}``, 16 bits each, and each accumulator word is one 32-bit part.
+
+Sequencing
+----------
+
+The sequencer in the top counts beats (512 an emission) and emissions (16 a
+tile) and gives every beat its position. Every beat of the first emission
+carries ``in_first``, every beat of the last emission carries ``in_last``,
+and beats of the other emissions carry neither.
+
+* A tile starts at a beat with ``in_first`` that follows a beat without it,
+  or at the first beat with ``in_first`` after core reset or after the stream
+  is enabled. Until then input beats are discarded.
+* Inside a tile the sequencer knows the flags that each beat must carry. A
+  beat whose flags differ ends the tile: the framing error bit is set, the
+  slices flush their partial kernels, and the beat itself is discarded unless
+  it is a tile start, in which case it starts the next tile at once. An
+  emission of the wrong length shows up this way, as does a flag on the wrong
+  emission.
+* A tile ends normally after its 8,192nd beat, and the tile counter then
+  counts up.
+* Disabling the stream, a core reset and an MBIST run end the current tile in
+  the same way, without the error bit.
+
+A tile that is cut short costs the output of that tile only. ``out_first``
+marks the first output beat of every tile, so the scan converter finds the
+start of the next tile after a cut.
+
+A flush discards only the kernel that has not received its last voxel. A
+complete kernel already in a slice finishes normally, including its writes
+and its output. Kernels therefore never straddle emissions or tiles.
+
+Slice pipeline and latency
+--------------------------
+
+A voxel's reference is read when the voxel arrives. The voxels of a kernel
+wait in an elastic kernel buffer until the kernel's cosine and sine are ready,
+then leave one per cycle through the rotator and accumulator. A gap in the
+input delays only the kernel that it falls in, and by exactly its length. The
+last kernel of a stream drains without further input. With a gap-free stream
+the delay is fixed, and the worst voxel is the first of each kernel, which
+waits for the other 15.
+
+The latency limit is 60 core cycles from the cycle in which a beat is on
+``in_*`` to the cycle in which its compounded value is on ``out_*``, on the
+last emission of a gap-free stream. The top owns at most 8 cycles of it and
+the slice at most 52. The stage-by-stage table of the slice is kept with its
+RTL in the section below and measured by the testbench.
+
+.. include:: latency.rst
+
+Kernel buffer depth
+~~~~~~~~~~~~~~~~~~~
+
+Let ``Lc`` be the number of cycles from the write of a kernel's last voxel
+into the buffer to the first read of that kernel. The drain of a kernel ends
+``KERNEL_LENGTH`` cycles after its first read, and the next kernel's last
+voxel arrives at least ``KERNEL_LENGTH`` cycles after this one's, so drains
+never overlap. At the first read the buffer holds the whole kernel plus at
+most ``Lc`` voxels of the next one, so ``KERNEL_LENGTH + Lc`` entries are
+always enough, gaps included. The testbench asserts the peak occupancy.
+
+Memories
+--------
+
+Each slice holds three RM_IHPSG13_2P_512x32_c2_bm_bist macros: ``u_ref``
+(the reference, ``{Q, I}``), ``u_acc_i`` and ``u_acc_q`` (the accumulators).
+Each sits in the wrapper ``mce_sram_2p`` with its address and data launch
+flops, its read capture flops, its tie-offs and its BIST collar.
+
+* Port A reads and port B writes, in function and in BIST alike. ``A_WEN``,
+  ``B_REN`` and ``A_DIN`` are tied low, both bit masks high, ``A_DLY`` and
+  ``B_DLY`` high.
+* One address is never read and written in the same cycle. A position is
+  written about 20 cycles after its kernel's last voxel arrives and is read
+  again only after at least 496 further voxels of the slice, so this holds for
+  every stream, gaps included. The testbench asserts it at every macro.
+* The read data goes straight into capture flops at the pins, which are
+  ordinary scan flops with nothing in front of their D pins.
+* Test logic is never on a functional memory path. BIST uses the macro's own
+  BIST port, and in test mode the collar holds the macro in BIST mode with
+  its BIST enables low, so that scan shift never writes the array.
+
+MBIST
+-----
+
+One controller, ``mce_mbist``, sits in the middle of the spine and tests all
+12 macros in parallel at 115.2 MHz with March C-::
+
+    up w0;  up (r0, w1);  up (r1, w0);  down (r0, w1);  down (r1, w0);  up r0
+
+One operation is issued each cycle, writes on port B and reads on port A, so
+the six elements take 10 x 512 = 5,120 cycles. Data 0 is the all-zero word and
+data 1 the all-one word. The bus to the slices is registered once at the
+slice's spine edge and once at each collar. Each collar compares every read
+word with the expected one and keeps a sticky fail bit, which is cleared when
+``bist_en`` rises.
+
+* A run is requested by writing ``MBIST_CONTROL.start``. The request is
+  refused, and the ``mbist_refused`` error bit is set, when the stream is
+  enabled at that moment.
+* An accepted request waits until every slice reports idle, then raises
+  ``bist_en`` with no operation for two cycles at the collars, runs, issues
+  no operation for two cycles, and lowers ``bist_en``. The stream input stays
+  blocked until two cycles after ``bist_en`` falls. Functional MEN is low on
+  every macro in all of these cycles, as the macro datasheet requires around
+  a change of BIST_EN, and the testbench asserts it at the pins.
+* Beats that arrive while a run is requested or running are dropped, and the
+  ``mbist_drop`` error bit is set.
+* ``done`` is set at the end and stays until the next start or a core reset.
+  Fail bit ``3s+m`` belongs to slice ``s`` and macro ``m`` (0 reference, 1 I
+  accumulator, 2 Q accumulator).
+
+A run takes about 5,140 cycles from the start request to ``done``, against the
+limit of 8,000.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - core_clk
+     - port ``clk``
+     - 8.68 ns (115.2 MHz)
+     - everything but the register file
+   * - axi_clk
+     - clock gate in the top that passes every second core_clk pulse
+     - 17.36 ns
+     - the AXI4-Lite register file
+   * - axi_clk_out
+     - axi_clk forwarded on port ``axi_clk_out``
+     - 17.36 ns
+     - the AXI4-Lite master outside
+   * - scan_clk
+     - port ``scan_clk``
+     - 50 ns (20 MHz)
+     - every flop, in shift mode
+
+The core clock is three times the beamformer's 38.4 MHz sample clock. A clock
+mux at the root selects ``scan_clk`` when ``test_mode`` is high. axi_clk is a
+gated branch of core_clk, so the paths between the register file and the core
+are ordinary timed paths. The gate's enable is a divider flop that toggles on
+every core_clk edge, so axi_clk has its rising edge on every second core_clk
+rising edge and a duty cycle of 25%. The AXI4-Lite ports are timed against
+axi_clk_out at its pin. Every clock gate is an sg13g2_slgcp_1 behind the
+wrapper ``mce_clock_gate``, with its test enable on ``scan_en``.
+
+The divider keeps toggling through an AXI reset, so that the outside master
+always has its clock. It is cleared for one cycle when the synchronized AXI
+reset asserts, which gives axi_clk a known phase after every AXI reset, and a
+core reset leaves it alone.
+
+Resets
+------
+
+There are two reset inputs, ``core_rst_n`` and ``axi_aresetn``, both active
+low and asynchronous to the clock. Each passes a two-flop synchronizer clocked
+by core_clk, so both its assertion and its release reach the logic on a clock
+edge. Every register of the domain is then reset from the synchronizer's
+output, and a reset of one domain never changes a register of the other
+between clock edges. The slices receive the synchronized core reset through
+one more register stage in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - leaves running
+   * - core_rst_n
+     - 4 core_clk cycles
+     - sequencer, distributor, collector, slices, MBIST controller and its
+       status, tile counter, core error bits
+     - divider, axi_clk, axi_clk_out, register file (it keeps answering)
+   * - axi_aresetn
+     - 4 axi_clk_out cycles
+     - register file: control (stream disabled), error bits, AXI handshakes
+     - core logic, divider (cleared once), axi_clk_out
+
+The minimum lengths cover the synchronizer, the slice's register stage and
+the reset fan-out. An AXI reset disables the stream, which ends the current
+tile as a disable does. While a reset is asserted and for two cycles after
+its synchronized release, the ports behind it accept nothing: beats on
+``in_*`` are discarded during a core reset, and AWREADY, WREADY and ARREADY
+are low during an AXI reset. The first access in the first axi_clk_out cycle
+after that is served normally.
+
+In test mode every reset is taken from its pin. The bypass mux sits after the
+last register of each reset path, at each slice's ``rst_n`` too, so that no
+scan flop drives a reset during shift.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - func
+     - core_clk, axi_clk, axi_clk_out
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - scan_clk
+     - test_mode = 1; scan_en is timed from its pin
+   * - mbist
+     - core_clk, axi_clk, axi_clk_out
+     - test_mode = 0, scan_en = 0, MBIST enable held at 1
+
+In shift mode scan_en has no case analysis, so its path from the pin to every
+scan flop and clock gate is checked for setup and hold.
+
+Scan
+----
+
+Every flop is a scan flop. Chains hold at most 1,000 flops, aim at 850 or
+fewer, and never cross a partition boundary. Each slice stitches four chains
+between its own ``scan_in`` and ``scan_out`` pins, and the top's two chains
+hold only top flops, so the top has 18 chains on its own pins.
+
+Floorplan
+---------
+
+The outline is a rectangle about twice as wide as it is tall. The beamformer
+stream enters on the west edge and the output leaves on the east edge. The
+AXI4-Lite and test pins are on the south edge. A spine runs west to east, with
+two slices north of it, flipped about the x axis (MX), and two south of it in
+R0. Lanes: slice 0 is SW, 1 NW, 2 SE, 3 NE.
+
+Slice
+~~~~~
+
+The three macros lie in one row along the slice's far edge, flush with it, in
+the order u_ref, u_acc_i, u_acc_q from west to east, each with its pin edge
+facing the spine. The logic band runs between the macro row and the spine
+edge and follows the data flow: input and reference read at the west end,
+kernel buffer, phase units, rotator, accumulators and output at the east end.
+The slice takes voxels on its west edge near the spine corner and returns
+them on its east edge near the spine corner. Clock, reset, BIST and scan pins
+are on the spine-facing edge. Slices route on Metal1 to Metal5 and carry
+their grid on Metal5 and TopMetal1, with their supply pins on TopMetal1.
+
+Top
+~~~
+
+The 40 um channel between the west and east slices holds no logic, only
+routing and the repeaters and clock buffers that its wires need. The clock
+inputs run up it on TopMetal1. The spine holds all of the top's logic: the
+input register and sequencer at its west end, the drop registers of the west
+slices at the west end and of the east slices at the channel, the pickup
+registers of the west slices at the channel and of the east slices at the
+east end, and the output register beside the ``out_*`` pins. Every lane
+crosses half the die once, and all four lanes have the same number of
+stages. The MBIST controller and the clock root are in the middle of the
+spine. The register file sits at the spine's west end, and its wires run in a
+60 um margin along the west die edge. The top routes up to TopMetal1, and
+TopMetal2 carries power.
+
+Power
+-----
+
+Slices carry Metal1 rails, Metal5 straps (also across the macros' Metal4
+supply pins, with VDDARRAY joined to VDD) and TopMetal1 straps. The top adds
+Metal1 rails and TopMetal1 straps in the spine and TopMetal2 straps over the
+whole die, joined to the slices' TopMetal1 pins. TopMetal2 straps wider than
+5 um keep 5 um apart wherever they run side by side for more than 50 um, as
+the kit's rule TM2.bR requires, rings included. The static drop limit of 3% a
+rail is shared as 1.5% for the slice, fed where the top's TopMetal2 straps
+cross its TopMetal1, and 1.5% for the top, fed at the ends of its TopMetal2
+straps.
+
+Sizes and margins
+-----------------
+
+The slice is as wide as its macro row: three macros of 685.49 um plus two
+gaps and the edge margins give about 2,100 um. Its height follows from the
+utilization of 52% (standard cells and macros over the core area). With the
+three macros at 150,650 um2 each and about 430,000 um2 of cells after scan,
+tree and repair, the core is (3 x 150,650 + 430,000) / 0.52, about
+1,700,000 um2, or about 810 um by 2,100 um. The top is two slices wide plus
+the 40 um channel and the 60 um west margin, about 4,340 um, and two slices
+high plus a spine of about 250 um, about 1,950 um. The measured figures stand
+in the run records.
