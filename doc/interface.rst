@@ -338,6 +338,11 @@ output is pending, and it follows a flush within the slice's latency.
 
 The BIST bus is registered at the slice's edge and again at each collar.
 ``bist_read`` and ``bist_write`` address one macro word each cycle with
-``bist_addr``, all three macros at once. A read compares the word three
-cycles later with ``bist_data`` replicated to 32 bits. ``bist_fail`` is
-registered and sticky, and cleared when ``bist_en`` rises.
+``bist_addr``, all three macros at once. A write stores ``bist_data``
+replicated to 32 bits. A read carries ``bist_data`` along as the expected
+value, and the collar compares the word read with it when the word reaches
+the capture flops. ``bist_fail`` is registered and sticky, and cleared when
+``bist_en`` rises. The top's controller relies on two figures of the slice:
+``idle`` falls within 6 cycles of a ``vin_valid`` at the port, and
+``bist_fail`` shows the result of a read within 9 cycles of the read at the
+port.

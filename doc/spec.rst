@@ -270,10 +270,13 @@ and beats of the other emissions carry neither.
   it is a tile start, in which case it starts the next tile at once. An
   emission of the wrong length shows up this way, as does a flag on the wrong
   emission.
+* A beat that carries both ``in_first`` and ``in_last`` is never a tile
+  start, and inside a tile it is a mismatch.
 * A tile ends normally after its 8,192nd beat, and the tile counter then
   counts up.
 * Disabling the stream, a core reset and an MBIST run end the current tile in
-  the same way, without the error bit.
+  the same way, without the error bit. After each of them, and after the
+  stream is enabled again, the first beat with ``in_first`` starts a tile.
 
 A tile that is cut short costs the output of that tile only. ``out_first``
 marks the first output beat of every tile, so the scan converter finds the
@@ -406,7 +409,11 @@ wrapper ``mce_clock_gate``, with its test enable on ``scan_en``.
 The divider keeps toggling through an AXI reset, so that the outside master
 always has its clock. It is cleared for one cycle when the synchronized AXI
 reset asserts, which gives axi_clk a known phase after every AXI reset, and a
-core reset leaves it alone.
+core reset leaves it alone. Its phase after power-up is arbitrary until the
+first assertion of ``axi_aresetn`` that core_clk samples high before it.
+Either phase works, but a four-state simulation shows axi_clk as unknown
+until then, so the project's own four-state check raises ``axi_aresetn`` for
+a few cycles before it asserts it.
 
 Resets
 ------
