@@ -1,0 +1,259 @@
+Gauze-MCE testbench
+===================
+
+The testbench ``mce_tb`` checks ``mce_top`` at its ports against the
+specification (Gauze-MCE specification) and the interface document
+(Gauze-MCE interface). It drives the input stream from the cases that the
+bit-exact model generates in ``tests/cases``, compares every output beat with
+the model's, and reaches the registers through its own AXI4-Lite master. It
+never looks inside the design. The twelve SRAM macros are replaced by a
+behavioral model of ``RM_IHPSG13_2P_512x32_c2_bm_bist``, which also checks the
+rules of the macro datasheet at its pins.
+
+Each run is selected with ``+test=NAME``. ``+period_ns`` sets the core clock
+period (sign-off appends 8.68), and ``+cases=DIR`` reads the cases from
+another folder. A run ends with the line ``BENCH PASS``, or with ``BENCH FAIL``
+after at most ten ``BENCH ERROR`` lines. A violation in the macro model stops
+the run with ``$error``. Every run has a watchdog of a fixed number of core
+cycles, set from the length of its stimulus.
+
+Stimulus and output checking
+----------------------------
+
+A case is a pair of files. ``NAME.in.hex`` holds the number of beats and then
+one 160-bit word a beat, ``{gap[15:0], 14'b0, last, first, data[127:0]}``,
+where ``gap`` is the number of idle cycles before the beat. ``NAME.out.hex``
+holds the number of output beats and then one 200-bit word a beat,
+``{7'b0, first, data[191:0]}``. Lines starting with ``//`` are comments. A
+missing file, a count that does not match the words read or a reserved bit
+that is set fails the run.
+
+In an idle cycle ``in_valid`` is low while ``in_first``, ``in_last`` and
+``in_data`` carry random values, which the design must ignore. Output beats
+are compared in order, ``out_first`` included. A beat that the case does not
+expect, a missing beat or a beat while none is expected is an error. After a
+cut tile, the beats seen must be a prefix of that tile's expected beats, and
+the comparison starts again at the next tile's first beat.
+
+Timing conventions
+------------------
+
+All bench inputs change 1 ns after a rising edge of ``clk``. A beat driven
+after the edge that starts cycle ``k`` is on ``in_*`` in cycle ``k`` and is
+sampled at the end of it. Output ports are sampled at the falling edge, so an
+output beat belongs to the cycle in which it is on ``out_*``. The latency of a
+beat is the difference of the two cycle numbers.
+
+AXI4-Lite outputs are sampled half a core cycle before each rising edge of
+``axi_clk_out``, and a handshake is counted at that edge when both valid and
+ready were high. The master checks every transfer as follows.
+
+* A response (``BVALID`` or ``RVALID``) appears in the first ``axi_clk_out``
+  cycle after acceptance and stays, with its data, until it is taken.
+* No response appears without an outstanding request.
+* A request is accepted within 100 cycles of ``axi_clk_out``.
+
+``axi_clk_out`` must rise every second core cycle. One period of three core
+cycles is allowed within eight core cycles of the assertion of
+``axi_aresetn``, where the divider is cleared once, and a gap of more than
+three and a half core periods is an error at any time.
+
+Resets
+------
+
+Both resets are low from time zero for 20 core cycles at the start of every
+run. Output checking starts eight cycles after the release, so that a netlist
+that starts in a random state is not judged before its reset has acted.
+
+Later resets are driven at the minimum lengths of the specification:
+``core_rst_n`` for exactly four core cycles, and ``axi_aresetn`` for exactly
+four rising edges of ``axi_clk_out``. The testbench counts the cycles around
+a reset as follows, with the release in cycle ``r``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - synchronized release (two-flop synchronizer)
+     - end of cycle ``r+1``
+   * - ports accept nothing
+     - cycles ``r+2`` and ``r+3``
+   * - first beat of the next tile after a core reset
+     - cycle ``r+4``
+   * - first AXI access after an AXI reset
+     - the first ``axi_clk_out`` cycle that starts at or after cycle ``r+4``
+
+The first AXI access after a reset must be accepted as quickly as an access to
+an idle slave at the start of the run. During an AXI reset, from the third
+rising edge of ``axi_clk_out`` after the assertion to the end of cycle
+``r+3``, ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and ``RVALID`` must
+be low. The master drives no valid during an AXI reset and abandons a
+transfer in flight.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - checks
+   * - workload
+     - The three gap-free tiles of the workload case, back to back. Every
+       output beat, STATUS (``0x3``) and TILE_COUNT in the middle of each
+       tile, TILE_COUNT (3), ERROR (0) and STATUS (``0x5``) at the end.
+       Figures tile_cycles and latency_cycles, against their limits. This run
+       gives the activity for power.
+   * - gaps
+     - The gaps case (one tile with random idle cycles). Every output beat,
+       TILE_COUNT (1), ERROR (0).
+   * - framing
+     - The framing case (malformed flags, then a good tile). Every output
+       beat, ERROR.framing set, then cleared by a write of 1.
+   * - extreme
+     - The extreme case (zero kernels, zero reference, full scale, 90 and 180
+       degrees). Every output beat, TILE_COUNT, ERROR (0).
+   * - mbist
+     - MBIST with the stream disabled, polled to done. MBIST_STATUS shows
+       running until done, then done and pass. MBIST_FAIL reads 0. Figure
+       mbist_cycles, which must lie between 5,120 and 8,000. Then the clean
+       tile, and done and pass still set.
+   * - mbist_fault
+     - With ``+sram_fault=7``, MBIST_FAIL must read exactly bit 7 and
+       MBIST_STATUS done without pass.
+   * - mbist_guard
+     - The clean tile, then a disable and an MBIST start at once while its
+       last kernels drain: all 512 output beats and a passing MBIST. Then a
+       stream that stops in the middle of a kernel of the second emission,
+       with a disable and an MBIST start at once: a passing MBIST and ERROR 0.
+       Then the clean tile and TILE_COUNT (2). The guard and collision
+       assertions of the macro model apply throughout.
+   * - reset_core
+     - A core reset of four cycles in the last emission of the clean tile,
+       while the stream runs and a STATUS read waits for RREADY. The read
+       completes, a write in the first ``axi_clk_out`` cycle after the
+       release is accepted at once, CONTROL stays 1, ERROR.mbist_refused set
+       before the reset stays set and TILE_COUNT reads 0. The cut tile's
+       output beats are a prefix of its expected beats and include every beat
+       that entered 58 or more cycles before the reset. The clean tile then
+       starts in cycle ``r+4`` and must match. A reset of 40 cycles at the end
+       shows the reset view (STATUS ``0x8``, TILE_COUNT and MBIST_STATUS 0).
+   * - reset_axi
+     - An AXI reset of four ``axi_clk_out`` cycles in the last emission of
+       the clean tile, with a read waiting for RREADY. The handshake signals
+       stay low, CONTROL reads 0 in the first access after the reset, ERROR
+       reads 0 and the core sees the stream disabled. The cut tile's output
+       beats are a prefix that holds at least every complete kernel that
+       entered before the reset. Then the stream is enabled and the clean
+       tile must match.
+   * - reset_both
+     - Random stream beats and random AXI traffic for 300 to 1,500 cycles,
+       then both resets at once at their minimum lengths, one core cycle
+       after a rising edge of ``axi_clk_out`` (reset_axi asserts its reset
+       right after one, so the divider is cleared in both of its states).
+       Every register then reads its reset value. A core reset is swept over 13 offsets against a
+       CONTROL write (the register-file-to-core transfer) and must leave
+       CONTROL and the core's view of it equal to the value written. A core
+       reset is swept over 18 offsets against a malformed beat (the
+       core-to-register-file transfer): ERROR.framing must be clear for the
+       earliest offsets, set for the latest, and never clear again once set.
+       Then the clean tile.
+   * - axi
+     - Reset values, ID (``0x4D434501``) and KERNEL (16), address bits 1 and 0
+       ignored, SLVERR and zero data outside the map, read-only registers
+       unchanged by writes, WSTRB, address and data in either order, held
+       responses. A read and a write of CONTROL accepted in one cycle must
+       return the old value (at least one such case must occur). MBIST start
+       with the stream enabled is refused. A W1C of ERROR.framing is swept
+       over 19 offsets against a malformed beat: the bit must be kept for
+       every beat at or after the clear and never clear again once kept. The
+       stream enabled during an MBIST run sets ERROR.mbist_drop, and a second
+       start during the run does not restart it.
+
+Macro model
+-----------
+
+The model holds a 512 x 32 array. Port A reads and port B writes, each with
+its bit mask, and both ports also support the other operations of the
+datasheet. When ``A_BIST_EN`` or ``B_BIST_EN`` is high, that port takes its
+clock, enables, address, data and mask from its BIST pins. A read updates
+``A_DOUT`` after the rising edge. The array and the read registers are not
+initialized.
+
+``+sram_fault=N`` gives exactly one instance a stuck-at-1 fault on bit 17 of
+word 300. The instance is found from its own hierarchical name, which must
+contain ``u_slice<s>`` and one of ``u_ref``, ``u_acc_i`` and ``u_acc_q``, so
+that ``N = 3s + m`` with ``m`` 0, 1 and 2 in that order. If no instance
+matches, MBIST passes and the mbist_fault run fails.
+
+The model checks its pins at every rising edge of its clocks and stops the
+run with ``$error`` on a violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - rule
+   * - collision
+     - No cycle has a read on port A and a write on port B of one address,
+       in function or in BIST.
+   * - guard
+     - When ``A_BIST_EN`` or ``B_BIST_EN`` changes, ``A_MEN``, ``B_MEN``,
+       ``A_BIST_MEN`` and ``B_BIST_MEN`` are low in the two cycles before the
+       change, in the cycle of the change and in the cycle after it.
+   * - delay setting
+     - ``A_DLY`` and ``B_DLY`` are 1.
+
+The checks arm after four consecutive cycles with all four enables low, which
+the reset of the memory wrapper provides. A netlist that starts in a random
+state can then do anything before its reset has acted without failing the
+run.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - definition
+     - limit
+   * - tile_cycles
+     - workload
+     - largest number of cycles between the first output beats of two
+       consecutive tiles
+     - 8,192
+   * - latency_cycles
+     - workload
+     - largest latency of any beat of a last emission, from its cycle on
+       ``in_*`` to the cycle of its result on ``out_*``
+     - 60
+   * - mbist_cycles
+     - mbist
+     - cycles from the acceptance of the MBIST start write to the acceptance
+       of the first MBIST_STATUS read that returns done
+     - 8,000
+
+mbist_cycles is measured by polling over AXI4-Lite, so it can exceed the
+run's own length by up to one read, about six cycles.
+
+What the testbench does not cover
+---------------------------------
+
+* The peak occupancy of the kernel buffer and the stage-by-stage latency of
+  the slice are not visible at the ports. The testbench measures only the
+  latency from ``in_*`` to ``out_*``.
+* Scan shift and test mode are not exercised. ``test_mode``, ``scan_en`` and
+  ``scan_in`` are held at 0 and ``scan_clk`` does not toggle.
+* No core reset is driven during an MBIST run, because the guard rule cannot
+  hold when a reset ends a run in the middle of its operations, and the
+  specification does not say what the macros see then.
+* The cycle in which a framing error and its W1C clear meet is not visible
+  at the ports. The sweep in the axi run shows that the bit is never lost for
+  a beat at or after the clear and that the outcome changes only once over
+  the sweep.
+* An MBIST start swept against a core reset is not run. The core reset sweep
+  uses CONTROL writes instead, whose outcome the specification fixes.
