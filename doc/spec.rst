@@ -209,7 +209,9 @@ as constants:
      - 90614
      - 235383
 
-Cosine and sine are 12-bit signed with 11 fraction bits. +1.0 is saturated to
+The clamp of ``m`` never acts for any angle (the rounded cubic lies in [0,
+2048] over the whole quarter wave), so the RTL has none. Cosine and sine are
+12-bit signed with 11 fraction bits. +1.0 is saturated to
 2047 and -1.0 is -2048. Over the quarter wave the cubic is within 1.3e-4 of
 the sine, and the 12-bit result within 0.76 LSB of it. The model is tested at
 0, +90, -90, +135, -135 and 180 degrees and over every angle against double
@@ -328,9 +330,12 @@ flops, its read capture flops, its tie-offs and its BIST collar.
   ``B_REN`` and ``A_DIN`` are tied low, both bit masks high, ``A_DLY`` and
   ``B_DLY`` high.
 * One address is never read and written in the same cycle. A position is
-  written about 20 cycles after its kernel's last voxel arrives and is read
-  again only after at least 496 further voxels of the slice, so this holds for
-  every stream, gaps included. The testbench asserts it at every macro.
+  written 30 to 45 cycles after its voxel is on ``vin_*`` (the latency table
+  gives the stages) and is read again only after at least 496 further voxels
+  of the slice, so this holds for every stream, gaps included. The reference
+  is not read on the first emission either, so a tile that starts right after
+  a flush cannot read a position that a finishing kernel of the old tile
+  still writes. The testbench asserts it at every macro.
 * The read data goes straight into capture flops at the pins, which are
   ordinary scan flops with nothing in front of their D pins.
 * Test logic is never on a functional memory path. BIST uses the macro's own

@@ -1,0 +1,77 @@
+SLICE_BUILD := $(BUILD)/mce_slice
+SLICE_FLOW := flow/mce_slice
+SLICE_ORFS_RESULTS := $(SLICE_BUILD)/orfs/results/ihp-sg13g2/mce_slice/base
+SLICE_ORFS_REPORTS := $(SLICE_BUILD)/orfs/reports/ihp-sg13g2/mce_slice/base
+SLICE_SDC := $(wildcard constraints/mce_slice/*.sdc)
+SLICE_RTL := designs/mce_slice.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/mce_slice.json)
+SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \
+  openroad -no_init -no_splash -threads $(THREADS) -exit
+SLICE_VIEW_SOURCE ?= place
+
+# the placed slice against its floorplan and scan targets
+SLICE_CHECKS := --utilization 40:52 --halo 14.4,0,14.4,10 \
+  --macro-row u_ref.u_macro,u_acc_i.u_macro,u_acc_q.u_macro --macro-flush south \
+  --macro-orient '*u_macro=MX' --macro-pins '*u_macro=north' \
+  --pins 'north:clk,rst_n,idle,bist_*,scan_*,test_mode' --pins 'west:vin_*' --pins 'east:vout_*' \
+  --pin-reach 'north:150:vin_*,vout_*' \
+  --routing-layers Metal2-Metal5 --supply-layer TopMetal1 \
+  --chains 4 --chain-max 1000 --chain-aim 850 --synchronizer '*sync*'
+
+.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-checks slice-early slice-ci slice-views slice-reports
+
+slice-synth: $(SLICE_BUILD)/synth/1_synth.v
+slice-floorplan: $(SLICE_BUILD)/floorplan.odb
+slice-scan: $(SLICE_BUILD)/scan.odb
+slice-pdn: $(SLICE_BUILD)/pdn.odb
+slice-place: $(SLICE_BUILD)/place.odb
+
+$(SLICE_BUILD)/synth/1_synth.v: $(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_SDC)
+	mkdir -p $(SLICE_BUILD)/synth $(SLICE_BUILD)/logs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) synth
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/synth/synth_stat.txt
+
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth/1_synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/libraries.tcl $(SLICE_SDC)
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/logs/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/scan.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_FLOW)/scan.tcl
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/scan.tcl 2>&1 | tee $(SLICE_BUILD)/logs/scan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/pdn.odb: $(SLICE_BUILD)/scan.odb $(SLICE_FLOW)/pdn.tcl
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/pdn.tcl 2>&1 | tee $(SLICE_BUILD)/logs/pdn.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb $(SLICE_FLOW)/place.tcl $(SLICE_FLOW)/stitch.tcl
+	mkdir -p $(SLICE_BUILD)/reports
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/place.tcl 2>&1 | tee $(SLICE_BUILD)/logs/place.log; test $${PIPESTATUS[0]} -eq 0
+
+slice-checks: $(SLICE_BUILD)/place.odb
+	scripts/check_floorplan.py $(SLICE_BUILD)/place.odb $(SLICE_CHECKS)
+	for mode in func shift mbist; do \
+	  SLICE_MODE=$$mode $(SLICE_OPENROAD) $(SLICE_FLOW)/check_modes.tcl || exit 1; \
+	done
+
+slice-early: $(SLICE_BUILD)/place.odb
+	signoff run signoff/mce_slice.toml --early $(SLICE_BUILD)/place.odb
+
+slice-ci:
+	$(MAKE) --no-print-directory slice-place
+	$(MAKE) --no-print-directory slice-checks
+	$(MAKE) --no-print-directory slice-early
+
+SLICE_VIEWS := $(SLICE_BUILD)/views/mce_slice.lef $(foreach corner,slow fast typ,$(SLICE_BUILD)/views/mce_slice_$(corner).lib)
+slice-views: $(SLICE_VIEWS)
+
+# Each corner is written in its own session, because with several loaded the fast view takes the slow corner's
+# clock-to-output. The LEF comes with the slow view.
+$(SLICE_BUILD)/views/mce_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
+	mkdir -p $(SLICE_BUILD)/views $(SLICE_BUILD)/logs
+	SLICE_CORNERS=$* SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(SLICE_OPENROAD) $(SLICE_FLOW)/views.tcl 2>&1 \
+	  | tee $(SLICE_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/views/mce_slice.lef: $(SLICE_BUILD)/views/mce_slice_slow.lib ;
+
+slice-reports: $(SLICE_BUILD)/place.odb $(SLICE_FLOW)/reports.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) $(SLICE_FLOW)/reports.tcl 2>&1 | tee $(SLICE_BUILD)/logs/reports.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	convert $(SLICE_BUILD)/images/place.png -colors 64 PNG8:$(SLICE_BUILD)/images/place_small.png
