@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 BUILD := build
 
-.PHONY: all signoff ci clean
+.PHONY: all signoff ci ci-function ci-model clean
 
 all: slice-place top-place
 
@@ -15,3 +15,14 @@ include flow/mce_top/rules.mk
 
 clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top
+
+# CI: the function checks of both levels, the model, the slice through
+# placement with its checks, and the top through placement from those views
+ci: ci-model ci-function slice-ci slice-views top-ci
+
+ci-model:
+	python3 -m pytest -p no:cacheprovider -q model
+
+ci-function:
+	signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/mce_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_slice_function
