@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something, failed runs included. Timing is
+setup at the slow corner (slow_1p08V_125C) unless a row says otherwise; at
+placement the clocks are ideal and the parasitics are placement estimates,
+so those figures are estimates. Hold is in the functional mode. A dash means
+that the run did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - mce_slice 1
+     - grid on a stand-in
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mce_slice_1_power_grid.rst
+   * - mce_slice 2
+     - placement, first RTL
+     - -2.28
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mce_slice_2_first_placement.rst
+   * - mce_slice 3
+     - placement and scan stitching
+     - -0.06 (-0.12 on the RTL of 18:13)
+     - -0.20
+     - -0.58 at the macro inputs, before the tree
+     - 0 (trial global route)
+     - -
+     - 425,718
+     - mce_slice_3_placed_timing.rst
+   * - mce_top 1
+     - floorplan and register groups on a stand-in
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mce_top_1_floorplan.rst
+   * - mce_top 2
+     - placement and scan stitching
+     - +0.559 (func, mbist)
+     - 0
+     - -
+     - -
+     - -
+     - 78,320
+     - mce_top_2_placement.rst
