@@ -53,11 +53,12 @@
       "+test=extreme",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=7",
-      "+test=mbist_guard",
+      "+test=mbist_fault +sram_fault_mask=f7f",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=axi"
+      "+test=axi",
+      "+test=test_mode"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -31,7 +31,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -65,11 +65,12 @@
       "+test=extreme",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=7",
-      "+test=mbist_guard",
+      "+test=mbist_fault +sram_fault_mask=f7f",
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
-      "+test=axi"
+      "+test=axi",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,11 +38,17 @@ the comparison starts again at the next tile's first beat.
 Timing conventions
 ------------------
 
-All bench inputs change 1 ns after a rising edge of ``clk``. A beat driven
+All bench inputs change 1 ns after a rising edge of the core clock, which is
+``clk``, or ``scan_clk`` in the test_mode run. A beat driven
 after the edge that starts cycle ``k`` is on ``in_*`` in cycle ``k`` and is
 sampled at the end of it. Output ports are sampled at the falling edge, so an
 output beat belongs to the cycle in which it is on ``out_*``. The latency of a
 beat is the difference of the two cycle numbers.
+
+Every output port changes on a rising edge of the core clock. The outputs are
+sampled 0.25 ns before and 0.25 ns after each falling edge, and any
+difference is an error. ``axi_clk_out`` must be low at the second sample,
+because the clock gate passes only the high phase of the core clock.
 
 AXI4-Lite outputs are sampled half a core cycle before each rising edge of
 ``axi_clk_out``, and a handshake is counted at that edge when both valid and
@@ -91,6 +97,11 @@ rising edge of ``axi_clk_out`` after the assertion to the end of cycle
 be low. The master drives no valid during an AXI reset and abandons a
 transfer in flight.
 
+In test mode both resets are taken from their pins without a synchronizer.
+The testbench then requires the AXI handshake signals to be low only while
+``axi_aresetn`` is low, and ``out_valid`` and ``out_first`` to be low from
+the first cycle after the assertion of ``core_rst_n`` to its release.
+
 Runs
 ----
 
@@ -110,26 +121,32 @@ Runs
      - The gaps case (one tile with random idle cycles). Every output beat,
        TILE_COUNT (1), ERROR (0).
    * - framing
-     - The framing case (malformed flags, then a good tile). Every output
-       beat, ERROR.framing set, then cleared by a write of 1.
+     - The framing case. Malformed flags end tiles in every emission. A beat
+       with both flags inside a first emission is followed by a whole tile,
+       which must be dropped because its first beat follows a beat with
+       ``in_first``. Forty tiles are each cut one kernel and five beats after
+       their start, so that the cut falls at every position of the kernel
+       buffer. A good tile follows. Every output beat, ERROR.framing set,
+       then cleared by a write of 1.
    * - extreme
      - The extreme case (zero kernels, zero reference, full scale, 90 and 180
-       degrees). Every output beat, TILE_COUNT, ERROR (0).
+       degrees, and angles at which bit 0 of the reduced angle decides the
+       cosine or the sine, on both paths of the quadrant reduction in every
+       lane). Every output beat, TILE_COUNT, ERROR (0).
    * - mbist
      - MBIST with the stream disabled, polled to done. MBIST_STATUS shows
        running until done, then done and pass. MBIST_FAIL reads 0. Figure
        mbist_cycles, which must lie between 5,120 and 8,000. Then the clean
-       tile, and done and pass still set.
+       tile with a disable and an MBIST start at once while its last kernels
+       drain: all 512 output beats and a passing MBIST. Then a stream that
+       stops in the middle of a kernel of the second emission, with a disable
+       and an MBIST start at once: a passing MBIST and ERROR 0. Then the
+       clean tile, TILE_COUNT (2), and done and pass still set.
    * - mbist_fault
      - With ``+sram_fault=7``, MBIST_FAIL must read exactly bit 7 and
-       MBIST_STATUS done without pass.
-   * - mbist_guard
-     - The clean tile, then a disable and an MBIST start at once while its
-       last kernels drain: all 512 output beats and a passing MBIST. Then a
-       stream that stops in the middle of a kernel of the second emission,
-       with a disable and an MBIST start at once: a passing MBIST and ERROR 0.
-       Then the clean tile and TILE_COUNT (2). The guard and collision
-       assertions of the macro model apply throughout.
+       MBIST_STATUS done without pass. A second run with
+       ``+sram_fault_mask=f7f`` makes every other collar fail, and
+       MBIST_FAIL must read ``0xF7F``.
    * - reset_core
      - A core reset of four cycles in the last emission of the clean tile,
        while the stream runs and a STATUS read waits for RREADY. The read
@@ -171,6 +188,16 @@ Runs
        every beat at or after the clear and never clear again once kept. The
        stream enabled during an MBIST run sets ERROR.mbist_drop, and a second
        start during the run does not restart it.
+   * - test_mode
+     - ``test_mode`` high and ``scan_en`` low for the whole run, with the core
+       on ``scan_clk`` at 50 ns while ``clk`` keeps running. The clean tile
+       gives 512 output beats with ``out_first`` on the first, within 60
+       cycles of ``scan_clk``, and TILE_COUNT (1). A core reset of 40 cycles
+       in the last emission of the next tile holds the outputs low, STATUS
+       reads ``0x8`` and TILE_COUNT 0 during it, and the clean tile then gives
+       512 beats again. An AXI reset clears CONTROL and ERROR. The collars
+       hold every macro in BIST mode with its enables low in test mode, so no
+       memory is read or written and ``out_data`` is not compared.
 
 Macro model
 -----------
@@ -183,10 +210,11 @@ clock, enables, address, data and mask from its BIST pins. A read updates
 initialized.
 
 ``+sram_fault=N`` gives exactly one instance a stuck-at-1 fault on bit 17 of
-word 300. The instance is found from its own hierarchical name, which must
-contain ``u_slice<s>`` and one of ``u_ref``, ``u_acc_i`` and ``u_acc_q``, so
-that ``N = 3s + m`` with ``m`` 0, 1 and 2 in that order. If no instance
-matches, MBIST passes and the mbist_fault run fails.
+word 300, and ``+sram_fault_mask=M`` (hexadecimal) gives it to every instance
+whose bit is set in ``M``. The instance is found from its own hierarchical
+name, which must contain ``u_slice<s>`` and one of ``u_ref``, ``u_acc_i``
+and ``u_acc_q``, so that ``N = 3s + m`` with ``m`` 0, 1 and 2 in that order.
+If no instance matches, MBIST passes and the mbist_fault run fails.
 
 The model checks its pins at every rising edge of its clocks and stops the
 run with ``$error`` on a violation.
@@ -205,11 +233,18 @@ run with ``$error`` on a violation.
        change, in the cycle of the change and in the cycle after it.
    * - delay setting
      - ``A_DLY`` and ``B_DLY`` are 1.
+   * - march order
+     - With both BIST enables high, a BIST read and a BIST write in one
+       cycle use one address, the first operation of a run is at address 0,
+       and every later one is at the same address as the one before or next
+       to it, modulo 512. This holds for every transition between the six
+       March C- elements.
 
 The checks arm after four consecutive cycles with all four enables low, which
 the reset of the memory wrapper provides. A netlist that starts in a random
 state can then do anything before its reset has acted without failing the
-run.
+run. A model that has not armed after 200 cycles of its clock stops the run
+with ``$error``, because its checks would otherwise never run.
 
 Figures
 -------
@@ -246,8 +281,16 @@ What the testbench does not cover
 * The peak occupancy of the kernel buffer and the stage-by-stage latency of
   the slice are not visible at the ports. The testbench measures only the
   latency from ``in_*`` to ``out_*``.
-* Scan shift and test mode are not exercised. ``test_mode``, ``scan_en`` and
-  ``scan_in`` are held at 0 and ``scan_clk`` does not toggle.
+* Scan shift is not exercised. ``scan_en`` and ``scan_in`` are held at 0.
+  Outside the test_mode run ``test_mode`` is 0 and ``scan_clk`` does not
+  toggle.
+* The angle from the CORDIC is always even, because ten entries of ATAN are
+  odd, so bit 0 of a reduced angle is always 0 and a fault that holds it at 0
+  cannot be seen.
+* A reset that asserts and releases between two clock edges is not driven,
+  because the specification gives no outcome for it. A slice register that
+  loses its asynchronous reset, but whose input is low while the reset is
+  asserted, is therefore not told apart from a correct one.
 * No core reset is driven during an MBIST run, because the guard rule cannot
   hold when a reset ends a run in the middle of its operations, and the
   specification does not say what the macros see then.

@@ -106,11 +106,67 @@ def probe_kernel(probes):
     return kernel
 
 
+# angles at which bit 0 of the reduced angle decides a coefficient, by coefficient and path of
+# the quadrant reduction. the CORDIC angle is always even because ten ATAN entries are odd, so
+# only a step of bit 0 from low to high is tried, which is one step down on the mirrored path.
+
+def reduced_bit_decides(argument):
+    remainder = argument & 0x3FFF
+    if (argument >> 14) & 1 == 0:
+        neighbour = argument ^ 1
+    elif remainder == 0:
+        return False
+    else:
+        neighbour = argument - 1
+    return m.sincos(argument)[1] != m.sincos(neighbour)[1]
+
+
+def angle_class(theta):
+    classes = []
+    for name, argument in (("cosine", (theta + 16384) & 0xFFFF), ("sine", theta)):
+        if reduced_bit_decides(argument):
+            classes.append((name, "mirrored" if (argument >> 14) & 1 else "direct"))
+    return classes
+
+
+assert sum(value % 2 for value in m.ATAN) % 2 == 0
+
+ANGLE_CLASSES = [(name, path) for name in ("cosine", "sine") for path in ("direct", "mirrored")]
+ANGLES_BY_CLASS = {key: [] for key in ANGLE_CLASSES}
+for _theta in range(0, 65536, 2):
+    for _key in angle_class(_theta):
+        ANGLES_BY_CLASS[_key].append(_theta)
+
+
+def angle_kernel(rng, voxels, order):
+    """Turn each emission against the corrected previous one by an angle of the next class."""
+    kernel = np.zeros((E, K, 2), dtype=np.int64)
+    kernel[0] = voxels
+    reference = [tuple(int(v) for v in voxel) for voxel in voxels]
+    for emission in range(1, E):
+        key = next(order)
+        for _ in range(200):
+            target = int(rng.choice(ANGLES_BY_CLASS[key]))
+            turn = np.exp(2j * np.pi * target / 65536)
+            values = np.array([complex(*voxel) for voxel in reference]) * turn
+            x = [(int(i), int(q)) for i, q in to_integers(values)]
+            theta = m.angle(*m.correlate(x, reference))
+            if key in angle_class(theta):
+                break
+        else:
+            raise AssertionError(f"no angle of class {key}")
+        kernel[emission] = x
+        c, s = m.sincos(theta)
+        reference = [m.new_reference(m.rotate(v, c, s, False)) for v in x]
+    return kernel
+
+
 def extreme_tile(rng):
     parts = to_integers(speckle_tile(rng))
     probes = PROBES * 3
+    order = iter(ANGLE_CLASSES * P)
     scenarios = ["zero", "zero reference", "full scale", "full scale 180", "full scale 90",
-                 "speckle 180", "speckle 90", "speckle -90", "probe", "speckle", "most negative"]
+                 "speckle 180", "speckle 90", "speckle -90", "probe", "angle bit 0", "most negative"]
     for lane in range(m.LANES):
         for kernel in range(P // K):
             span = slice(kernel * K, (kernel + 1) * K)
@@ -140,6 +196,8 @@ def extreme_tile(rng):
                     block[emission] = quarter(block[0], turns * emission)
             elif scenario == "probe":
                 block[:] = probe_kernel(probes)
+            elif scenario == "angle bit 0":
+                block[:] = angle_kernel(rng, block[0], order)
     return tile_beats(parts)
 
 
@@ -173,6 +231,8 @@ def framing():
         a[:2 * P] + flagged(a[2 * P:2 * P + 40], False, True),
         a[:P + 300] + flagged(a[P + 300:P + 301], True, False) + a[P + 301:P + 348],
         b[:15 * P + 200],
+        (a[:K + 5] + a[P:P + 1]) * 40,
+        a[:100] + flagged(a[100:101], True, True) + a,
         c + flagged(c[-8:], False, True),
     ]
     beats = [beat for segment in segments for beat in segment]
@@ -182,6 +242,11 @@ def framing():
 def extreme():
     rng = np.random.default_rng(404)
     beats = extreme_tile(rng)
+    engine = m.Engine()
+    engine.run(beats)
+    for unit in engine.slices:
+        seen = {key for record in unit.records if not record.bypass for key in angle_class(record.theta)}
+        assert seen == set(ANGLE_CLASSES), sorted(set(ANGLE_CLASSES) - seen)
     return beats, [0] * len(beats)
 
 

@@ -11,6 +11,7 @@ module mce_tb;
   localparam int MarchCycles   = 10 * 512;
   localparam int MbistLimit    = 8000;
   localparam int LatencyLimit  = 60;
+  localparam real ScanPeriod   = 50.0;
 
   localparam logic [7:0] RegId           = 8'h00;
   localparam logic [7:0] RegControl      = 8'h04;
@@ -118,9 +119,24 @@ module mce_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // the test_mode run clocks the core from scan_clk, and clk keeps running to show that it is ignored
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "test_mode") begin
+      test_mode = 1'b1;
+      forever #(ScanPeriod / 2.0) scan_clk = ~scan_clk;
+    end
+  end
+
+  wire root_clk = test_mode ? scan_clk : clk;
+
+  function automatic real root_period();
+    return test_mode ? ScanPeriod : period_ns;
+  endfunction
+
   int cycle = 0;
 
-  always @(posedge clk)
+  always @(posedge root_clk)
     cycle <= cycle + 1;
 
   // run control
@@ -150,7 +166,7 @@ module mce_tb;
       finish_run();
   endtask
 
-  always @(negedge clk)
+  always @(negedge root_clk)
     if (cycle > watchdog) begin
       fail($sformatf("watchdog: test %s is still running after %0d cycles", test, watchdog));
       finish_run();
@@ -158,7 +174,7 @@ module mce_tb;
 
   // drive points are 1 ns after a rising edge
   task automatic next_cycle();
-    @(posedge clk);
+    @(posedge root_clk);
     #1;
   endtask
 
@@ -290,6 +306,7 @@ module mce_tb;
 
   expect_t      expect_mode = ExpectNone;
   bit           checking = 1'b0;
+  bit           compare_data = 1'b1;
   bit           measure = 1'b0;
   int           out_index = 0;
   int           latency_max = -1;
@@ -298,7 +315,7 @@ module mce_tb;
   int           tile_intervals = 0;
   logic [199:0] expected_word;
 
-  always @(negedge clk) begin
+  always @(negedge root_clk) begin
     if (checking && out_valid !== 1'b0) begin
       if (expect_mode == ExpectNone) begin
         fail($sformatf("unexpected output beat, first %b data %h", out_first, out_data));
@@ -306,7 +323,7 @@ module mce_tb;
         fail($sformatf("output beat %0d is beyond the %0d expected", out_index, out_count));
       end else begin
         expected_word = out_words[1 + out_index];
-        if (out_first !== expected_word[192] || out_data !== expected_word[191:0])
+        if (out_first !== expected_word[192] || (compare_data && out_data !== expected_word[191:0]))
           fail($sformatf("output beat %0d: first %b data %h, expected first %b data %h", out_index,
                          out_first, out_data, expected_word[192], expected_word[191:0]));
         if (measure) begin
@@ -365,7 +382,7 @@ module mce_tb;
   logic [1:0]  snap_rresp;
   int          snap_cycle;
 
-  always @(negedge clk) begin
+  always @(negedge root_clk) begin
     snap_awready = s_axi_awready;
     snap_wready  = s_axi_wready;
     snap_bvalid  = s_axi_bvalid;
@@ -385,18 +402,35 @@ module mce_tb;
   always @(posedge axi_clk_out) begin
     if (checking && axi_rise >= 0.0) begin
       axi_gap = $realtime - axi_rise;
-      if (axi_gap < 1.5 * period_ns)
+      if (axi_gap < 1.5 * root_period())
         fail($sformatf("axi_clk_out rose %0.2f ns after its previous rise", axi_gap));
-      else if (axi_gap > 3.5 * period_ns
-               || (axi_gap > 2.5 * period_ns && $realtime - axi_reset_time > 8.0 * period_ns))
+      else if (axi_gap > 3.5 * root_period()
+               || (axi_gap > 2.5 * root_period() && $realtime - axi_reset_time > 8.0 * root_period()))
         fail($sformatf("axi_clk_out period of %0.2f ns", axi_gap));
     end
     axi_rise = $realtime;
   end
 
-  always @(negedge clk)
-    if (checking && axi_rise >= 0.0 && $realtime - axi_rise > 3.5 * period_ns)
+  always @(negedge root_clk)
+    if (checking && axi_rise >= 0.0 && $realtime - axi_rise > 3.5 * root_period())
       fail("axi_clk_out has stopped");
+
+  // every output changes on a rising edge of the core clock, and axi_clk_out is low while the
+  // core clock is low, so nothing may change across a falling edge
+  logic [234:0] outputs_before;
+  wire  [234:0] outputs_now = {out_valid, out_first, out_data, s_axi_awready, s_axi_wready, s_axi_bvalid,
+                               s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+
+  always @(posedge root_clk) begin
+    #(root_period() / 2.0 - 0.25);
+    outputs_before = outputs_now;
+    #0.5;
+    if (checking && outputs_now !== outputs_before)
+      fail($sformatf("outputs changed at a falling edge of the core clock (changed bits %h)",
+                     outputs_now ^ outputs_before));
+    if (checking && axi_clk_out !== 1'b0)
+      fail("axi_clk_out is high while the core clock is low");
+  end
 
   // no handshake or response from the reset's arrival to two cycles after its release
   int quiet_from = 0;
@@ -734,7 +768,8 @@ module mce_tb;
     #1;
     axi_aresetn = 1'b1;
     axi_release = cycle;
-    quiet_to    = cycle + 4;
+    // test mode takes the reset from its pin, so there is no synchronized release to wait for
+    quiet_to    = test_mode ? cycle : cycle + 4;
     axi_abort   = 1'b0;
   endtask
 
@@ -827,9 +862,12 @@ module mce_tb;
 
   task automatic test_mbist();
     int cycles;
+    int cut;
     load_case("clean");
-    watchdog = 20000;
+    watchdog = 3 * MbistLimit + 3 * TileBeats + 6000;
     start_run();
+
+    // run from idle
     check_register(RegMbistStatus, 32'h0);
     check_register(RegMbistFail, 32'h0);
     run_mbist(cycles);
@@ -839,37 +877,8 @@ module mce_tb;
     check_register(RegMbistStatus, MbistDone | MbistPass);
     check_register(RegMbistFail, 32'h0);
     check_register(RegError, 32'h0);
-    set_stream(1'b1);
-    reset_stream_counts();
-    expect_beats();
-    send_beats(0, in_count, 1'b0);
-    wait_outputs(400);
-    check_register(RegTileCount, 32'd1);
-    check_register(RegMbistStatus, MbistDone | MbistPass);
-  endtask
 
-  task automatic test_mbist_fault();
-    int cycles;
-    int fault;
-    watchdog = 10000;
-    if (!$value$plusargs("sram_fault=%d", fault) || fault < 0 || fault > 11) begin
-      fail("mbist_fault needs +sram_fault=N with N from 0 to 11");
-      finish_run();
-    end
-    start_run();
-    run_mbist(cycles);
-    check_register(RegMbistStatus, MbistDone);
-    check_register(RegMbistFail, 32'h1 << fault);
-  endtask
-
-  task automatic test_mbist_guard();
-    int cycles;
-    int cut;
-    load_case("clean");
-    watchdog = 2 * TileBeats + 2 * MbistLimit + 4000;
-    start_run();
-
-    // mbist straight after a complete tile
+    // run straight after a complete tile, while its last kernels drain
     set_stream(1'b1);
     reset_stream_counts();
     expect_beats();
@@ -881,7 +890,7 @@ module mce_tb;
     if (out_index != out_count)
       fail($sformatf("%0d of %0d output beats before the MBIST run finished", out_index, out_count));
 
-    // mbist straight after a stop in the middle of a kernel
+    // run straight after a stop in the middle of a kernel
     cut = EmissionBeats + 5 * KernelBeats + 7;
     set_stream(1'b1);
     reset_stream_counts();
@@ -892,15 +901,43 @@ module mce_tb;
     write_register(RegControl, 32'h0);
     run_mbist(cycles);
     check_register(RegMbistStatus, MbistDone | MbistPass);
+    check_register(RegMbistFail, 32'h0);
     check_register(RegError, 32'h0);
 
-    // clean tile
+    // clean tile, with done and pass kept
     set_stream(1'b1);
     reset_stream_counts();
     expect_beats();
     send_beats(0, TileBeats, 1'b0);
     wait_outputs(400);
     check_register(RegTileCount, 32'd2);
+    check_register(RegMbistStatus, MbistDone | MbistPass);
+  endtask
+
+  task automatic test_mbist_fault();
+    int          cycles;
+    int          fault;
+    logic [31:0] mask;
+    watchdog = 10000;
+    if ($value$plusargs("sram_fault=%d", fault)) begin
+      if (fault < 0 || fault > 11) begin
+        fail("+sram_fault=N needs N from 0 to 11");
+        finish_run();
+      end
+      mask = 32'h1 << fault;
+    end else if ($value$plusargs("sram_fault_mask=%h", mask)) begin
+      if (mask == 0 || mask > 32'hFFF) begin
+        fail("+sram_fault_mask needs a mask of 1 to 12 bits");
+        finish_run();
+      end
+    end else begin
+      fail("mbist_fault needs +sram_fault=N or +sram_fault_mask=M");
+      finish_run();
+    end
+    start_run();
+    run_mbist(cycles);
+    check_register(RegMbistStatus, MbistDone);
+    check_register(RegMbistFail, mask);
   endtask
 
   task automatic test_reset_core();
@@ -1466,6 +1503,95 @@ module mce_tb;
     set_stream(1'b0);
   endtask
 
+  // in test mode the core reset reaches the output register from its pin, so the outputs fall
+  // within one cycle of its assertion
+  bit hold_check = 1'b0;
+
+  always @(negedge root_clk)
+    if (hold_check && core_rst_n === 1'b0 && cycle > core_assert && (out_valid !== 1'b0 || out_first !== 1'b0))
+      fail("out_valid or out_first is high while core_rst_n is held low in test mode");
+
+  task automatic test_test_mode();
+    int          cut;
+    int          prefix;
+    int          lower;
+    logic [31:0] value;
+    load_case("clean");
+    watchdog = 3 * TileBeats + 4000;
+    // the collars hold every macro in BIST mode with its enables low, so no memory is read or
+    // written and the voxel values are unknown. only the beats and out_first are compared.
+    compare_data = 1'b0;
+    start_run();
+
+    // a tile on scan_clk
+    set_stream(1'b1);
+    reset_stream_counts();
+    measure = 1'b1;
+    expect_beats();
+    send_beats(0, TileBeats, 1'b0);
+    wait_outputs(400);
+    measure = 1'b0;
+    $display("test mode: largest latency %0d scan_clk cycles", latency_max);
+    if (latency_max < 0 || latency_max > LatencyLimit)
+      fail($sformatf("latency of %0d cycles in test mode, limit %0d", latency_max, LatencyLimit));
+    check_register(RegTileCount, 32'd1);
+    check_register(RegStatus, StatusEnable | StatusIdle);
+
+    // core reset held in the last emission of the next tile
+    cut = LastEmission + 205;
+    hold_check = 1'b1;
+    reset_stream_counts();
+    expect_beats();
+    fork
+      begin
+        for (int i = 0; i <= cut + 44; i++) begin
+          stream_beat(in_words[1 + i]);
+          if (i == cut) begin
+            core_rst_n  = 1'b0;
+            core_assert = cycle;
+          end
+          if (i == cut + 40) begin
+            core_rst_n   = 1'b1;
+            core_release = cycle;
+          end
+        end
+        stream_idle(1);
+      end
+      begin
+        wait (core_rst_n === 1'b0);
+        wait_cycles(4);
+        check_register(RegStatus, StatusInReset);
+        check_register(RegTileCount, 32'h0);
+        check_register(RegControl, 32'h1);
+        if (core_rst_n !== 1'b0)
+          fail("the register reads did not finish inside the core reset");
+      end
+    join
+    hold_check = 1'b0;
+    prefix = out_index;
+    lower  = last_beats_before(core_assert - LatencyLimit);
+    $display("core reset in cycles %0d to %0d: %0d of the cut tile's output beats seen, at least %0d due",
+             core_assert, core_release - 1, prefix, lower);
+    if (prefix < lower)
+      fail($sformatf("only %0d output beats of the cut tile, %0d entered %0d or more cycles before the reset",
+                     prefix, lower, LatencyLimit));
+    expect_beats();
+    reset_stream_counts();
+    send_beats(0, TileBeats, 1'b0);
+    wait_outputs(400);
+    check_register(RegTileCount, 32'd1);
+
+    // AXI reset from its pin
+    axi_next();
+    pulse_axi_reset();
+    axi_wait_until(quiet_to);
+    check_register(RegControl, 32'h0);
+    check_register(RegError, 32'h0);
+    wait_register(RegStatus, StatusEnable, 32'h0, 40);
+    check_register(RegTileCount, 32'd1);
+    check_register(RegId, IdValue);
+  endtask
+
   initial begin
     axi_idle();
     drive_idle();
@@ -1484,11 +1610,11 @@ module mce_tb;
       "extreme":     test_stream_case("extreme");
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
-      "mbist_guard": test_mbist_guard();
       "reset_core":  test_reset_core();
       "reset_axi":   test_reset_axi();
       "reset_both":  test_reset_both();
       "axi":         test_axi();
+      "test_mode":   test_test_mode();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

@@ -62,7 +62,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   wire [31:0] b_din     = B_BIST_EN ? B_BIST_DIN  : B_DIN;
   wire [31:0] b_bm      = B_BIST_EN ? B_BIST_BM   : B_BM;
 
-  // stuck-at fault selected by +sram_fault=3s+m
+  // stuck-at fault selected by +sram_fault=3s+m, or by bit 3s+m of +sram_fault_mask
   logic fault_here;
 
   function automatic int find(input string text, input string part);
@@ -73,13 +73,19 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   endfunction
 
   initial begin
-    string path;
-    int    fault_index;
-    int    slice;
-    int    macro;
-    int    at;
+    string       path;
+    int          fault_index;
+    logic [31:0] fault_mask;
+    int          slice;
+    int          macro;
+    int          at;
     fault_here = 1'b0;
-    if ($value$plusargs("sram_fault=%d", fault_index)) begin
+    fault_mask = '0;
+    if ($value$plusargs("sram_fault=%d", fault_index) && fault_index >= 0 && fault_index < 32)
+      fault_mask = 32'h1 << fault_index;
+    else
+      void'($value$plusargs("sram_fault_mask=%h", fault_mask));
+    if (fault_mask != '0) begin
       path  = $sformatf("%m");
       slice = -1;
       macro = -1;
@@ -92,7 +98,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         macro = 1;
       else if (find(path, "u_acc_q") >= 0)
         macro = 2;
-      if (slice >= 0 && macro >= 0 && 3 * slice + macro == fault_index) begin
+      if (slice >= 0 && macro >= 0 && fault_mask[3 * slice + macro]) begin
         fault_here = 1'b1;
         $display("sram fault: bit %0d of word %0d stuck at 1 in %s", FaultBit, FaultWord, path);
       end
@@ -139,7 +145,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic       active_two_before;
   logic       armed = 1'b0;
   int         quiet = 0;
+  int         unarmed = 0;
   int         guard_after = 0;
+  logic       march_started = 1'b0;
+  logic [8:0] march_address = 9'd0;
+  logic [8:0] march_next;
+  logic [8:0] march_step;
   realtime    last_sample = -1.0;
 
   assign enables = {A_BIST_EN, B_BIST_EN};
@@ -153,6 +164,21 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
           $error("%m: A_DLY or B_DLY is not 1");
         if (a_men && a_ren && b_men && b_wen && a_address == b_address)
           $error("%m: port A reads and port B writes address %0d in one cycle", a_address);
+        // march elements run up or down from one end, so the next address is the same or adjacent
+        if (enables == 2'b11 && (A_BIST_MEN || B_BIST_MEN)) begin
+          march_next = A_BIST_MEN ? A_BIST_ADDR : B_BIST_ADDR;
+          march_step = march_next - march_address;
+          if (A_BIST_MEN && B_BIST_MEN && A_BIST_ADDR != B_BIST_ADDR)
+            $error("%m: BIST reads address %0d and writes address %0d in one cycle", A_BIST_ADDR, B_BIST_ADDR);
+          else if (!march_started && march_next != 9'd0)
+            $error("%m: the first BIST operation of a run is at address %0d", march_next);
+          else if (march_started && march_step != 9'd0 && march_step != 9'd1 && march_step != 9'h1FF)
+            $error("%m: BIST goes from address %0d to %0d", march_address, march_next);
+          march_address = march_next;
+          march_started = 1'b1;
+        end else if (enables == 2'b00) begin
+          march_started = 1'b0;
+        end
         if (enables != enables_before) begin
           if (active || active_before || active_two_before)
             $error("%m: BIST_EN changes from %b to %b with a MEN high within two cycles before or at the change",
@@ -165,8 +191,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         end
       end else begin
         quiet = active ? 0 : quiet + 1;
+        unarmed++;
         if (quiet >= 4)
           armed = 1'b1;
+        else if (unarmed == 200)
+          $error("%m: no four cycles in a row with every enable low, so the pin checks never armed");
       end
       enables_before    = enables;
       active_two_before = active_before;
