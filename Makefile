@@ -24,5 +24,5 @@ ci-model:
 	python3 -m pytest -p no:cacheprovider -q model
 
 ci-function:
-	signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_function
-	signoff run signoff/mce_slice.toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_slice_function
+	signoff run signoff/mce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/mce_slice.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_slice_function
