@@ -12,13 +12,16 @@ all: slice-place top-place
 
 include flow/mce_slice/rules.mk
 include flow/mce_top/rules.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top
 
 # CI: the function checks of both levels, the model, the slice through
 # placement with its checks, and the top through placement from those views
-ci: ci-model ci-function slice-ci slice-views top-ci
+ci: ci-model ci-function slice-ci
+	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=place
+	$(MAKE) --no-print-directory top-ci
 
 ci-model:
 	python3 -m pytest -p no:cacheprovider -q model

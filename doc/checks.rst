@@ -1,0 +1,199 @@
+Own sign-off checks
+===================
+
+The sign-off command judges the slice and the top each on its own. Four
+short scripts cover the rest: flat timing across both levels, a scan shift
+through every chain, a four-state simulation of the resets, and the split of
+the static IR-drop limit between the levels. They read the final layouts as
+the sign-off run of each level exports and extracts them, and ``make
+check-own`` runs all four. A check that cannot run fails, whether a file is
+missing, a tool stops or times out, or a report cannot be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.py``, ``scripts/flat_timing.tcl``
+     - final netlists and SPEF of both levels, the top's SDC by mode
+   * - ``check-scan-shift``
+     - ``scripts/scan_shift_sim.py``
+     - final netlists of both levels
+   * - ``check-four-state``
+     - ``scripts/four_state_reset.py``, ``tb/fourstate/four_state_tb.sv``
+     - RTL of the top, final netlists of both levels
+   * - ``check-ir-split``
+     - ``scripts/ir_split.py``
+     - ``report.json`` of both sign-off runs
+   * - ``check-own``
+     - all of the above
+     -
+
+The inputs are set by make variables. Each defaults to the sign-off folder
+of its level under ``build/signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``CHECK_SLICE_SIGNOFF``
+     - ``build/signoff/mce_slice``
+   * - ``CHECK_TOP_SIGNOFF``
+     - ``build/signoff/mce_top``
+   * - ``CHECK_SLICE_NETLIST``
+     - ``$(CHECK_SLICE_SIGNOFF)/layout/final.v``
+   * - ``CHECK_TOP_NETLIST``
+     - ``$(CHECK_TOP_SIGNOFF)/layout/final.v``
+
+Output goes to ``build/checks``. ``check-own`` runs every check even after
+one has failed, and fails if any did.
+
+Flat timing
+-----------
+
+The top netlist is linked with the slice netlist as the module of
+``u_slice0`` to ``u_slice3``, so that every path between the levels is timed
+through real cells. The top's SPEF is read once and the slice's SPEF once for
+each instance (``read_spef -path``). Every driver that has a load must then
+carry parasitics, and no driver may be partially annotated. Unused input
+ports and unused SRAM outputs drive nothing and are left out. The top's SDC of the mode is read with the clock tree taken as
+built, so clocks are propagated and the port budgets count from the mean
+arrival at every register, slice registers included. The slice's own SDC is
+not read, because its port budgets are internal nets here and it holds no
+exception of its own.
+
+Each of the three modes (func, shift, mbist) is timed at the slow corner
+(1.08 V, 125 C) and at the fast corner (1.32 V, -40 C, with the SRAM's
+-55 C view), one corner and one mode to an sta session. Setup and hold are
+both checked at both corners. Every session writes the worst slack, the
+total negative slack and the count of failing endpoints for setup and hold,
+and the ten worst paths of each path group.
+
+The check fails on any negative slack, on a missing netlist, SPEF, Liberty
+or SDC, on a loaded driver without parasitics or with only part of them, on a session that stops or runs
+past an hour, and on a summary that lacks a check or holds a line that
+cannot be read.
+
+Note that in mbist mode the SDC holds only the controller's enable register
+at 1. Constants do not cross the registers of the BIST bus, so the collars'
+functional and BIST inputs are both timed, which is more than the slice's
+own mbist mode times.
+
+The option ``--estimate`` reads no parasitics and keeps the clocks ideal.
+It serves databases from before the clock tree, and make never uses it.
+
+Scan shift
+----------
+
+The script first traces the chains in the netlists. From each bit of the
+top's ``scan_in`` it follows the net through buffers, inverters and lockup
+latches to the ``SCD`` pin of the next scan flop, and from that flop's ``Q``
+onward. At a slice's ``scan_in`` pin it continues inside the slice netlist
+and comes back out at the slice's ``scan_out``. A chain must reach one of the
+top's ``scan_out`` bits. Pin directions and buffer functions come from the
+kit's Liberty. The trace fails where a net leads to no continuation or to
+more than one, where a flop is passed twice, where two chains end on one
+output, where a chain holds no flop or more than the specification's 1,000,
+and where a scan flop of either level is on no chain.
+
+The netlists are then simulated in Verilator, with cell models that Yosys
+writes from the kit's Liberty. ``read_liberty`` leaves the clock gates out,
+so the script adds models of ``sg13g2_slgcp_1`` and ``sg13g2_lgcp_1``.
+``test_mode`` and ``scan_en`` are held at 1, ``core_rst_n`` and
+``axi_aresetn`` are held high at their pins, and ``scan_clk`` runs at 20 MHz.
+All 18 chains shift at once. An alternating pattern is shifted in first,
+then a pseudo-random one (seed 1), each for the longest chain plus 64
+cycles. Every bit that leaves a chain is compared with the bit that entered
+it as many cycles earlier as the chain has flops, inverted where the trace
+counted an odd number of inverters.
+
+The alternating pattern toggles the register that drives each slice's reset
+in function. Because the reset bypass sits after that register, the slices'
+flops must keep their data during shift, which is the cover of the
+corresponding finding in the design review.
+
+The check fails on any trace fault, a cell without a model, a failed build
+or run, an output file that is missing or short, and any bit read back
+wrong.
+
+Four-state reset
+----------------
+
+Icarus simulates the top from power-up with every input at a known value.
+The RTL is simulated with the kit's Verilog models of the cells that it
+instantiates, and the final netlists with the kit's Verilog models of all
+cells. The SRAM is the project's macro model in both.
+
+``core_rst_n`` is low from the start. ``axi_aresetn`` is high for four
+core_clk cycles and then low, which gives the clock divider a known phase
+(Gauze-MCE specification, section Clocks). Both stay low for 12 core_clk
+cycles, longer than the specification's minimum of four axi_clk_out cycles,
+and are released together. For 40 core_clk cycles after that, 1 ns after
+every clock edge, these outputs are sampled: ``out_valid``, ``out_first``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid``,
+``s_axi_rvalid``, ``s_axi_bresp``, ``s_axi_rresp`` and ``axi_clk_out``.
+
+The check fails on any X or Z in a sample, on fewer than 20 edges of
+``axi_clk_out``, on a compile error, on a missing file, and on a run that
+ends without the bench's verdict line. RTL assertions that fire on unknown
+state before the synchronized reset arrives are counted and printed, and
+not judged. Note that the kit's models have no delay on ``Q``, so values
+behind a clock tree can race in Icarus. The check judges only unknown
+values, which such a race does not create.
+
+IR-drop split
+-------------
+
+The static drop of the two levels adds, so the specification's 3% a rail is
+shared as 1.5% for the slice and 1.5% for the top. The script reads the
+figure ``ir_drop_pct`` from the ``report.json`` of each level's sign-off run.
+That figure is the level's worst supply net, so their sum bounds the drop on
+every rail. Each level must be at most 1.5% and the sum at most 3%. The
+check fails on a missing file, a missing or non-numeric figure, and a figure
+over its share.
+
+Failure on bad inputs
+---------------------
+
+Each check was run once on an input made to fail. The inputs were copies of
+netlists written from the placed slice and the stitched top, edited as the
+table says, parasitics that ``estimate_parasitics -placement`` wrote from the
+same databases, or small report files written for the purpose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - flat timing
+     - no SPEF present
+     - fails, SPEF missing for both corners
+   * - flat timing
+     - placed netlists with ``--estimate``, before the clock tree
+     - fails, hold -0.693 ns at the slow corner at the SRAM data pins
+   * - flat timing
+     - top netlist cut short
+     - fails, sta stopped before its summary
+   * - flat timing
+     - the top's SPEF given as the slice's
+     - fails, 7,462 drivers partially annotated
+   * - scan shift
+     - top netlist with ``u_slice0.rst_n`` driven by the slice reset
+       register
+     - fails, slice 0's four chains read back about half their bits wrong
+   * - scan shift
+     - slice netlist with one ``SCD`` pin tied low
+     - fails, chain 0 stops after 169 flops
+   * - four-state reset
+     - top netlist with the ``out_valid`` port left undriven
+     - fails, ``out_valid`` is Z in all 80 samples
+   * - IR-drop split
+     - top figure 1.61%
+     - fails, top over 1.5%
+   * - IR-drop split
+     - a report without ``ir_drop_pct``
+     - fails, no figure
