@@ -782,6 +782,7 @@ module mce_tb;
     axi_idle();
     drive_idle();
     wait_cycles(20);
+    $asserton;
     core_rst_n = 1'b1;
     axi_next();
     axi_aresetn = 1'b1;
@@ -1592,7 +1593,10 @@ module mce_tb;
     check_register(RegId, IdValue);
   endtask
 
+  // the design's own assertions judge nothing until both resets have acted, since gate-level runs start from
+  // random register contents
   initial begin
+    $assertoff;
     axi_idle();
     drive_idle();
     core_rst_n  = 1'b0;
