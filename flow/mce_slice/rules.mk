@@ -6,24 +6,35 @@ SLICE_SDC := $(wildcard constraints/mce_slice/*.sdc)
 SLICE_RTL := designs/mce_slice.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/mce_slice.json)
 SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \
   openroad -no_init -no_splash -threads $(THREADS) -exit
-SLICE_VIEW_SOURCE ?= place
+SLICE_OPENROAD_ROUTE = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \
+  openroad -no_init -no_splash -threads $(SLICE_ROUTE_THREADS) -exit
+SLICE_VIEW_SOURCE ?= final
+SLICE_ROUTE_THREADS ?= 8
+SLICE_VIEWS := $(SLICE_BUILD)/views/mce_slice.lef $(foreach corner,slow fast typ,$(SLICE_BUILD)/views/mce_slice_$(corner).lib)
+SLICE_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+SLICE_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 # the placed slice against its floorplan and scan targets
 SLICE_CHECKS := --utilization 40:52 --halo 14.4,0,14.4,10 \
-  --macro-row u_ref.u_macro,u_acc_i.u_macro,u_acc_q.u_macro --macro-flush south \
+  --macro-row u_ref/u_macro,u_acc_i/u_macro,u_acc_q/u_macro --macro-flush south \
   --macro-orient '*u_macro=MX' --macro-pins '*u_macro=north' \
   --pins 'north:clk,rst_n,idle,bist_*,scan_*,test_mode' --pins 'west:vin_*' --pins 'east:vout_*' \
   --pin-reach 'north:150:vin_*,vout_*' \
   --routing-layers Metal2-Metal5 --supply-layer TopMetal1 \
   --chains 4 --chain-max 1000 --chain-aim 850 --synchronizer '*sync*'
 
-.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-checks slice-early slice-ci slice-views slice-reports
+.PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-checks slice-early slice-ci slice-views slice-reports \
+  slice-cts slice-route slice-final slice-gds slice-route-reports slice-signoff
 
 slice-synth: $(SLICE_BUILD)/synth/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
 slice-scan: $(SLICE_BUILD)/scan.odb
 slice-pdn: $(SLICE_BUILD)/pdn.odb
 slice-place: $(SLICE_BUILD)/place.odb
+slice-cts: $(SLICE_BUILD)/cts.odb
+slice-route: $(SLICE_BUILD)/route.odb
+slice-final: $(SLICE_BUILD)/final.odb
+slice-gds: $(SLICE_BUILD)/final.gds
 
 $(SLICE_BUILD)/synth/1_synth.v: $(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_SDC)
 	mkdir -p $(SLICE_BUILD)/synth $(SLICE_BUILD)/logs
@@ -45,6 +56,40 @@ $(SLICE_BUILD)/place.odb: $(SLICE_BUILD)/pdn.odb $(SLICE_FLOW)/place.tcl $(SLICE
 	mkdir -p $(SLICE_BUILD)/reports
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/place.tcl 2>&1 | tee $(SLICE_BUILD)/logs/place.log; test $${PIPESTATUS[0]} -eq 0
 
+$(SLICE_BUILD)/cts.odb: $(SLICE_BUILD)/place.odb $(SLICE_FLOW)/cts.tcl $(SLICE_FLOW)/macro_tap.tcl $(SLICE_SDC)
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/cts.tcl 2>&1 | tee $(SLICE_BUILD)/logs/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/grt.odb: $(SLICE_BUILD)/cts.odb $(SLICE_FLOW)/global_route.tcl $(SLICE_SDC)
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/global_route.tcl 2>&1 | tee $(SLICE_BUILD)/logs/global_route.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb $(SLICE_FLOW)/detail_route.tcl
+	$(SLICE_OPENROAD_ROUTE) $(SLICE_FLOW)/detail_route.tcl 2>&1 \
+	  | tee $(SLICE_BUILD)/logs/detail_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb $(SLICE_FLOW)/hold_eco.tcl
+	$(SLICE_OPENROAD_ROUTE) $(SLICE_FLOW)/hold_eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/hold_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/final.tcl
+	$(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
+
+# every path whole, because the kit's .lyt finds LEF files relative to the DEF
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/stream.py
+	klayout -zz -r $(SLICE_FLOW)/stream.py -rd def_file=$(SLICE_BUILD)/final.def -rd out_file=$@ -rd top=mce_slice \
+	  -rd tech_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  -rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SLICE_SRAM_LEF)" \
+	  -rd gds="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(SLICE_SRAM_GDS)" 2>&1 | tee $(SLICE_BUILD)/logs/stream.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# routed timing, macro tap and a layout picture
+slice-route-reports: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/final_reports.tcl $(SLICE_FLOW)/macro_tap.tcl
+	QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) $(SLICE_FLOW)/final_reports.tcl 2>&1 | tee $(SLICE_BUILD)/logs/final_reports.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	convert $(SLICE_BUILD)/images/final.png -colors 64 PNG8:$(SLICE_BUILD)/images/final_small.png
+
+slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)
+	signoff run signoff/mce_slice.toml -j $(SLICE_ROUTE_THREADS) --out $(BUILD)/signoff/mce_slice
+
 slice-checks: $(SLICE_BUILD)/place.odb
 	scripts/check_floorplan.py $(SLICE_BUILD)/place.odb $(SLICE_CHECKS)
 	for mode in func shift mbist; do \
@@ -59,7 +104,6 @@ slice-ci:
 	$(MAKE) --no-print-directory slice-checks
 	$(MAKE) --no-print-directory slice-early
 
-SLICE_VIEWS := $(SLICE_BUILD)/views/mce_slice.lef $(foreach corner,slow fast typ,$(SLICE_BUILD)/views/mce_slice_$(corner).lib)
 slice-views: $(SLICE_VIEWS)
 
 # Each corner is written in its own session, because with several loaded the fast view takes the slow corner's
