@@ -45,8 +45,10 @@ covers it. A row whose cover is marked open has no test in place yet.
      - high
      - The test-mode bypass mux sits after the last register of every reset
        path, at each slice's reset too.
-     - open: scan shift simulation through every chain on the final
-       netlists
+     - the scan shift simulation through all 18 chains with an alternating
+       pattern (Gauze-MCE own checks), passed on the routed slice netlist
+       with the top's clock-tree netlist; the run on the final top netlist
+       is open
    * - 5
      - A zero correlation (a kernel outside the previous field) makes the
        CORDIC return about 100 degrees.
@@ -85,14 +87,18 @@ covers it. A row whose cover is marked open has no test in place yet.
      - high
      - The macro clocks are tapped at least 0.8 ns early, and delay cells
        cover the rest.
-     - open: the slice's clock tree run and its hold report at both corners
+     - slice run 4 (the tap leads the mean register arrival by 1.0 ns at
+       the slow corner and 0.43 ns at the fast one, leaving +0.50 and
+       +0.23 ns of hold at the macro inputs) and the slice's sign-off timing
+       at both corners
    * - 10
      - The clock trunk through a cell-free channel has a slew of about
        0.55 ns at the mux.
      - medium
      - The channel may hold repeaters and clock buffers, and the clock inputs
        run up it on TopMetal1.
-     - open: clock slew at every clock tree pin on the final layout
+     - sign-off's clock-pin slew of the top on the final layout (open
+       until the top's sign-off run); the slice reads 66 ps
    * - 11
      - The divider was reset by the core reset, so a core reset stopped
        axi_clk_out and froze the AXI master.

@@ -6,6 +6,49 @@ synth = "build/mce_top/synth/1_synth.v"
 odb = "build/mce_top/final.odb"
 gds = "build/mce_top/final.gds"
 
+[power]
+# feed points at both ends of every TopMetal2 strap, 5 um inside the die edge
+sources.VDD = [
+  ["TopMetal2", 5.0, 43.78], ["TopMetal2", 4351.96, 43.78], ["TopMetal2", 5.0, 103.78], ["TopMetal2", 4351.96, 103.78],
+  ["TopMetal2", 5.0, 163.78], ["TopMetal2", 4351.96, 163.78], ["TopMetal2", 5.0, 223.78], ["TopMetal2", 4351.96, 223.78],
+  ["TopMetal2", 5.0, 283.78], ["TopMetal2", 4351.96, 283.78], ["TopMetal2", 5.0, 343.78], ["TopMetal2", 4351.96, 343.78],
+  ["TopMetal2", 5.0, 403.78], ["TopMetal2", 4351.96, 403.78], ["TopMetal2", 5.0, 463.78], ["TopMetal2", 4351.96, 463.78],
+  ["TopMetal2", 5.0, 523.78], ["TopMetal2", 4351.96, 523.78], ["TopMetal2", 5.0, 583.78], ["TopMetal2", 4351.96, 583.78],
+  ["TopMetal2", 5.0, 643.78], ["TopMetal2", 4351.96, 643.78], ["TopMetal2", 5.0, 703.78], ["TopMetal2", 4351.96, 703.78],
+  ["TopMetal2", 5.0, 763.78], ["TopMetal2", 4351.96, 763.78], ["TopMetal2", 5.0, 823.78], ["TopMetal2", 4351.96, 823.78],
+  ["TopMetal2", 5.0, 883.78], ["TopMetal2", 4351.96, 883.78], ["TopMetal2", 5.0, 943.78], ["TopMetal2", 4351.96, 943.78],
+  ["TopMetal2", 5.0, 1003.78], ["TopMetal2", 4351.96, 1003.78], ["TopMetal2", 5.0, 1063.78], ["TopMetal2", 4351.96, 1063.78],
+  ["TopMetal2", 5.0, 1123.78], ["TopMetal2", 4351.96, 1123.78], ["TopMetal2", 5.0, 1183.78], ["TopMetal2", 4351.96, 1183.78],
+  ["TopMetal2", 5.0, 1243.78], ["TopMetal2", 4351.96, 1243.78], ["TopMetal2", 5.0, 1303.78], ["TopMetal2", 4351.96, 1303.78],
+  ["TopMetal2", 5.0, 1363.78], ["TopMetal2", 4351.96, 1363.78], ["TopMetal2", 5.0, 1423.78], ["TopMetal2", 4351.96, 1423.78],
+  ["TopMetal2", 5.0, 1483.78], ["TopMetal2", 4351.96, 1483.78], ["TopMetal2", 5.0, 1543.78], ["TopMetal2", 4351.96, 1543.78],
+  ["TopMetal2", 5.0, 1603.78], ["TopMetal2", 4351.96, 1603.78], ["TopMetal2", 5.0, 1663.78], ["TopMetal2", 4351.96, 1663.78],
+  ["TopMetal2", 5.0, 1723.78], ["TopMetal2", 4351.96, 1723.78], ["TopMetal2", 5.0, 1783.78], ["TopMetal2", 4351.96, 1783.78],
+  ["TopMetal2", 5.0, 1843.78], ["TopMetal2", 4351.96, 1843.78], ["TopMetal2", 5.0, 1903.78], ["TopMetal2", 4351.96, 1903.78],
+  ["TopMetal2", 5.0, 1963.78], ["TopMetal2", 4351.96, 1963.78], ["TopMetal2", 5.0, 2023.78], ["TopMetal2", 4351.96, 2023.78],
+  ["TopMetal2", 5.0, 2083.78], ["TopMetal2", 4351.96, 2083.78],
+]
+sources.VSS = [
+  ["TopMetal2", 5.0, 13.78], ["TopMetal2", 4351.96, 13.78], ["TopMetal2", 5.0, 73.78], ["TopMetal2", 4351.96, 73.78],
+  ["TopMetal2", 5.0, 133.78], ["TopMetal2", 4351.96, 133.78], ["TopMetal2", 5.0, 193.78], ["TopMetal2", 4351.96, 193.78],
+  ["TopMetal2", 5.0, 253.78], ["TopMetal2", 4351.96, 253.78], ["TopMetal2", 5.0, 313.78], ["TopMetal2", 4351.96, 313.78],
+  ["TopMetal2", 5.0, 373.78], ["TopMetal2", 4351.96, 373.78], ["TopMetal2", 5.0, 433.78], ["TopMetal2", 4351.96, 433.78],
+  ["TopMetal2", 5.0, 493.78], ["TopMetal2", 4351.96, 493.78], ["TopMetal2", 5.0, 553.78], ["TopMetal2", 4351.96, 553.78],
+  ["TopMetal2", 5.0, 613.78], ["TopMetal2", 4351.96, 613.78], ["TopMetal2", 5.0, 673.78], ["TopMetal2", 4351.96, 673.78],
+  ["TopMetal2", 5.0, 733.78], ["TopMetal2", 4351.96, 733.78], ["TopMetal2", 5.0, 793.78], ["TopMetal2", 4351.96, 793.78],
+  ["TopMetal2", 5.0, 853.78], ["TopMetal2", 4351.96, 853.78], ["TopMetal2", 5.0, 913.78], ["TopMetal2", 4351.96, 913.78],
+  ["TopMetal2", 5.0, 973.78], ["TopMetal2", 4351.96, 973.78], ["TopMetal2", 5.0, 1033.78], ["TopMetal2", 4351.96, 1033.78],
+  ["TopMetal2", 5.0, 1093.78], ["TopMetal2", 4351.96, 1093.78], ["TopMetal2", 5.0, 1153.78], ["TopMetal2", 4351.96, 1153.78],
+  ["TopMetal2", 5.0, 1213.78], ["TopMetal2", 4351.96, 1213.78], ["TopMetal2", 5.0, 1273.78], ["TopMetal2", 4351.96, 1273.78],
+  ["TopMetal2", 5.0, 1333.78], ["TopMetal2", 4351.96, 1333.78], ["TopMetal2", 5.0, 1393.78], ["TopMetal2", 4351.96, 1393.78],
+  ["TopMetal2", 5.0, 1453.78], ["TopMetal2", 4351.96, 1453.78], ["TopMetal2", 5.0, 1513.78], ["TopMetal2", 4351.96, 1513.78],
+  ["TopMetal2", 5.0, 1573.78], ["TopMetal2", 4351.96, 1573.78], ["TopMetal2", 5.0, 1633.78], ["TopMetal2", 4351.96, 1633.78],
+  ["TopMetal2", 5.0, 1693.78], ["TopMetal2", 4351.96, 1693.78], ["TopMetal2", 5.0, 1753.78], ["TopMetal2", 4351.96, 1753.78],
+  ["TopMetal2", 5.0, 1813.78], ["TopMetal2", 4351.96, 1813.78], ["TopMetal2", 5.0, 1873.78], ["TopMetal2", 4351.96, 1873.78],
+  ["TopMetal2", 5.0, 1933.78], ["TopMetal2", 4351.96, 1933.78], ["TopMetal2", 5.0, 1993.78], ["TopMetal2", 4351.96, 1993.78],
+  ["TopMetal2", 5.0, 2053.78], ["TopMetal2", 4351.96, 2053.78], ["TopMetal2", 5.0, 2113.78], ["TopMetal2", 4351.96, 2113.78],
+]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]

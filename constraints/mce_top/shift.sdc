@@ -30,9 +30,16 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $scan_outputs
 set held_inputs [get_ports {in_valid in_first in_last in_data[*] s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 20.0 $held_inputs
 set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 $held_inputs
-set strobed_outputs [get_ports {out_valid out_first out_data[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*] axi_clk_out}]
+set strobed_outputs [get_ports {out_valid out_first out_data[*] s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
 set_output_delay {*}[at_mean_arrival scan_clk] -max 20.0 $strobed_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 $strobed_outputs
+
+# axi_clk_out
+# While shifting, axi_clk_out carries scan_clk through the AXI clock gate, whose test enable is on. The tester strobes
+# it with the other outputs, 20 ns before the next rising edge, where it must read low, so both edges of scan_clk are
+# timed to the pin as data against that strobe.
+set_output_delay {*}[at_mean_arrival scan_clk] -max 20.0 [get_ports axi_clk_out]
+set_output_delay {*}[at_mean_arrival scan_clk] -min 0.0 [get_ports axi_clk_out]
 
 # resets
 set reset_pins [get_ports {core_rst_n axi_aresetn}]

@@ -3,15 +3,21 @@ set build $::env(TOP_BUILD)
 set views $::env(SLICE_VIEWS)
 file mkdir $build/reports
 
-proc read_views {} {
-  global platform views
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $views/mce_slice_slow.lib
+# Liberty by corner, with the slice's own view at each
+set corner_libs {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+
+proc read_views {{corners slow}} {
+  global platform views corner_libs
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $corner_libs $corner].lib
+    read_liberty -corner $corner $views/mce_slice_$corner.lib
+  }
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {corners slow}} {
   global build
-  read_views
+  read_views $corners
   read_db $build/$stage.odb
   source $::platform/setRC.tcl
 }
@@ -87,4 +93,68 @@ proc insert_port_buffer {port master_name} {
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   return $buffer
+}
+
+# the slice's clock insertion delay from its Liberty view, rise and fall
+proc slice_insertion {corner} {
+  set text [exec cat $::views/mce_slice_$corner.lib]
+  if {![regexp {max_clock_tree_path;?\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      [regsub -all {\s*:\s*} $text {}] -> rise fall]} {
+    error "no max_clock_tree_path on the slice clock pin in mce_slice_$corner.lib"
+  }
+  list $rise $fall
+}
+
+# clock arrival at the top's registers, the slices' clock pins and axi_clk_out, by corner
+proc report_clock_balance {file} {
+  set corners [sta::scenes]
+  set latencies [::clock_arrival::latencies {}]
+  set out [open $file w]
+  foreach clock {core_clk axi_clk} {
+    if {![dict exists $latencies $clock]} { error "no register latency found for $clock" }
+    foreach corner $corners {
+      set flops {}
+      set slices {}
+      dict for {pin times} [dict get $latencies $clock] {
+        if {![dict exists $times $corner]} continue
+        set time [expr {[dict get $times $corner] * 1e9}]
+        if {[[[$pin instance] cell] name] eq "mce_slice"} {
+          lappend slices [list [get_full_name $pin] $time]
+        } else {
+          lappend flops $time
+        }
+      }
+      if {![llength $flops]} { error "no $clock register at corner $corner" }
+      set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+      puts $out [format "%-8s %-5s registers %4d  mean %.3f  min %.3f  max %.3f ns" $clock $corner [llength $flops] \
+        $mean [tcl::mathfunc::min {*}$flops] [tcl::mathfunc::max {*}$flops]]
+      lassign [slice_insertion $corner] rise fall
+      foreach entry [lsort -index 0 $slices] {
+        lassign $entry pin time
+        puts $out [format "%-8s %-5s %-14s pin %.3f  + insertion %.3f = %.3f ns, %+.3f ns from the registers' mean" \
+          $clock $corner $pin $time $rise [expr {$time + $rise}] [expr {$time + $rise - $mean}]]
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# worst setup and hold slack and total negative slack, by corner
+proc report_stage_timing {stage} {
+  set file $::build/reports/${stage}_timing.txt
+  set out [open $file w]
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      puts $out [format "%-5s %-5s wns %8.3f  tns %9.3f ns" $name $check $worst $total]
+    }
+  }
+  close $out
+  report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::build/reports/${stage}_setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::build/reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::build/reports/${stage}_setup.rpt
+  puts [exec cat $file]
 }

@@ -71,3 +71,53 @@ top-ci:
 	$(MAKE) --no-print-directory top-checks
 	$(MAKE) --no-print-directory top-timing
 	$(MAKE) --no-print-directory top-early
+
+# clock tree, routing and layout
+.PHONY: top-cts top-route top-final top-gds top-final-checks top-final-picture
+
+top-cts: $(TOP_BUILD)/cts.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+
+# hold is repaired one corner a session: fast, then slow
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/hold.tcl $(TOP_FLOW)/common.tcl $(TOP_SDC)
+	$(TOP_NEEDS_VIEWS)
+	$(TOP_SESSION) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts.log; test $${PIPESTATUS[0]} -eq 0
+	TOP_HOLD_CORNER=fast TOP_HOLD_FROM=cts_setup TOP_HOLD_TO=cts_hold_fast $(TOP_SESSION) $(TOP_FLOW)/hold.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/hold_fast.log; test $${PIPESTATUS[0]} -eq 0
+	TOP_HOLD_CORNER=slow TOP_HOLD_FROM=cts_hold_fast TOP_HOLD_TO=cts_hold_slow $(TOP_SESSION) $(TOP_FLOW)/hold.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/hold_slow.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(TOP_BUILD)/cts_hold_slow.odb $@
+	$(TOP_SESSION) $(TOP_FLOW)/cts_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts_report.log; test $${PIPESTATUS[0]} -eq 0
+
+ROUTE_THREADS ?= 8
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_SESSION) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+	$(TOP_SESSION) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
+
+# stream with the cells' and the slices' layouts merged
+TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SLICE_GDS = $(BUILD)/mce_slice/final.gds
+# cells of the kit's SRAM that are empty in its own layout
+TOP_KIT_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb
+	test -f $(TOP_SLICE_GDS) || { echo "missing slice layout $(TOP_SLICE_GDS)"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/sg13g2.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --map-files $(TOP_PLATFORM)/sg13g2.map \
+	  --lef-files $(TOP_PLATFORM)/lef/sg13g2_tech.lef $(TOP_PLATFORM)/lef/sg13g2_stdcell.lef $(TOP_SLICE_VIEWS)/mce_slice.lef
+	GDS_ALLOW_EMPTY='$(TOP_KIT_EMPTY_CELLS)' klayout -zz -rd design_name=mce_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd in_files="$(TOP_PLATFORM)/gds/sg13g2_stdcell.gds $(TOP_SLICE_GDS)" -rd seal_file="" \
+	  -rd out_file=$(TOP_BUILD)/final_partial.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map=$(TOP_PLATFORM)/sg13g2.map \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+	mv $(TOP_BUILD)/final_partial.gds $@
+
+top-final-checks: $(TOP_BUILD)/final.odb
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TOP_BUILD)/final.def $(addprefix --lef ,$(TOP_LEFS))
+	$(PYTHON_EXE) scripts/check_channel.py $(TOP_BUILD)/final.def $(addprefix --lef ,$(TOP_LEFS))
+
+top-final-picture: $(TOP_BUILD)/final.odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(TOP_FLOW)/picture.py -rd def_file=$(CURDIR)/$(TOP_BUILD)/final.def \
+	  -rd slice_lef=$(TOP_SLICE_VIEWS)/mce_slice.lef -rd out=$(TOP_BUILD)/final.png -rd width=1600

@@ -1,0 +1,10 @@
+source flow/mce_top/common.tcl
+read_stage cts {slow fast}
+set ::clock_tree_built 1
+read_sdc constraints/mce_top/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_def $build/cts.def
+report_cell_counts $build/reports/cts_cells.txt
+report_clock_balance $build/reports/cts_balance.txt
+report_stage_timing cts
