@@ -50,6 +50,9 @@ started over AXI4-Lite with the stream disabled (interface, Register map).
 Hand-off views
 --------------
 
-``make views`` writes the GDS, LEF, Liberty (slow, typical and fast), the
-flat netlist, SPEF and SDC of both levels, and the slices' port budgets and
-pin orders, into ``build/views/``.
+``make views`` collects the hand-off views of the built layouts into
+``build/views/``: the GDS, netlist and SPEF of both levels, the slice's LEF
+and its slow, typical and fast Liberty, and the SDC of each level by mode.
+The slice's port budgets stand in ``signoff/mce_slice.toml`` and
+``constraints/mce_slice/interface.sdc``. The top's own LEF and Liberty and a
+written pin order of each level are not produced yet.

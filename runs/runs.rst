@@ -19,6 +19,15 @@ that the run did not measure the figure.
      - DRC
      - cell area (um2)
      - record
+   * - mce_slice 0
+     - trial synthesis at kernel lengths 8 and 16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mce_slice_0_kernel_length.rst
    * - mce_slice 1
      - grid on a stand-in
      - -
@@ -46,6 +55,33 @@ that the run did not measure the figure.
      - -
      - 425,718
      - mce_slice_3_placed_timing.rst
+   * - mce_slice 4
+     - clock tree, routing, first sign-off run
+     - +0.447 (sign-off)
+     - 0
+     - -0.0056 (fast, vin_addr); slew over the macro limit on two pins
+     - 0
+     - 0
+     - -
+     - mce_slice_4_clock_tree_and_route.rst
+   * - mce_slice 5
+     - larger repair margins at global route
+     - -
+     - -
+     - -0.0057 (fast)
+     - 0
+     - 0
+     - -
+     - mce_slice_5_repair_margins.rst
+   * - mce_slice 6
+     - slew and hold repair on the routed database; SIGNOFF PASS
+     - +0.447 (sign-off)
+     - 0
+     - +0.034 (fast)
+     - 0
+     - 0
+     - 464,156
+     - mce_slice_6_hold_eco.rst
    * - mce_top 1
      - floorplan and register groups on a stand-in
      - -
@@ -64,3 +100,12 @@ that the run did not measure the figure.
      - -
      - 78,320
      - mce_top_2_placement.rst
+   * - mce_top 3
+     - clock tree, routing, merged GDS, sign-off run
+     - +0.718 (func, sign-off)
+     - 0
+     - +0.023 (fast)
+     - 80 (global route, channel mouths)
+     - 0 (router)
+     - 115,960
+     - mce_top_3_clock_tree_and_route.rst

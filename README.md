@@ -11,32 +11,43 @@ distributor, sequencer, collector, AXI4-Lite register file, MBIST controller
 and clocking; it instantiates four hardened `mce_slice` partitions with three
 two-port 512x32 SRAMs each.
 
-![Placed top: four slices around the spine](runs/mce_top_2_placement.png)
+![Routed top: four slices around the spine](runs/mce_top_3_final_small.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at the
-full size and the core clock of 8.68 ns. Clock trees, routing, GDS and the
-sign-off runs are the next work. The open items stand in `signoff/pending`
-and `tb/pending`.
+**Status: not signed off.** The slice gives SIGNOFF PASS (run 6 of the
+slice, recorded in `runs/signoff.csv`). The top is routed, and its sign-off
+run leaves antenna (four output-buffer nets) and one diode pin's slew open;
+its DRC and the project's own checks on the final layout of both levels are
+listed in `signoff/pending` where they are not met. The RTL is not frozen
+yet.
 
 ## Targets and results
 
-Figures at placement are estimates: ideal clocks, placement parasitics, slow
-corner only. Each figure names the run that gave it (records in `runs/`).
+Figures come from the sign-off command's runs on the routed databases of
+commit 86d0f3f and later (slice run 6, top run 3; records in `runs/`),
+unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
+views.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup at the slow corner | 8.68 ns, WNS >= 0 | slice WNS -0.12 ns, top +0.56 ns at placement | mce_slice 3, mce_top 2 |
+| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.447 ns, top +0.718 ns (func, mbist) | slice 6, top 3 |
+| hold, slow and fast corners | slack >= 0 | slice +0.034 ns, top +0.023 ns | slice 6, top 3 |
+| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +1.440 ns, hold +0.030 ns | top 3 |
 | throughput | 8,192 cycles a tile | 8,192 | testbench workload |
 | latency, last emission, gap-free | 60 cycles | 50 (slice 46, top 4) | testbench workload |
 | MBIST March C- over 12 macros | 8,000 cycles | 5,144 | testbench mbist |
-| slice utilization | 52% | 47.4% at placement, before tree and repair | mce_slice 3 |
-| channel between slices | 40 um | 39.84 um | mce_top 2 |
-| scan chains | 1,000 flops, none across a partition | slice 4 x about 630, top 466 and 404 | mce_slice 3, mce_top 2 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 violations | mce_top 2 |
-| static IR drop | 1.5% a level, 3% in all | not measured yet | |
-| flat timing, three modes, extracted | no negative slack | not run yet | |
-| slice size | about 17,000 cells | 26,400 cells without buffers (32,570 with) | mce_slice 3 |
-| top's own logic | about 11,000 cells | 1,670 | mce_top 2 |
+| slice utilization | 52% | 49.3% | slice 6 |
+| channel between slices | 40 um | 39.84 um, no logic | top 3 |
+| scan chains | 1,000 flops, none across a partition | slice 4 x about 630, top 466 and 404 | CI placement, top 2 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 3 |
+| static IR drop | 1.5% a level, 3% in all | slice 0.088%, top 0.25% | slice 6, top 3 |
+| flat timing, three modes, extracted | no negative slack | see `signoff/pending` | own check |
+| slice size | about 17,000 cells | 26,394 cells without buffers (32,570 with) | slice 6 |
+| top's own logic | about 11,000 cells | 1,670 | top 2 |
+
+The slice's routed database was synthesized from the RTL before the SRAM
+wrapper was given `keep_hierarchy`; the sign-off command's RTL comparison
+passes between that layout and the current RTL. A rebuild from this commit
+gives the wrapper's registers apart.
 
 ## Building and testing
 
