@@ -46,9 +46,7 @@ covers it. A row whose cover is marked open has no test in place yet.
      - The test-mode bypass mux sits after the last register of every reset
        path, at each slice's reset too.
      - the scan shift simulation through all 18 chains with an alternating
-       pattern (Gauze-MCE own checks), passed on the routed slice netlist
-       with the top's clock-tree netlist; the run on the final top netlist
-       is open
+       pattern (own checks), passed on the final netlists of both levels
    * - 5
      - A zero correlation (a kernel outside the previous field) makes the
        CORDIC return about 100 degrees.
@@ -97,8 +95,8 @@ covers it. A row whose cover is marked open has no test in place yet.
      - medium
      - The channel may hold repeaters and clock buffers, and the clock inputs
        run up it on TopMetal1.
-     - sign-off's clock-pin slew of the top on the final layout (open
-       until the top's sign-off run); the slice reads 66 ps
+     - sign-off's clock-pin slew on the final layouts: 45.5 ps at the top
+       (top run 3) and 66 ps in the slice (slice run 6)
    * - 11
      - The divider was reset by the core reset, so a core reset stopped
        axi_clk_out and froze the AXI master.
