@@ -13,18 +13,20 @@ two-port 512x32 SRAMs each.
 
 ![Routed top: four slices around the spine](runs/mce_top_3_final_small.png)
 
-**Status: not signed off.** The slice gives SIGNOFF PASS (run 6 of the
-slice, recorded in `runs/signoff.csv`). The top is routed, and its sign-off
-run leaves antenna (four output-buffer nets) and one diode pin's slew open;
-its DRC and the project's own checks on the final layout of both levels are
-listed in `signoff/pending` where they are not met. The RTL is not frozen
-yet.
+**Status: not signed off.** The slice gives SIGNOFF PASS (slice run 6,
+recorded in `runs/signoff.csv`). The top is routed and its timing passes in
+every mode and corner, but antenna (four output-buffer nets) and one diode
+pin's slew are open, and its whole run with DRC has not finished yet. Flat
+timing across both levels misses by 2 ps of setup and 22 ps of hold on the
+slice reset. The open items, with their figures, stand in `signoff/pending`.
+The RTL is not frozen yet, since the slice reset path calls for one more
+register stage.
 
 ## Targets and results
 
 Figures come from the sign-off command's runs on the routed databases of
-commit 86d0f3f and later (slice run 6, top run 3; records in `runs/`),
-unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
+slice run 6 and top run 3 (records in `runs/`), built from the flow scripts
+of commits 26d759c (slice) and ac75704 (top), unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
 views.
 
 | target | limit | measured | run |
@@ -40,7 +42,7 @@ views.
 | scan chains | 1,000 flops, none across a partition | slice 4 x about 630, top 466 and 404 | CI placement, top 2 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 3 |
 | static IR drop | 1.5% a level, 3% in all | slice 0.088%, top 0.25% | slice 6, top 3 |
-| flat timing, three modes, extracted | no negative slack | see `signoff/pending` | own check |
+| flat timing, three modes, extracted | no negative slack | setup -0.002 ns, hold -0.022 ns (slice reset) | own check |
 | slice size | about 17,000 cells | 26,394 cells without buffers (32,570 with) | slice 6 |
 | top's own logic | about 11,000 cells | 1,670 | top 2 |
 
