@@ -60,8 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, the sign-off command's lock, design, bench and
 mutation checks on both levels, the slice flow through placement with its
 floorplan and scan checks and `signoff run --early`, the slice views, and the
-top flow through placement with its own checks and early run. It takes about
-15 minutes on 8 threads.
+top flow through placement with its own checks and early run. It took 13 minutes on 8 threads from a clean clone of commit a7eafc7.
 
 Other targets: `make slice-place`, `make slice-views`, `make top-stitch`,
 and `make signoff` (not in CI) for the whole build and sign-off of both
