@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(TOP_BUILD)
 set views $::env(SLICE_VIEWS)
+# longest wire that electrical repair leaves unrepeated, in um
+set max_wire_length 400
 file mkdir $build/reports
 
 # Liberty by corner, with the slice's own view at each

@@ -10,10 +10,17 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # scan_clk straight to the root mux
 # Port buffering put a buf_1 at the scan_clk pin, which would drive the whole TopMetal1 trunk up the channel. Both clock
 # inputs reach the mux unbuffered, like clk, and the board's driver takes the trunk.
+# The flow's SDC has no scan_clk, so wire repair may have added repeaters behind that buffer as well.
 set scan_clk_buffers {}
-foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
-  set inst [$iterm getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend scan_clk_buffers [$inst getName] }
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lappend scan_clk_buffers [$inst getName]
+    lappend nets [[$inst findITerm X] getNet]
+  }
 }
 if {[llength $scan_clk_buffers]} { remove_buffers {*}$scan_clk_buffers }
 foreach port {clk scan_clk} {
@@ -210,7 +217,7 @@ report_clock_balance $build/reports/cts_balance_before_repair.txt
 # with two corners loaded the combinational axi_clk gets the slow corner's latency at the fast one too, which showed
 # 2.3 ns of hold misses at the fast corner that a session with that corner alone puts at 0.18 ns.
 # Extracted wires came out heavier than the placement estimate (Q pins at 357 fF against 300), hence the margins.
-repair_design -match_cell_footprint -slew_margin 30 -cap_margin 30
+repair_design -match_cell_footprint -slew_margin 30 -cap_margin 30 -max_wire_length $::max_wire_length
 repair_timing -setup -setup_margin 0.3 -match_cell_footprint
 detailed_placement
 check_placement -verbose

@@ -9,9 +9,12 @@ set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # hold at one corner
-# Hold is repaired with 50 ps to spare, since 30 ps was found to leave nothing at sign-off.
+# Hold is repaired with 100 ps to spare. 30 ps was found to leave nothing at sign-off, and with 50 ps top run 3
+# passed sign-off but missed hold by 22 ps in flat timing, on the stream and scan inputs: their budgets count from
+# the mean clock arrival over every register, and flat, with the slices' registers counted, that mean lies earlier
+# than at the top alone.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint
+repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 detailed_placement
 check_placement -verbose
 global_connect

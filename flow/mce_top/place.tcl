@@ -26,7 +26,12 @@ set channel_middle [expr {($channel_west + $channel_east) / 2}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 # port buffers and the ties of constant outputs, held at their pins through global placement
-buffer_ports
+# They are buf_4, not the default buf_1: an output buffer's input ends a wire from the spine, and in top run 3 the
+# Metal2 of four such wires broke the antenna ratio (924 against 200) at a buf_1's small gate.
+# scan_clk is no clock in the flow's SDC, so it is kept from port buffering and wire repair. It runs up the channel
+# on TopMetal1 to the root mux unbuffered, like clk.
+set_dont_touch [get_nets scan_clk]
+buffer_ports -buffer_cell sg13g2_buf_4
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -149,8 +154,11 @@ foreach inst [$block getInsts] {
 puts "place: $moved logic cells moved onto the spine"
 
 # electrical repair and legalization
+# Wires are repeated every 400 um at most. In top run 3 a buf_8 drove 1,960 um from the south pins to a slice's
+# scan_in, with 3.0 ns of slew at the far end and 1.1 ns of wire delay, which broke the slew limit at sign-off and
+# setup in flat timing.
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -max_wire_length $::max_wire_length
 detailed_placement
 report_design_area
 

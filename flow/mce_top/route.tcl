@@ -15,8 +15,9 @@ set spine_top [[[$block findInst u_slice1] getBBox] yMin]
 # Extracted loads came out above the placement estimate (Q pins at 311 fF against 300 with a margin of 30%), hence
 # the margins. Buffers added after the diodes left their new nets unprotected.
 estimate_parasitics -placement
-repair_design -match_cell_footprint -slew_margin 50 -cap_margin 50
+repair_design -match_cell_footprint -slew_margin 50 -cap_margin 50 -max_wire_length $::max_wire_length
 detailed_placement
+unset_dont_touch [get_nets scan_clk]
 
 # antenna diodes at the slices
 # The slice abstract states no antenna area, so the router cannot see the gates behind the slices' inputs or the
@@ -92,6 +93,12 @@ set_global_routing_layer_adjustment TopMetal1 0.0
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/route_congestion.rpt -verbose \
   -allow_congestion
 
+# antenna repair on the global routes
+# The diodes above stand where legalization put them, and the router may reach one only through a higher layer,
+# which leaves the gate bare on the lower one. In top run 3 that left four nets over the limit (worst ratio 924) and
+# in the first try of run 4 one (208).
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10 -allow_congestion
+
 # clock trunks
 # clk and scan_clk are guided up the middle of the channel on TopMetal1 from their pins to the row of the root mux, and
 # down to the mux there. The global router left them on Metal4 and Metal5 near the spine, partly over the slices.
@@ -130,8 +137,7 @@ set_thread_count $::env(ROUTE_THREADS)
 set route_options [list -output_drc $build/reports/route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
-# Antenna diodes from the router's repair are left out. After global routing its incremental router spent over ten
-# minutes in overflow iterations, and after detailed routing the rerouted guides were refused as congested (DRT-0352),
-# so the remaining violations are reported.
+# After detailed routing the router's repair is left out, because in top run 3 its rerouted guides were refused as
+# congested (DRT-0352). What remains is reported.
 check_antennas -report_file $build/reports/route_antennas.rpt
 write_stage route

@@ -85,7 +85,7 @@ foreach chain {16 17} {
 close $report
 
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -max_wire_length $::max_wire_length
 detailed_placement
 check_placement -verbose
 global_connect
