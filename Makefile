@@ -13,6 +13,7 @@ all: slice-place top-place
 include flow/mce_slice/rules.mk
 include flow/mce_top/rules.mk
 include flow/checks.mk
+include flow/views.mk
 
 # every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks; hours, so outside CI
@@ -23,9 +24,10 @@ signoff:
 	signoff run signoff/mce_top.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top
 	$(MAKE) --no-print-directory check-own
 
-# hand-off views of both levels; the top's own LEF and Liberty are not written yet
-views:
+# hand-off views of both levels
+views: top-views pin-orders port-budgets
 	mkdir -p $(BUILD)/views
+	cp $(TOP_BUILD)/views/mce_top.lef $(TOP_BUILD)/views/mce_top_*.lib $(BUILD)/views/
 	cp $(BUILD)/mce_slice/final.gds $(BUILD)/mce_slice/final.v $(BUILD)/mce_slice/final.spef $(BUILD)/views/
 	cp $(BUILD)/mce_slice/views/mce_slice.lef $(BUILD)/mce_slice/views/mce_slice_*.lib $(BUILD)/views/
 	cp $(BUILD)/mce_top/final.gds $(BUILD)/views/mce_top.gds

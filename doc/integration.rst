@@ -51,8 +51,7 @@ Hand-off views
 --------------
 
 ``make views`` collects the hand-off views of the built layouts into
-``build/views/``: the GDS, netlist and SPEF of both levels, the slice's LEF
-and its slow, typical and fast Liberty, and the SDC of each level by mode.
-The slice's port budgets stand in ``signoff/mce_slice.toml`` and
-``constraints/mce_slice/interface.sdc``. The top's own LEF and Liberty and a
-written pin order of each level are not produced yet.
+``build/views/``: the GDS, netlist, SPEF, LEF and slow, typical and fast
+Liberty of both levels, the SDC of each level by mode, and the pin order and
+port budgets of each level as tables. The Gauze-MCE hand-off views document
+lists every file with the make target that writes it.
