@@ -1,12 +1,13 @@
 Own sign-off checks
 ===================
 
-The sign-off command judges the slice and the top each on its own. Four
+The sign-off command judges the slice and the top each on its own. Five
 short scripts cover the rest: flat timing across both levels, a scan shift
-through every chain, a four-state simulation of the resets, and the split of
-the static IR-drop limit between the levels. They read the final layouts as
-the sign-off run of each level exports and extracts them, and ``make
-check-own`` runs all four. A check that cannot run fails, whether a file is
+through every chain, a four-state simulation of the resets, the split of
+the static IR-drop limit between the levels, and a strict antenna check of
+the top's layout. They read the final layouts as the sign-off run of each
+level exports and extracts them, or the top's GDS, and ``make check-own``
+runs all five. A check that cannot run fails, whether a file is
 missing, a tool stops or times out, or a report cannot be read.
 
 .. list-table::
@@ -27,6 +28,9 @@ missing, a tool stops or times out, or a report cannot be read.
    * - ``check-ir-split``
      - ``scripts/ir_split.py``
      - ``report.json`` of both sign-off runs
+   * - ``check-strict-antenna``
+     - ``scripts/strict_antenna.py``
+     - the top's GDS (``CHECK_TOP_GDS``, default ``build/mce_top/final.gds``)
    * - ``check-own``
      - all of the above
      -
@@ -155,6 +159,24 @@ every rail. Each level must be at most 1.5% and the sum at most 3%. The
 check fails on a missing file, a missing or non-numeric figure, and a figure
 over its share.
 
+Strict antenna
+--------------
+
+The slice abstract carries no antenna areas, so the router cannot see the
+gates behind the slice pins, and the top protects them with diodes of its
+own. The kit's antenna deck credits a diode to a gate wherever the two share
+a net, even where they meet only on a higher metal, and then passes a gate
+that is bare at the layer under test. The script writes a copy of the kit's
+deck, at run time and into the output folder, in which a diode counts only
+where it is joined to the gate at the layer being checked, and runs it in
+KLayout on the whole merged layout. Every marker is listed with its rule,
+its place and the largest cumulative ratio on its net.
+
+The check fails on any marker, on a kit deck that does not hold the three
+lines that the copy changes, on a missing layout, deck or KLayout, on a run
+that stops or runs past 90 minutes, and on a report that cannot be read or
+holds no cumulative-ratio rule.
+
 Failure on bad inputs
 ---------------------
 
@@ -197,3 +219,7 @@ same databases, or small report files written for the purpose.
    * - IR-drop split
      - a report without ``ir_drop_pct``
      - fails, no figure
+   * - strict antenna
+     - the merged layout of top run 3
+     - fails, 48 markers on four output-buffer nets, worst cumulative
+       ratio 924.9
