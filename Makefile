@@ -22,6 +22,7 @@ signoff:
 	$(MAKE) --no-print-directory slice-signoff
 	$(MAKE) --no-print-directory top-gds
 	signoff run signoff/mce_top.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top
+	$(MAKE) --no-print-directory slice-final-checks top-final-checks
 	$(MAKE) --no-print-directory check-own
 
 # hand-off views of both levels

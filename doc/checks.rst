@@ -177,6 +177,36 @@ lines that the copy changes, on a missing layout, deck or KLayout, on a run
 that stops or runs past 90 minutes, and on a report that cannot be read or
 holds no cumulative-ratio rule.
 
+Layout checks
+-------------
+
+Three more scripts hold the layouts to the floorplan. ``make signoff`` runs
+them on the final databases through ``slice-final-checks`` and
+``top-final-checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - rule
+   * - ``scripts/check_floorplan.py``
+     - slice utilization, standard cells and macros over the core, between
+       50% and 54% against the target of 52%; four chains of at most 1,000
+       flops, every scan flop on one, none ending on a synchronizer; at
+       placement also the macro row, halos, pin edges and routing layers
+   * - ``scripts/check_channel.py``
+     - the channel between the slices at most 40 um wide and free of logic
+   * - ``scripts/check_tm2_spacing.py``
+     - 5 um between TopMetal2 shapes where one is wider than 5 um and they
+       run side by side for more than 50 um (TM2.bR), straps and rings
+       included
+
+The runs that saw each of them fail on a bad input are recorded with slice
+run 3 and top runs 1 and 2. No SDC of either level sets a slew limit on the
+clock paths, so no separate clock-slew check runs. The sign-off command's
+electrical check holds every pin, clock pins included, to its Liberty limit
+in every mode and corner.
+
 Failure on bad inputs
 ---------------------
 

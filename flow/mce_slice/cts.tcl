@@ -79,7 +79,8 @@ dict for {macro pins} $macro_clock_pins {
 set spine [repeaters $trunk [list $root_x $root_y] [list $root_x $row_y] 400 macro_clock_spine]
 
 dict for {macro pins} $macro_clock_pins {
-  set wrapper [lindex [split [$macro getName] .] 0]
+  # Names hold no hierarchy divider, because the SPEF reader would take the part before it for an instance.
+  set wrapper [lindex [split [$macro getName] ./] 0]
   set x 0.0
   foreach pin $pins {
     set box [$pin getBBox]

@@ -42,13 +42,14 @@ report_cells $block "buffers removed"
 # site grid. The height comes from 52% utilization, counted as cells and macros over the core on the final
 # placement. Scan replacement adds the scan twins' extra area. Placement repair brings back part of the buffers
 # that synthesis had, and the clock tree, timing repair, port buffers and the delay cells for the SRAM input hold
-# add the rest, about 25% over the buffer-free netlist with scan, so
-#   core height = (3 x 150,650 um2 + (logic + scan) x 1.25) / 0.52 / 2,100 um
-# With 369,000 um2 of logic and 35,000 um2 of scan, that is 232 rows or 877 um.
+# add the rest. Slice run 6 ended at 464,156 um2 of cells for 408,492 um2 of buffer-free logic with scan, 13.6% over
+# it, and at 49.3% on a core sized with 25%, so
+#   core height = (3 x 150,650 um2 + (logic + scan) x 1.13) / 0.52 / 2,100 um
+# With 374,000 um2 of logic and 37,000 um2 of scan, that is 222 rows or 839 um.
 # The core starts one row above the die's south edge, so that the rails and straps that end on the core edge stay
 # inside the die, while the macros sit flush with the die edge.
 set utilization 0.52
-set growth 1.25
+set growth 1.13
 set gap 14.4
 set edge 7.2
 set side_margin 4.8

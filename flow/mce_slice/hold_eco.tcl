@@ -16,13 +16,15 @@ foreach corner $corners {
 
 # Slew and hold repaired on global-route parasitics came out worse on the routed wires (a macro address pin 23 ps
 # over its slew limit, input hold 90 ps short of its margin), so both are repaired once more on the extracted
-# layout. Only the new and resized cells move, and only their nets are routed again.
+# layout. Only the new and resized cells move, and only their nets are routed again. The slew margin is 25%,
+# because sign-off's slow corner takes the extracted capacitance times 1.12, and with 10% slice run 8 left a
+# macro address pin at 0.611 ns against its 0.595 ns limit.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 repair_timing -hold -hold_margin 0.05
 
 set changed {}

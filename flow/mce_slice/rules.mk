@@ -24,7 +24,7 @@ SLICE_CHECKS := --utilization 40:52 --halo 14.4,0,14.4,10 \
   --chains 4 --chain-max 1000 --chain-aim 850 --synchronizer '*sync*'
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-checks slice-early slice-ci slice-views slice-reports \
-  slice-cts slice-route slice-final slice-gds slice-route-reports slice-signoff
+  slice-cts slice-route slice-final slice-gds slice-route-reports slice-signoff slice-final-checks
 
 slice-synth: $(SLICE_BUILD)/synth/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -103,6 +103,11 @@ slice-ci:
 	$(MAKE) --no-print-directory slice-place
 	$(MAKE) --no-print-directory slice-checks
 	$(MAKE) --no-print-directory slice-early
+
+# the final slice against its utilization target of 52%, and its chains
+slice-final-checks: $(SLICE_BUILD)/final.odb
+	scripts/check_floorplan.py $(SLICE_BUILD)/final.odb --utilization 50:54 \
+	  --chains 4 --chain-max 1000 --chain-aim 850 --synchronizer '*sync*'
 
 slice-views: $(SLICE_VIEWS)
 
