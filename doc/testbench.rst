@@ -35,6 +35,30 @@ expect, a missing beat or a beat while none is expected is an error. After a
 cut tile, the beats seen must be a prefix of that tile's expected beats, and
 the comparison starts again at the next tile's first beat.
 
+Rounding tile
+~~~~~~~~~~~~~
+
+The extreme run ends with a tile that no case file holds. Its first emission
+is the voxel (I 1, Q 0) at every position, so the reference is the unit
+voxel. In the second emission all 16 voxels of a kernel are one voxel ``x``
+near radius 24,000, whose correlation ``16x`` with the unit reference has
+exactly the kernel's chosen angle. Every later voxel is zero, so those
+kernels are passed by the zero rule and add nothing. The output of each
+position is therefore ``(256 + d + 128) >>> 8`` for I and ``(d + 128) >>> 8``
+for Q, where ``d`` is the increment of ``x`` turned back by the angle. The
+testbench computes the angle, cosine, sine and rounding with its own
+functions, which follow the arithmetic of the specification step by step.
+
+The angles are chosen where the evaluator is most sensitive to a small error
+in its last Horner step. For an even reduced angle ``u``, the margin is the
+distance from the exact value ``p2 * t / 8192 + D`` to the next step of ``m``,
+in units of 2^-13 of ``p``. The four reduced angles with the smallest margins
+are 8668, 3362, 14338 and 11602 (margins 30, 54, 80 and 177). Each gives eight
+angles, four on which the sine uses it and four on which the cosine does, so
+the 32 kernels of a lane cover every quadrant path once. Lane ``n`` starts
+the list at kernel ``8n``. An error of 32 units of 2^-13 at that step (bit 5
+of the sum) already changes outputs of this tile.
+
 Timing conventions
 ------------------
 
@@ -118,8 +142,11 @@ Runs
        Figures tile_cycles and latency_cycles, against their limits. This run
        gives the activity for power.
    * - gaps
-     - The gaps case (one tile with random idle cycles). Every output beat,
-       TILE_COUNT (1), ERROR (0).
+     - The gaps case (one tile with random idle cycles), with 100 more idle
+       cycles after the eighth voxel of the sixth kernel of the fourth
+       emission. STATUS read in that pause must be ``0x3``, because the open
+       kernel is still in the slices. Every output beat, TILE_COUNT (1),
+       ERROR (0).
    * - framing
      - The framing case. Malformed flags end tiles in every emission. A beat
        with both flags inside a first emission is followed by a whole tile,
@@ -132,7 +159,8 @@ Runs
      - The extreme case (zero kernels, zero reference, full scale, 90 and 180
        degrees, and angles at which bit 0 of the reduced angle decides the
        cosine or the sine, on both paths of the quadrant reduction in every
-       lane). Every output beat, TILE_COUNT, ERROR (0).
+       lane). Then the rounding tile, which the testbench builds itself.
+       Every output beat, TILE_COUNT (2), ERROR (0).
    * - mbist
      - MBIST with the stream disabled, polled to done. MBIST_STATUS shows
        running until done, then done and pass. MBIST_FAIL reads 0. Figure
@@ -155,8 +183,12 @@ Runs
        before the reset stays set and TILE_COUNT reads 0. The cut tile's
        output beats are a prefix of its expected beats and include every beat
        that entered 58 or more cycles before the reset. The clean tile then
-       starts in cycle ``r+4`` and must match. A reset of 40 cycles at the end
+       starts in cycle ``r+4`` and must match. A reset of 40 cycles then
        shows the reset view (STATUS ``0x8``, TILE_COUNT and MBIST_STATUS 0).
+       Last, a core reset of four cycles in the sixth emission of the clean
+       tile, while reference and accumulator writes are in flight. The cut
+       tile gives no output, and the clean tile that starts in cycle ``r+4``
+       must match.
    * - reset_axi
      - An AXI reset of four ``axi_clk_out`` cycles in the last emission of
        the clean tile, with a read waiting for RREADY. The handshake signals
@@ -239,6 +271,21 @@ run with ``$error`` on a violation.
        and every later one is at the same address as the one before or next
        to it, modulo 512. This holds for every transition between the six
        March C- elements.
+   * - read before write
+     - No port reads an address that neither port has written since time
+       zero. Every position is written in the first emission of a tile
+       before a later emission reads it, and BIST writes every word before
+       it reads one.
+   * - core reset
+     - In every cycle in which the slices are held in core reset, ``A_MEN``,
+       ``B_MEN``, ``A_BIST_MEN`` and ``B_BIST_MEN`` are low, because every
+       enable comes from a launch or collar register of the core domain.
+
+The slices see ``core_rst_n`` through the two-flop synchronizer and the slice
+reset register in the top, so they are held in reset in every cycle that
+follows a cycle with ``core_rst_n`` low by exactly three cycles. The
+testbench raises ``sram_model_pkg::slices_in_reset`` in those cycles, outside
+the test_mode run, and the model reads it at each clock edge.
 
 The checks arm after four consecutive cycles with all four enables low, which
 the reset of the memory wrapper provides. A netlist that starts in a random
@@ -275,6 +322,152 @@ Figures
 mbist_cycles is measured by polling over AXI4-Lite, so it can exceed the
 run's own length by up to one read, about six cycles.
 
+Mutant survivors
+----------------
+
+The sign-off command draws mutants of the RTL and runs the twelve runs on
+each of them. The bench sign-off run of this change covered both levels with
+the groups lock, design, bench, coverage and mutants, and every group passed.
+At the slice level every copy of ``mce_slice`` carries the mutant, and at the
+top level one instance does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - caught, previous run
+     - caught, this change
+   * - mce_top
+     - all
+     - 27 of 30
+     - 27 of 30
+   * - mce_top
+     - control
+     - 19 of 20
+     - 19 of 20
+   * - mce_slice
+     - all
+     - 28 of 30
+     - 29 of 30
+   * - mce_slice
+     - control
+     - 17 of 20
+     - 19 of 20
+
+The twelve runs took 5.8 s together in that run. The survivors of the
+previous run and their outcome are listed below. The top draw gave the same
+four survivors again, and the slice draw gave no new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - outcome
+   * - top: ``u_regfile.rdata_q[23]`` stuck at 0
+     - Survives. Not equivalent, but out of reach of a short run.
+   * - top: ``u_slice0.u_rotator.result_valid_q`` never reset
+     - Equivalent for every reset that holds ``rst_n`` of the slice low
+       across a clock edge.
+   * - top: ``u_slice3.u_sincos.mirrored[0]`` stuck at 0 in the cosine mux
+     - Equivalent, because the angle is always even.
+   * - top: ``u_slice0.u_cordic.g_core[0].done_q`` never reset
+     - Equivalent for every reset that holds ``rst_n`` of the slice low
+       across a clock edge.
+   * - slice: bit 5 of the sum ahead of the digit-4 row of ``horner_three``
+       stuck at 1
+     - Equivalent at every angle.
+   * - slice: ``u_acc_q.write_q`` never reset
+     - Caught by reset_core (core reset rule of the macro model, at the reset
+       in the sixth emission).
+   * - slice: the idle term other than ``~accumulator_busy`` stuck at 1
+     - Caught by gaps (STATUS reads ``0x7`` in the pause).
+   * - slice: ``~read_first`` stuck at 1 in the read enable of ``u_acc_i``
+     - Caught by the read before write rule in workload, gaps, framing,
+       extreme, reset_core, reset_axi and reset_both.
+   * - slice: ``u_accumulator.pending_q`` stuck at 0
+     - Survives. The change is allowed by the interface document.
+
+Read data bit 23
+~~~~~~~~~~~~~~~~
+
+Bit 23 is 0 in ID (``0x4D434501``), KERNEL and every status and error
+register, so only TILE_COUNT can set it. That takes 2^23 = 8,388,608
+complete tiles after a core reset, or about 6.9 x 10^10 core cycles (10
+minutes of the chip at 115.2 MHz). No run of the bench can reach it.
+
+Resets that miss one flop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``result_valid_q`` of the rotator takes ``product_valid_q``, and ``done_q``
+of the CORDIC core takes ``running_q`` and the step count. Both sources are
+reset to 0, so at the first clock edge inside a reset the mutated flop loads
+0 and holds it like the design's. The slice reset comes from a register of
+the top, so it is low across at least one edge (four at the minimum length).
+In test mode it comes from the pin, where a pulse between two edges has no
+outcome in the specification. A difference can only exist in the cycle
+between the assertion and the first edge. A Yosys query of the slice lists the flops that either flop reaches
+through logic alone. For ``result_valid_q`` they are ``pending_q``,
+``output_q`` and ``output_first_q`` of the accumulator, the three
+``write_q`` launch flops and ``idle_q``, all reset from ``rst_n``, so they
+hold 0 through that cycle whatever they see. For ``done_q`` they are the
+coefficient flags and ``step_q`` of the cosine and sine unit, reset from
+``rst_n``, and seven data registers loaded by ``done`` (the digits, interval
+and sign of sine and cosine, and ``coefficient_index_q``). They reach a
+register that keeps its value only while ``step_q`` runs after a ``done``.
+The reset clears ``step_q``, so the next ``done`` loads them again before
+they matter. No output port
+lies in either cone.
+
+As a check of the argument, the bench was built against the mutated netlist
+of the sign-off run with ``tb/unit/port_trace.sv``, which hashes every output
+port in every cycle. All twelve runs gave the same hash with mutants 1, 109,
+0 and 6 of the top draw as with none. A caught mutant (number 2) changed the
+hash of the workload run. A formal miter of the two slices was tried with
+abc pdr and did not finish, so this part rests on the argument and the
+simulation, not on a proof.
+
+Odd angles
+~~~~~~~~~~
+
+The CORDIC starts ``z`` at an even value and adds or subtracts each entry of
+ATAN once. Ten entries are odd, so the angle is always even, and bit 0 of the
+mirrored angle is always 0 when the cosine takes it. ``tb/unit/cordic_even.sby``
+proves with abc pdr that ``done`` never comes with an odd ``angle`` in
+``mce_cordic``, from a reset in the first cycle, with kernel sums at least
+``KERNEL_LENGTH`` cycles apart and the design's own assertions removed. It
+fails at step 16 when entry 1 of the table is changed from 4836 to 4837, and
+without the spacing assumption, where a load in the last iteration gives an
+odd angle.
+``tb/unit/sincos_survivors.py`` runs a copy of ``mce_sincos`` with the
+mutation against the design over every binary angle. Outputs differ in
+11,832 cycles, all after odd angles.
+
+Last Horner step
+~~~~~~~~~~~~~~~~
+
+Bit 5 of the sum ahead of the digit-4 row holds the final bit 5 of the last
+Horner product, and setting it adds 32 units of 2^-13 where it is 0. At
+every reduced angle where that crosses a rounding step of the result, the
+bit is already 1. ``tb/unit/sincos_survivors.py`` shows no output difference
+over all 65,536 angles, so the mutant is equivalent for any input of the
+cosine and sine unit. The rounding tile would catch the same error on bit 5
+of the initial sum, which was checked with a copy of the RTL and a case
+folder whose extreme case is all zero voxels.
+
+Accumulator pending flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pending_q`` only holds ``idle`` low for the cycle in which the last
+accumulator write of a first or middle emission is on the macro pins. With it
+held at 0, ``idle`` rises one cycle earlier, in the cycle after that write.
+The write has then been taken by the macro, so nothing is pending and the
+interface rule for ``idle`` still holds. ``bist_en`` reaches the collars
+four cycles after ``idle`` rises, so the guard rule holds too, and all twelve
+runs pass with the mutant. STATUS and the MBIST start can see the cycle, but no figure of the specification fixes it, so a check
+of it would test the RTL rather than the specification.
+
 What the testbench does not cover
 ---------------------------------
 
@@ -286,7 +479,7 @@ What the testbench does not cover
   toggle.
 * The angle from the CORDIC is always even, because ten entries of ATAN are
   odd, so bit 0 of a reduced angle is always 0 and a fault that holds it at 0
-  cannot be seen.
+  cannot be seen (see Odd angles).
 * A reset that asserts and releases between two clock edges is not driven,
   because the specification gives no outcome for it. A slice register that
   loses its asynchronous reset, but whose input is low while the reset is

@@ -738,6 +738,15 @@ module mce_tb;
       fail("MBIST never reported done");
   endtask
 
+  // the slices see core_rst_n through the two-flop synchronizer and the slice reset register, so they
+  // are held in reset in every cycle that follows a cycle with core_rst_n low by exactly three
+  logic [3:0] core_reset_history = '1;
+
+  always @(negedge root_clk) begin
+    core_reset_history = {core_reset_history[2:0], core_rst_n};
+    sram_model_pkg::slices_in_reset = !test_mode && core_reset_history[3] === 1'b0;
+  end
+
   // resets at their minimum lengths, started at a drive point
   int core_assert = -1;
   int core_release = -1;
@@ -805,6 +814,230 @@ module mce_tb;
     $display("FIGURE %s %0d", name, value);
   endtask
 
+  // arithmetic of the specification, for tiles that the testbench builds itself
+  function automatic longint spline(input int piece, input int term);
+    case (piece * 4 + term)
+      0:       return -19945;
+      1:       return -647;
+      2:       return 205887;
+      3:       return 0;
+      4:       return -13584;
+      5:       return -48948;
+      6:       return 165852;
+      7:       return 155290;
+      8:       return -4788;
+      9:       return -73905;
+      10:      return 90614;
+      default: return 235383;
+    endcase
+  endfunction
+
+  function automatic longint arctangent(input int step);
+    case (step)
+      0:       return 8192;
+      1:       return 4836;
+      2:       return 2555;
+      3:       return 1297;
+      4:       return 651;
+      5:       return 326;
+      6:       return 163;
+      7:       return 81;
+      8:       return 41;
+      9:       return 20;
+      10:      return 10;
+      11:      return 5;
+      12:      return 3;
+      13:      return 1;
+      14:      return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  // last Horner step of a reduced angle, the product before its shift and p after it
+  function automatic longint horner_product(input int reduced, output longint p);
+    int     piece;
+    longint t;
+    piece = (reduced < 6613) ? 0 : (reduced < 11630) ? 1 : 2;
+    t = longint'(reduced) - ((piece == 0) ? 0 : (piece == 1) ? 6613 : 11630);
+    p = ((spline(piece, 0) * t) >>> 13) + spline(piece, 1);
+    p = ((p * t) >>> 13) + spline(piece, 2);
+    horner_product = p * t;
+    p = (horner_product >>> 13) + spline(piece, 3);
+  endfunction
+
+  function automatic int spec_sine(input int angle);
+    int     quadrant;
+    int     reduced;
+    longint p;
+    longint m;
+    quadrant = (angle >> 14) & 3;
+    reduced = (quadrant == 0 || quadrant == 2) ? (angle & 16'h3FFF) : 16384 - (angle & 16'h3FFF);
+    void'(horner_product(reduced, p));
+    m = (p + 64) >>> 7;
+    m = (m < 0) ? 0 : (m > 2048) ? 2048 : m;
+    if (quadrant >= 2)
+      m = -m;
+    return (m > 2047) ? 2047 : int'(m);
+  endfunction
+
+  // how far the unrounded last Horner step lies below the next step of m, in units of 2^-13 of p
+  function automatic longint rounding_margin(input int reduced);
+    longint product;
+    longint p;
+    product = horner_product(reduced, p);
+    return (longint'(1) << 20) - ((((p + 64) & 127) << 13) + (product & 8191));
+  endfunction
+
+  function automatic int spec_angle(input longint r_re, input longint r_im);
+    longint x;
+    longint y;
+    longint z;
+    longint next_x;
+    int     shift;
+    shift = 0;
+    while ((r_re >>> shift) < -32768 || (r_re >>> shift) > 32767 || (r_im >>> shift) < -32768
+           || (r_im >>> shift) > 32767)
+      shift++;
+    x = r_re >>> shift;
+    y = r_im >>> shift;
+    z = 0;
+    if (x < 0) begin
+      x = -x;
+      y = -y;
+      z = 32768;
+    end
+    x = x * 16;
+    y = y * 16;
+    for (int i = 0; i < 16; i++) begin
+      if (y >= 0) begin
+        next_x = x + (y >>> i);
+        y      = y - (x >>> i);
+        z      = z + arctangent(i);
+      end else begin
+        next_x = x - (y >>> i);
+        y      = y + (x >>> i);
+        z      = z - arctangent(i);
+      end
+      x = next_x;
+    end
+    return int'(z & 16'hFFFF);
+  endfunction
+
+  // a tile of the bench's own. the first emission is the unit voxel everywhere, the second turns each
+  // kernel by one chosen angle and every later voxel is zero, so the output is the unit voxel plus the
+  // second emission turned back. the angles are the 32 whose sine or cosine uses one of the four reduced
+  // angles at which the last Horner step lies closest below a rounding step of the 12-bit result.
+  task automatic build_rounding_tile();
+    int          reduced [4];
+    longint      margin [4];
+    int          angles [32];
+    int          angle;
+    int          found;
+    longint      voxel_i [32];
+    longint      voxel_q [32];
+    longint      candidate_i;
+    longint      candidate_q;
+    longint      offset;
+    longint      cosine;
+    longint      sine;
+    longint      turned_i;
+    longint      turned_q;
+    longint      result_i;
+    longint      result_q;
+    real         phase;
+    int          kernel;
+    logic [31:0] voxel;
+    logic [47:0] result;
+    logic [159:0] word;
+
+    for (int i = 0; i < 4; i++)
+      margin[i] = longint'(1) << 40;
+    for (int u = 0; u <= 16384; u += 2) begin
+      longint value;
+      int     slot;
+      value = rounding_margin(u);
+      slot = 4;
+      while (slot > 0 && value < margin[slot - 1])
+        slot--;
+      for (int i = 3; i > slot; i--) begin
+        margin[i]  = margin[i - 1];
+        reduced[i] = reduced[i - 1];
+      end
+      if (slot < 4) begin
+        margin[slot]  = value;
+        reduced[slot] = u;
+      end
+    end
+    $display("rounding tile: reduced angles %0d %0d %0d %0d, margins %0d %0d %0d %0d", reduced[0], reduced[1],
+             reduced[2], reduced[3], margin[0], margin[1], margin[2], margin[3]);
+
+    // sine angles of each reduced angle, and the cosine angles a quarter turn before them
+    for (int i = 0; i < 4; i++) begin
+      angles[8 * i]     = reduced[i];
+      angles[8 * i + 1] = 32768 - reduced[i];
+      angles[8 * i + 2] = 32768 + reduced[i];
+      angles[8 * i + 3] = (65536 - reduced[i]) & 16'hFFFF;
+      for (int k = 0; k < 4; k++)
+        angles[8 * i + 4 + k] = (angles[8 * i + k] + 49152) & 16'hFFFF;
+    end
+
+    // a voxel near radius 24000 whose correlation with the unit reference has exactly that angle
+    for (int j = 0; j < 32; j++) begin
+      angle = angles[j];
+      phase = 2.0 * 3.14159265358979 * real'(angle) / 65536.0;
+      found = 0;
+      for (int step = 0; step < 400 && found == 0; step++) begin
+        offset = (step % 2 == 0) ? longint'(step / 2) : -longint'(step / 2 + 1);
+        candidate_i = longint'(24000.0 * $cos(phase) - real'(offset) * $sin(phase));
+        candidate_q = longint'(24000.0 * $sin(phase) + real'(offset) * $cos(phase));
+        if (spec_angle(16 * candidate_i, 16 * candidate_q) == angle) begin
+          voxel_i[j] = candidate_i;
+          voxel_q[j] = candidate_q;
+          found = 1;
+        end
+      end
+      if (found == 0) begin
+        fail($sformatf("rounding tile: no voxel near radius 24000 has the angle %0d", angle));
+        finish_run();
+      end
+    end
+
+    in_count = TileBeats;
+    out_count = EmissionBeats;
+    gap_total = 0;
+    for (int beat = 0; beat < TileBeats; beat++) begin
+      word = '0;
+      word[128] = beat < EmissionBeats;
+      word[129] = beat >= LastEmission;
+      for (int lane = 0; lane < 4; lane++) begin
+        kernel = ((beat % EmissionBeats) / KernelBeats + 8 * lane) % 32;
+        if (beat < EmissionBeats)
+          voxel = 32'h0000_0001;
+        else if (beat < 2 * EmissionBeats)
+          voxel = {16'(voxel_q[kernel]), 16'(voxel_i[kernel])};
+        else
+          voxel = '0;
+        word[32 * lane +: 32] = voxel;
+      end
+      in_words[1 + beat] = word;
+    end
+    for (int position = 0; position < EmissionBeats; position++) begin
+      out_words[1 + position] = '0;
+      out_words[1 + position][192] = position == 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        kernel = (position / KernelBeats + 8 * lane) % 32;
+        cosine = spec_sine((angles[kernel] + 16384) & 16'hFFFF);
+        sine = spec_sine(angles[kernel]);
+        turned_i = voxel_i[kernel] * cosine + voxel_q[kernel] * sine;
+        turned_q = voxel_q[kernel] * cosine - voxel_i[kernel] * sine;
+        result_i = (256 + ((turned_i + 4) >>> 3) + 128) >>> 8;
+        result_q = (((turned_q + 4) >>> 3) + 128) >>> 8;
+        result = {24'(result_q), 24'(result_i)};
+        out_words[1 + position][48 * lane +: 48] = result;
+      end
+    end
+  endtask
+
   // tests
   task automatic test_workload();
     load_case("workload");
@@ -841,13 +1074,25 @@ module mce_tb;
   endtask
 
   task automatic test_stream_case(input string name);
+    int pause;
     load_case(name);
     watchdog = in_count + gap_total + 6000;
     start_run();
     set_stream(1'b1);
     reset_stream_counts();
     expect_beats();
-    send_beats(0, in_count, 1'b1);
+    if (name == "gaps") begin
+      // a long gap after eight voxels of a kernel in the fourth emission. the earlier kernels have
+      // been written by the time STATUS is read, but the open kernel is still in the slices.
+      pause = 3 * EmissionBeats + 5 * KernelBeats + 8;
+      watchdog += 200;
+      send_beats(0, pause, 1'b1);
+      stream_idle(100);
+      check_register(RegStatus, StatusEnable | StatusTile);
+      send_beats(pause, in_count - pause, 1'b1);
+    end else begin
+      send_beats(0, in_count, 1'b1);
+    end
     wait_outputs(1000);
     check_register(RegStatus, StatusEnable | StatusIdle);
     if (name == "framing") begin
@@ -859,6 +1104,18 @@ module mce_tb;
       if (in_count % TileBeats == 0)
         check_register(RegTileCount, 32'(in_count / TileBeats));
     end
+  endtask
+
+  task automatic test_extreme();
+    test_stream_case("extreme");
+    build_rounding_tile();
+    watchdog = cycle + TileBeats + 3000;
+    reset_stream_counts();
+    expect_beats();
+    send_beats(0, TileBeats, 1'b0);
+    wait_outputs(400);
+    check_register(RegTileCount, 32'd2);
+    check_register(RegError, 32'h0);
   endtask
 
   task automatic test_mbist();
@@ -1034,6 +1291,30 @@ module mce_tb;
       fail($sformatf("STATUS reads 0x%08h during a core reset", value));
     wait_register(RegStatus, 32'hF, StatusEnable | StatusIdle, 40);
     check_register(RegTileCount, 32'h0);
+    check_register(RegError, ErrorRefused);
+
+    // a core reset in the sixth emission, with reference and accumulator writes in flight. the cut tile
+    // gives no output, and the clean tile then starts in cycle r+4.
+    watchdog = cycle + 2 * TileBeats + 2000;
+    cut = 5 * EmissionBeats + 203;
+    reset_stream_counts();
+    expect_none();
+    for (int i = 0; i <= cut + 7; i++) begin
+      stream_beat(in_words[1 + i]);
+      if (i == cut) begin
+        core_rst_n  = 1'b0;
+        core_assert = cycle;
+      end
+      if (i == cut + 4) begin
+        core_rst_n   = 1'b1;
+        core_release = cycle;
+      end
+    end
+    expect_beats();
+    reset_stream_counts();
+    send_beats(0, TileBeats, 1'b0);
+    wait_outputs(400);
+    check_register(RegTileCount, 32'd1);
     check_register(RegError, ErrorRefused);
   endtask
 
@@ -1611,7 +1892,7 @@ module mce_tb;
       "workload":    test_workload();
       "gaps":        test_stream_case("gaps");
       "framing":     test_stream_case("framing");
-      "extreme":     test_stream_case("extreme");
+      "extreme":     test_extreme();
       "mbist":       test_mbist();
       "mbist_fault": test_mbist_fault();
       "reset_core":  test_reset_core();

@@ -1,3 +1,8 @@
+// the testbench raises this flag in every cycle in which the slices are held in core reset
+package sram_model_pkg;
+  bit slices_in_reset = 1'b0;
+endpackage
+
 module RM_IHPSG13_2P_512x32_c2_bm_bist (
     input  logic        A_CLK,
     input  logic        A_MEN,
@@ -151,6 +156,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [8:0] march_address = 9'd0;
   logic [8:0] march_next;
   logic [8:0] march_step;
+  logic [511:0] written = '0;
   realtime    last_sample = -1.0;
 
   assign enables = {A_BIST_EN, B_BIST_EN};
@@ -164,6 +170,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
           $error("%m: A_DLY or B_DLY is not 1");
         if (a_men && a_ren && b_men && b_wen && a_address == b_address)
           $error("%m: port A reads and port B writes address %0d in one cycle", a_address);
+        if (a_men && a_ren && !a_wen && !written[a_address])
+          $error("%m: port A reads address %0d, which has never been written", a_address);
+        if (b_men && b_ren && !b_wen && !written[b_address])
+          $error("%m: port B reads address %0d, which has never been written", b_address);
+        if (sram_model_pkg::slices_in_reset && active)
+          $error("%m: a MEN is high while the slice is held in core reset");
         // march elements run up or down from one end, so the next address is the same or adjacent
         if (enables == 2'b11 && (A_BIST_MEN || B_BIST_MEN)) begin
           march_next = A_BIST_MEN ? A_BIST_ADDR : B_BIST_ADDR;
@@ -197,6 +209,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         else if (unarmed == 200)
           $error("%m: no four cycles in a row with every enable low, so the pin checks never armed");
       end
+      if (a_men && a_wen)
+        written[a_address] = 1'b1;
+      if (b_men && b_wen)
+        written[b_address] = 1'b1;
       enables_before    = enables;
       active_two_before = active_before;
       active_before     = active;
