@@ -38,7 +38,8 @@ covers it. A row whose cover is marked open has no test in place yet.
      - Disable flushes, each slice reports idle, the controller waits for
        idle, keeps two idle cycles at the collars around each BIST_EN change
        and blocks the stream for two cycles after it.
-     - testbench run mbist_guard with the guard assertion in the macro model
+     - testbench run mbist, which starts MBIST in the middle of a kernel,
+       with the guard assertion in the macro model
    * - 4
      - The register that feeds each slice's reset is a scan flop, so shifting
        a 0 through it clears every slice flop in the middle of shift.
@@ -85,9 +86,9 @@ covers it. A row whose cover is marked open has no test in place yet.
      - high
      - The macro clocks are tapped at least 0.8 ns early, and delay cells
        cover the rest.
-     - slice run 4 (the tap leads the mean register arrival by 1.0 ns at
-       the slow corner and 0.43 ns at the fast one, leaving +0.50 and
-       +0.23 ns of hold at the macro inputs) and the slice's sign-off timing
+     - slice run 9 (the tap leads the mean register arrival by 1.02 ns at
+       the slow corner and 0.43 ns at the fast one, leaving +0.54 and
+       +0.24 ns of hold at the macro inputs) and the slice's sign-off timing
        at both corners
    * - 10
      - The clock trunk through a cell-free channel has a slew of about

@@ -82,6 +82,34 @@ that the run did not measure the figure.
      - 0
      - 464,156
      - mce_slice_6_hold_eco.rst
+   * - mce_slice 7
+     - rebuild from the committed files to GDS
+     - +0.69 (flow report)
+     - 0
+     - +0.07 (fast, flow report)
+     - 0
+     - 0
+     - -
+     - mce_slice_7_rebuild.rst
+   * - mce_slice 8
+     - core for 52% utilization, to GDS, sign-off; a macro pin's slew failed
+       on the first pass, SIGNOFF PASS on the second
+     - +0.360 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 467,030
+     - mce_slice_8_utilization.rst
+   * - mce_slice 9
+     - macro clock nets renamed, from the tree to GDS; SIGNOFF PASS
+     - +0.360 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - 0
+     - 0
+     - 467,110
+     - mce_slice_9_macro_clock_names.rst
    * - mce_top 1
      - floorplan and register groups on a stand-in
      - -
@@ -109,3 +137,12 @@ that the run did not measure the figure.
      - 0 (router)
      - 115,960
      - mce_top_3_clock_tree_and_route.rst
+   * - mce_top 4
+     - repeated wires, antenna repair, slice of run 8, sign-off
+     - +0.208 (func, sign-off)
+     - 0
+     - +0.086 (fast)
+     - 212 (global route, channel mouths)
+     - 0 (router and sign-off)
+     - 143,960 (120,839 without fill and diodes)
+     - mce_top_4_wires_and_antennas.rst

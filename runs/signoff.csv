@@ -2,15 +2,15 @@ name,figure,value
 mce_slice,bench_latency_cycles,50
 mce_slice,bench_mbist_cycles,5144
 mce_slice,bench_tile_cycles,8192
-mce_slice,cell_area_um2,464156
-mce_slice,core_area_um2,1.85749e+06
-mce_slice,die_area_um2,1.88991e+06
+mce_slice,cell_area_um2,467106
+mce_slice,core_area_um2,1.76224e+06
+mce_slice,die_area_um2,1.79421e+06
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,6
-mce_slice,hold_slack_ns,0.033542
+mce_slice,hold_slack_ns,0.027955
 mce_slice,period_ns,8.68
-mce_slice,power_mw,55.1373
-mce_slice,setup_slack_ns,0.446753
-mce_slice,synth_cells,32570
-mce_slice,timed_endpoints,18535
-mce_slice,wire_length_um,1.15508e+06
+mce_slice,power_mw,55.6291
+mce_slice,setup_slack_ns,0.36024
+mce_slice,synth_cells,31826
+mce_slice,timed_endpoints,19127
+mce_slice,wire_length_um,1.14995e+06
