@@ -96,8 +96,8 @@ covers it. A row whose cover is marked open has no test in place yet.
      - medium
      - The channel may hold repeaters and clock buffers, and the clock inputs
        run up it on TopMetal1.
-     - sign-off's clock-pin slew on the final layouts: 45.5 ps at the top
-       (top run 3) and 66 ps in the slice (slice run 6)
+     - sign-off's clock-pin slew on the final layouts: 43.2 ps at the top
+       (top run 4) and 57.8 ps in the slice (slice run 9)
    * - 11
      - The divider was reset by the core reset, so a core reset stopped
        axi_clk_out and froze the AXI master.
