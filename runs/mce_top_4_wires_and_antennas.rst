@@ -93,8 +93,78 @@ the final DEF.
      - -0.002 / -0.022
      - +0.034 / +0.021
 
-The sign-off figures of run 4 in this table come from ``signoff run
-signoff/mce_top.toml --only parasitics,slack,electrical,antenna,routing``,
-and the flat timing from ``make check-flat-timing`` on that run's extraction
-with the first pass of slice run 8. The repeaters cost setup on the scan
-inputs, which now bound the functional mode.
+The sign-off figures of run 4 in this table come from the whole sign-off
+run below, and the flat timing from ``make check-flat-timing`` on its
+extraction with slice run 9. The repeaters cost setup on the scan inputs,
+which now bound the functional mode (scan_in[13] to u_slice3/scan_in[1]).
+
+Sign-off
+--------
+
+The first whole run (``signoff run signoff/mce_top.toml -j 8``, on the GDS
+merged with slice run 8) passed 29 checks, DRC included after 1,584 s, and
+failed two::
+
+    ERROR ir           0 of 2 items passed, 246 s
+            error drop/VSS: power.sources: ['TopMetal2', 5.0, 2053.78] lies on no wire of VSS
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mce_top: run once with --record, and commit it
+
+The feed points had been typed in for the die of run 3, which is 90 um
+taller. They are now written from the final DEF by
+``scripts/power_sources.py`` into signoff/mce_top.toml (34 straps of each
+supply, 68 points a net). After slice run 9 the top's GDS was merged again
+with the new slice layout, and ``signoff run signoff/mce_top.toml -j 8
+--record`` gave::
+
+    SIGNOFF PASS mce_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 4
+   * - setup, slow, func and mbist / shift (ns)
+     - +0.208 / +0.924
+   * - hold, fast, every mode (ns)
+     - +0.086 (u_mbist.slice_fail_q[10] to u_mbist.slice_fail_q[4])
+   * - clock slew at the registers, typical
+     - 43.2 ps
+   * - static IR drop, VSS / VDD
+     - 0.243% / 0.248%
+   * - power, workload, with the four slices (mW)
+     - 235.5
+   * - DRC
+     - 0, slices as black boxes checked at their own level
+
+Own checks
+----------
+
+On the layouts of this run and slice run 9, ``make check-flat-timing``,
+``check-scan-shift``, ``check-four-state`` and ``check-ir-split`` passed, as
+did ``top-final-checks`` (channels 39.84 um, TM2.bR clean) and
+``slice-final-checks`` (52.1%). Flat timing read::
+
+    mode   corner check   wns ns     tns ns endpoints
+    func   slow   setup    0.034      0.000         0
+    func   fast   hold     0.021      0.000         0
+    shift  slow   setup    0.735      0.000         0
+    shift  fast   hold     0.021      0.000         0
+
+The scan shift check first stopped on the slice netlist of run 9 (``expected
+), found '['``), because the netlist now holds escaped names of the SRAM
+wrapper's buses with a bit select after them (``\u_ref/write_data_launched
+[26]``). Its parser now reads a bit or part select after any name, and the
+check passed with 18 chains, the longest of 631 flops, and every one of the
+10,954 scan flops on a chain.
+
+``make check-strict-antenna`` fails on one gate, which stands in
+signoff/pending::
+
+    strict_antenna: Ant.b_Metal3 at polygon: (104.78,934.25;104.78,934.67;104.91,934.67;104.91,934.25), ratio 203.4
+    strict_antenna: FAIL 10 markers under Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2, worst cumulative ratio 203.4
+
+It is the input of the hold buffer hold3387 on u_distributor.input_data_q[18],
+a net of 146 um, just short of the 150 um above which the route script puts a
+diode at every load. OpenROAD's checker reads 199.58 for it, so neither the
+repair on the global routes nor sign-off's antenna check sees it.

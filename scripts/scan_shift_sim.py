@@ -132,6 +132,17 @@ def read_netlist(path):
         take()
         if kind == "const":
             return [value]
+        # an escaped name keeps its bit select apart, as in "\\u_ref/data [26]"
+        if peek() == "[":
+            take()
+            high = int(take("number"))
+            low = high
+            if peek() == ":":
+                take()
+                low = int(take("number"))
+            take("mark", "]")
+            step = -1 if high >= low else 1
+            return [f"{value}[{index}]" for index in range(high, low + step, step)]
         return module.bits(value)
 
     while position < len(stream):

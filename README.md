@@ -11,45 +11,52 @@ distributor, sequencer, collector, AXI4-Lite register file, MBIST controller
 and clocking; it instantiates four hardened `mce_slice` partitions with three
 two-port 512x32 SRAMs each.
 
-![Routed top: four slices around the spine](runs/mce_top_3_final_small.png)
+![Routed top: four slices around the spine](runs/mce_top_4_final_small.png)
 
-**Status: not signed off.** The slice gives SIGNOFF PASS (slice run 6,
-recorded in `runs/signoff.csv`). The top is routed and its timing passes in
-every mode and corner, but antenna (four output-buffer nets) and one diode
-pin's slew are open, and its whole run with DRC has not finished yet. Flat
-timing across both levels misses by 2 ps of setup and 22 ps of hold on the
-slice reset. The open items, with their figures, stand in `signoff/pending`.
-The RTL is not frozen yet, since the slice reset path calls for one more
-register stage.
+**Status.** The slice gives SIGNOFF PASS (slice run 9) and the top
+SIGNOFF PASS (top run 4), each recorded in `runs/signoff.csv`. The project's
+own checks pass on the final layouts but one: flat timing across both
+levels in all three modes at the slow and fast corners, the scan shift
+through all 18 chains, the four-state reset simulation, the IR-drop split,
+the slice utilization, the channel width and the TopMetal2 spacing pass. The
+strict antenna deck marks one gate of the top at a ratio of 203.4 against
+200, which the sign-off command's own antenna check passes. That item stands
+in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit ba0d099, the last commit that
+changed `rtl/`. The first full pass called for no RTL change: the flat timing
+misses of top run 3 were closed in the top's flow. A later RTL change needs a
+reason from a report, a review or a failing test, and the bench's line and
+branch coverage (at least 90% of each, judged by the sign-off command in CI)
+stays in CI.
 
 ## Targets and results
 
-Figures come from the sign-off command's runs on the routed databases of
-slice run 6 and top run 3 (records in `runs/`), built from the flow scripts
-of commits 26d759c (slice) and ac75704 (top), unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
+Figures come from the sign-off command's whole runs on slice run 9 and top
+run 4 (records in `runs/`), built from the flow scripts as of commit a3ce457,
+unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
 views.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.447 ns, top +0.718 ns (func, mbist) | slice 6, top 3 |
-| hold, slow and fast corners | slack >= 0 | slice +0.034 ns, top +0.023 ns | slice 6, top 3 |
-| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +1.440 ns, hold +0.030 ns | top 3 |
+| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.360 ns, top +0.208 ns (func, mbist) | slice 9, top 4 |
+| hold, all corners | slack >= 0 | slice +0.028 ns, top +0.086 ns (fast) | slice 9, top 4 |
+| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.924 ns, hold +0.086 ns | top 4 |
+| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.034 ns, hold +0.021 ns | own check on slice 9 and top 4 |
 | throughput | 8,192 cycles a tile | 8,192 | testbench workload |
 | latency, last emission, gap-free | 60 cycles | 50 (slice 46, top 4) | testbench workload |
-| MBIST March C- over 12 macros | 8,000 cycles | 5,144 | testbench mbist |
-| slice utilization | 52% | 49.3% | slice 6 |
-| channel between slices | 40 um | 39.84 um, no logic | top 3 |
-| scan chains | 1,000 flops, none across a partition | slice 4 x about 630, top 466 and 404 | CI placement, top 2 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 3 |
-| static IR drop | 1.5% a level, 3% in all | slice 0.088%, top 0.25% | slice 6, top 3 |
-| flat timing, three modes, extracted | no negative slack | setup -0.002 ns, hold -0.022 ns (slice reset) | own check |
-| slice size | about 17,000 cells | 26,394 cells without buffers (32,570 with) | slice 6 |
-| top's own logic | about 11,000 cells | 1,670 | top 2 |
-
-The slice's routed database was synthesized from the RTL before the SRAM
-wrapper was given `keep_hierarchy`; the sign-off command's RTL comparison
-passes between that layout and the current RTL. A rebuild from this commit
-gives the wrapper's registers apart.
+| MBIST March C- over 12 macros | 8,000 cycles | 5,144 | testbench mbist, and gate-level at sign-off |
+| slice utilization, cells and macros over the core | 52% | 52.1% | slice 9 |
+| slice outline | | 2,109.6 x 850.5 um (1.794 mm2) | slice 9 |
+| top outline | | 4,356.96 x 2,033.64 um (8.861 mm2) | top 4 |
+| channel between slices | 40 um | 39.84 um, no logic | top 4 |
+| scan chains | 1,000 flops, none across a partition | slice 4 x 630, top 466 and 404 | slice 9, top 4 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 4 |
+| antenna, strict deck on the merged GDS | ratio 200 | one gate at 203.4 (pending) | top 4 |
+| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 9, top 4 |
+| power, workload at 115.2 MHz | | slice 55.6 mW, top 235.5 mW with four slices | slice 9, top 4 |
+| slice size | about 17,000 cells | 31,826 synthesized cells | slice 9 |
+| top's own logic | about 11,000 cells | 1,670 synthesized cells | top 4 |
 
 ## Building and testing
 
@@ -60,11 +67,14 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, the sign-off command's lock, design, bench and
 mutation checks on both levels, the slice flow through placement with its
 floorplan and scan checks and `signoff run --early`, the slice views, and the
-top flow through placement with its own checks and early run. It took 13 minutes on 8 threads from a clean clone of commit a7eafc7.
+top flow through placement with its own checks and early run. It took 13 minutes (770 s) on 8 threads from a clean clone of commit 6a3bf1d, with an empty HOME.
 
 Other targets: `make slice-place`, `make slice-views`, `make top-stitch`,
-and `make signoff` (not in CI) for the whole build and sign-off of both
-levels.
+`make signoff` (not in CI) for the whole build of both levels to GDS with
+the sign-off command and the project's own checks on each, `make check-own`
+for the own checks alone, and `make views` for the hand-off views. A whole
+`make signoff` from a clean checkout takes about three hours on 8 threads,
+most of it in the slice's detailed routing and the two sign-off runs.
 
 ## Tools
 
