@@ -551,5 +551,7 @@ three macros at 150,650 um2 each and about 430,000 um2 of cells after scan,
 tree and repair, the core is (3 x 150,650 + 430,000) / 0.52, about
 1,700,000 um2, or about 810 um by 2,100 um. The top is two slices wide plus
 the 40 um channel and the 60 um west margin, about 4,340 um, and two slices
-high plus a spine of about 250 um, about 1,950 um. The measured figures stand
-in the run records.
+high plus a spine of about 250 um, about 1,950 um. At the final utilization
+of 52.1%, with 467,110 um2 of cells, the slice measures 2,109.6 x 850.5 um
+(1.794 mm2) and the top 4,356.96 x 2,033.64 um (8.861 mm2, aspect ratio
+2.14), as slice run 9 and top run 4 built them.

@@ -146,3 +146,12 @@ that the run did not measure the figure.
      - 0 (router and sign-off)
      - 143,960 (120,839 without fill and diodes)
      - mce_top_4_wires_and_antennas.rst
+   * - mce_top 5
+     - antenna ECO on run 4's routed database, sign-off; SIGNOFF PASS
+     - +0.208 (func, sign-off)
+     - 0
+     - +0.086 (fast)
+     - -
+     - 0 (router and sign-off)
+     - 143,960
+     - mce_top_5_antenna_eco.rst

@@ -17,7 +17,7 @@ mce_slice,wire_length_um,1.14995e+06
 mce_top,bench_latency_cycles,50
 mce_top,bench_mbist_cycles,5144
 mce_top,bench_tile_cycles,8192
-mce_top,cell_area_um2,143956
+mce_top,cell_area_um2,143962
 mce_top,core_area_um2,8.8256e+06
 mce_top,die_area_um2,8.86049e+06
 mce_top,excepted_endpoints,1208

@@ -95,7 +95,12 @@ ROUTE_THREADS ?= 8
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
 	ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_SESSION) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/final.tcl
+# diodes beside the gates that the router left near the antenna limit
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/antenna_eco.tcl
+	ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_SESSION) $(TOP_FLOW)/antenna_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/antenna_eco.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
 	$(TOP_SESSION) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
 
 # stream with the cells' and the slices' layouts merged

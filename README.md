@@ -13,15 +13,13 @@ two-port 512x32 SRAMs each.
 
 ![Routed top: four slices around the spine](runs/mce_top_4_final_small.png)
 
-**Status.** The slice gives SIGNOFF PASS (slice run 9) and the top
-SIGNOFF PASS (top run 4), each recorded in `runs/signoff.csv`. The project's
-own checks pass on the final layouts but one: flat timing across both
+**Status: signed off.** The slice gives SIGNOFF PASS (slice run 9) and the
+top SIGNOFF PASS (top run 5), each recorded in `runs/signoff.csv`. The
+project's own checks pass on the final layouts: flat timing across both
 levels in all three modes at the slow and fast corners, the scan shift
 through all 18 chains, the four-state reset simulation, the IR-drop split,
-the slice utilization, the channel width and the TopMetal2 spacing pass. The
-strict antenna deck marks one gate of the top at a ratio of 203.4 against
-200, which the sign-off command's own antenna check passes. That item stands
-in `signoff/pending`.
+the strict antenna deck, the slice utilization, the channel width and the
+TopMetal2 spacing. `signoff/pending` holds no open item.
 
 **RTL freeze.** The RTL is frozen at commit ba0d099, the last commit that
 changed `rtl/`. The first full pass called for no RTL change: the flat timing
@@ -33,30 +31,31 @@ stays in CI.
 ## Targets and results
 
 Figures come from the sign-off command's whole runs on slice run 9 and top
-run 4 (records in `runs/`), built from the flow scripts as of commit a3ce457,
-unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
+run 5 (records in `runs/`; top run 5 is run 4 with one antenna diode added
+by ECO), built from the flow scripts as of commit a3ce457 and the top's
+antenna ECO stage, unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
 views.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.360 ns, top +0.208 ns (func, mbist) | slice 9, top 4 |
-| hold, all corners | slack >= 0 | slice +0.028 ns, top +0.086 ns (fast) | slice 9, top 4 |
-| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.924 ns, hold +0.086 ns | top 4 |
-| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.034 ns, hold +0.021 ns | own check on slice 9 and top 4 |
+| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.360 ns, top +0.208 ns (func, mbist) | slice 9, top 5 |
+| hold, all corners | slack >= 0 | slice +0.028 ns, top +0.086 ns (fast) | slice 9, top 5 |
+| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.924 ns, hold +0.086 ns | top 5 |
+| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.034 ns, hold +0.021 ns | own check on slice 9 and top 5 |
 | throughput | 8,192 cycles a tile | 8,192 | testbench workload |
 | latency, last emission, gap-free | 60 cycles | 50 (slice 46, top 4) | testbench workload |
 | MBIST March C- over 12 macros | 8,000 cycles | 5,144 | testbench mbist, and gate-level at sign-off |
 | slice utilization, cells and macros over the core | 52% | 52.1% | slice 9 |
 | slice outline | | 2,109.6 x 850.5 um (1.794 mm2) | slice 9 |
-| top outline | | 4,356.96 x 2,033.64 um (8.861 mm2) | top 4 |
-| channel between slices | 40 um | 39.84 um, no logic | top 4 |
-| scan chains | 1,000 flops, none across a partition | slice 4 x 630, top 466 and 404 | slice 9, top 4 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 4 |
-| antenna, strict deck on the merged GDS | ratio 200 | one gate at 203.4 (pending) | top 4 |
-| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 9, top 4 |
-| power, workload at 115.2 MHz | | slice 55.6 mW, top 235.5 mW with four slices | slice 9, top 4 |
+| top outline | | 4,356.96 x 2,033.64 um (8.861 mm2) | top 5 |
+| channel between slices | 40 um | 39.84 um, no logic | top 5 |
+| scan chains | 1,000 flops, none across a partition | slice 4 x 630, top 466 and 404 | slice 9, top 5 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 5 |
+| antenna, strict deck on the merged GDS | ratio 200 | no marker (one gate at 203.4 before the ECO) | top 5 |
+| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 9, top 5 |
+| power, workload at 115.2 MHz | | slice 55.6 mW, top 235.5 mW with four slices | slice 9, top 5 |
 | slice size | about 17,000 cells | 31,826 synthesized cells | slice 9 |
-| top's own logic | about 11,000 cells | 1,670 synthesized cells | top 4 |
+| top's own logic | about 11,000 cells | 1,670 synthesized cells | top 5 |
 
 ## Building and testing
 
