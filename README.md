@@ -73,7 +73,12 @@ Other targets: `make slice-place`, `make slice-views`, `make top-stitch`,
 the sign-off command and the project's own checks on each, `make check-own`
 for the own checks alone, and `make views` for the hand-off views. A whole
 `make signoff` from a clean checkout takes about three hours on 8 threads,
-most of it in the slice's detailed routing and the two sign-off runs.
+most of it in the slice's detailed routing and the two sign-off runs. The
+routers' results depend on the thread count. The layouts of record were made
+with 8 threads up to the slice's placement and 6 from its clock tree on
+(slice runs 8 and 9), and with 4 threads and 8 for routing at the top (top
+run 4) and 8 for its antenna ECO (top run 5), so `make signoff THREADS=8` can give slightly different
+layouts from these.
 
 ## Tools
 
