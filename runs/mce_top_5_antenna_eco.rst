@@ -53,3 +53,7 @@ of static drop, 235.46 mW). ``make check-strict-antenna``,
 ``check-four-state``, ``check-ir-split`` and ``top-final-checks`` all passed,
 and ``make views`` wrote the hand-off views of both levels from these
 layouts.
+
+``signoff run signoff/mce_top.toml -j 4 --release`` on the same layout then
+gave ``SIGNOFF PASS mce_top: 31 passed``, the record check included, with
+nothing open.
