@@ -85,3 +85,7 @@ max = 60
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 8000
+
+[[goal]]
+figure = "die_area_um2"
+max = 8890000
