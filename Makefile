@@ -14,6 +14,7 @@ include flow/mce_slice/rules.mk
 include flow/mce_top/rules.mk
 include flow/checks.mk
 include flow/views.mk
+-include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 
 # every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks; hours, so outside CI
@@ -24,21 +25,6 @@ signoff:
 	signoff run signoff/mce_top.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top
 	$(MAKE) --no-print-directory slice-final-checks top-final-checks
 	$(MAKE) --no-print-directory check-own
-
-# hand-off views of both levels
-views: top-views pin-orders port-budgets
-	mkdir -p $(BUILD)/views
-	cp $(TOP_BUILD)/views/mce_top.lef $(TOP_BUILD)/views/mce_top_*.lib $(BUILD)/views/
-	cp $(BUILD)/mce_slice/final.gds $(BUILD)/mce_slice/final.v $(BUILD)/mce_slice/final.spef $(BUILD)/views/
-	cp $(BUILD)/mce_slice/views/mce_slice.lef $(BUILD)/mce_slice/views/mce_slice_*.lib $(BUILD)/views/
-	cp $(BUILD)/mce_top/final.gds $(BUILD)/views/mce_top.gds
-	cp $(BUILD)/mce_top/final.v $(BUILD)/views/mce_top.v
-	cp $(BUILD)/mce_top/final.spef $(BUILD)/views/mce_top.spef
-	for level in mce_slice mce_top; do \
-	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(BUILD)/views/$${level}_$$mode.sdc; done; \
-	done
-	cp constraints/mce_slice/interface.sdc $(BUILD)/views/mce_slice_interface.sdc
-	for file in final.gds final.v final.spef; do mv $(BUILD)/views/$$file $(BUILD)/views/mce_slice.$${file#final.}; done
 
 clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top

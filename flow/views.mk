@@ -44,3 +44,18 @@ $(HANDOFF_VIEWS)/mce_top_budgets.csv: handoff-inputs
 	mkdir -p $(HANDOFF_VIEWS)
 	BUDGET_LEVEL=mce_top BUDGET_NETLIST=$(TOP_BUILD)/final.v BUDGET_CSV=$@ TOP_BUILD=$(TOP_BUILD) \
 	  SLICE_VIEWS=$(TOP_SLICE_VIEWS) sta -no_init -no_splash -threads $(THREADS) -exit scripts/port_budgets.tcl
+
+# hand-off views of both levels
+views: top-views pin-orders port-budgets
+	mkdir -p $(BUILD)/views
+	cp $(TOP_BUILD)/views/mce_top.lef $(TOP_BUILD)/views/mce_top_*.lib $(BUILD)/views/
+	cp $(BUILD)/mce_slice/final.gds $(BUILD)/mce_slice/final.v $(BUILD)/mce_slice/final.spef $(BUILD)/views/
+	cp $(BUILD)/mce_slice/views/mce_slice.lef $(BUILD)/mce_slice/views/mce_slice_*.lib $(BUILD)/views/
+	cp $(BUILD)/mce_top/final.gds $(BUILD)/views/mce_top.gds
+	cp $(BUILD)/mce_top/final.v $(BUILD)/views/mce_top.v
+	cp $(BUILD)/mce_top/final.spef $(BUILD)/views/mce_top.spef
+	for level in mce_slice mce_top; do \
+	  for mode in func shift mbist; do cp constraints/$$level/$$mode.sdc $(BUILD)/views/$${level}_$$mode.sdc; done; \
+	done
+	cp constraints/mce_slice/interface.sdc $(BUILD)/views/mce_slice_interface.sdc
+	for file in final.gds final.v final.spef; do mv $(BUILD)/views/$$file $(BUILD)/views/mce_slice.$${file#final.}; done
