@@ -6,7 +6,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 BUILD := build
 
-.PHONY: all signoff views ci ci-function ci-model clean
+# Thread count of every layout stage. The placers' and routers' results follow it, so it is fixed here and
+# the command line cannot change it; THREADS sets only the checks and the sign-off runs.
+override LAYOUT_THREADS := 8
+
+.PHONY: all signoff release views ci ci-function ci-model clean
 
 all: slice-place top-place
 
@@ -16,15 +20,20 @@ include flow/checks.mk
 include flow/views.mk
 -include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 
-# every level from its sources to GDS, the sign-off command on each, and the
-# project's own checks; hours, so outside CI
+# every level from its sources to GDS, the sign-off command on each, and the project's own checks; hours, so
+# outside CI. The slice's sign-off runs beside the top's layout, and the top's beside the strict antenna deck.
+# Every step runs even after a failure, and the target fails if any did.
 signoff:
-	$(MAKE) --no-print-directory slice-gds slice-views
-	$(MAKE) --no-print-directory slice-signoff
-	$(MAKE) --no-print-directory top-gds
-	signoff run signoff/mce_top.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top
-	$(MAKE) --no-print-directory slice-final-checks top-final-checks
-	$(MAKE) --no-print-directory check-own
+	@status=0; \
+	$(MAKE) --no-print-directory slice-gds slice-views || exit 1; \
+	$(MAKE) --no-print-directory -k -j2 slice-signoff top-gds || status=1; \
+	$(MAKE) --no-print-directory -k -j4 top-signoff check-strict-antenna slice-final-checks top-final-checks || status=1; \
+	$(MAKE) --no-print-directory -k check-flat-timing check-scan-shift check-four-state check-ir-split || status=1; \
+	exit $$status
+
+# the release bars of both levels, on the layouts that make signoff left
+release:
+	$(MAKE) --no-print-directory -k -j2 slice-release top-release
 
 clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top

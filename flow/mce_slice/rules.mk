@@ -5,11 +5,10 @@ SLICE_ORFS_REPORTS := $(SLICE_BUILD)/orfs/reports/ihp-sg13g2/mce_slice/base
 SLICE_SDC := $(wildcard constraints/mce_slice/*.sdc)
 SLICE_RTL := designs/mce_slice.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/mce_slice.json)
 SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \
-  openroad -no_init -no_splash -threads $(THREADS) -exit
+  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 SLICE_OPENROAD_ROUTE = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \
-  openroad -no_init -no_splash -threads $(SLICE_ROUTE_THREADS) -exit
+  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 SLICE_VIEW_SOURCE ?= final
-SLICE_ROUTE_THREADS ?= 8
 SLICE_VIEWS := $(SLICE_BUILD)/views/mce_slice.lef $(foreach corner,slow fast typ,$(SLICE_BUILD)/views/mce_slice_$(corner).lib)
 SLICE_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 SLICE_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
@@ -24,7 +23,7 @@ SLICE_CHECKS := --utilization 40:52 --halo 14.4,0,14.4,10 \
   --chains 4 --chain-max 1000 --chain-aim 850 --synchronizer '*sync*'
 
 .PHONY: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-checks slice-early slice-ci slice-views slice-reports \
-  slice-cts slice-route slice-final slice-gds slice-route-reports slice-signoff slice-final-checks
+  slice-cts slice-route slice-final slice-gds slice-route-reports slice-signoff slice-release slice-final-checks
 
 slice-synth: $(SLICE_BUILD)/synth/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/floorplan.odb
@@ -39,7 +38,7 @@ slice-gds: $(SLICE_BUILD)/final.gds
 $(SLICE_BUILD)/synth/1_synth.v: $(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_SDC)
 	mkdir -p $(SLICE_BUILD)/synth $(SLICE_BUILD)/logs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(SLICE_FLOW)/config.mk \
-	  WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) synth
+	  WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/orfs FLOW_VARIANT=base NUM_CORES=$(LAYOUT_THREADS) synth
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/synth/synth_stat.txt
 
@@ -88,7 +87,10 @@ slice-route-reports: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/final_reports.tcl $(
 	convert $(SLICE_BUILD)/images/final.png -colors 64 PNG8:$(SLICE_BUILD)/images/final_small.png
 
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)
-	signoff run signoff/mce_slice.toml -j $(SLICE_ROUTE_THREADS) --out $(BUILD)/signoff/mce_slice
+	signoff run signoff/mce_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mce_slice
+
+slice-release: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)
+	signoff run signoff/mce_slice.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_slice_release
 
 slice-checks: $(SLICE_BUILD)/place.odb
 	scripts/check_floorplan.py $(SLICE_BUILD)/place.odb $(SLICE_CHECKS)
@@ -112,11 +114,15 @@ slice-final-checks: $(SLICE_BUILD)/final.odb
 slice-views: $(SLICE_VIEWS)
 
 # Each corner is written in its own session, because with several loaded the fast view takes the slow corner's
-# clock-to-output. The LEF comes with the slow view.
-$(SLICE_BUILD)/views/mce_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl $(SLICE_SDC)
+# clock-to-output. The LEF comes with the slow view, with each pin's antenna gate and diffusion areas added.
+$(SLICE_BUILD)/views/mce_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl $(SLICE_SDC) scripts/lef_antenna.py
 	mkdir -p $(SLICE_BUILD)/views $(SLICE_BUILD)/logs
 	SLICE_CORNERS=$* SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(SLICE_OPENROAD) $(SLICE_FLOW)/views.tcl 2>&1 \
 	  | tee $(SLICE_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+	if [ $* = slow ]; then \
+	  python3 scripts/lef_antenna.py $(SLICE_BUILD)/views/mce_slice.lef --def $(SLICE_BUILD)/views/mce_slice_source.def \
+	    --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --cell-lef $(SLICE_SRAM_LEF); \
+	fi
 
 $(SLICE_BUILD)/views/mce_slice.lef: $(SLICE_BUILD)/views/mce_slice_slow.lib ;
 

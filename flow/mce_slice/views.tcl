@@ -25,4 +25,5 @@ file mkdir $build/views
 write_timing_model -library_name mce_slice_$corner -cell_name mce_slice $build/views/mce_slice_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/mce_slice.lef
+  write_def $build/views/mce_slice_source.def
 }

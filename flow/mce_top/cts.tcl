@@ -1,5 +1,5 @@
 source flow/mce_top/common.tcl
-read_stage stitch {slow fast}
+read_stage stitch slow
 read_sdc constraints/mce_top/flow.sdc
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -212,10 +212,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_balance $build/reports/cts_balance_before_repair.txt
 
-# setup repair at both corners
-# The setup margin covers what global routing takes on this kit. Hold is repaired in a session of its own, because
-# with two corners loaded the combinational axi_clk gets the slow corner's latency at the fast one too, which showed
-# 2.3 ns of hold misses at the fast corner that a session with that corner alone puts at 0.18 ns.
+# setup repair at the slow corner alone
+# Every repair session loads one corner, as sign-off does. With two corners loaded, the combinational axi_clk gets the
+# slow corner's latency up to its gate at the fast one too, which showed 2.3 ns of hold misses at the fast corner that
+# a session with that corner alone puts at 0.18 ns. Setup binds at the slow corner (the fast one has 2 ns to spare),
+# and hold is repaired one corner a session in hold.tcl.
 # Extracted wires came out heavier than the placement estimate (Q pins at 357 fF against 300), hence the margins.
 repair_design -match_cell_footprint -slew_margin 30 -cap_margin 30 -max_wire_length $::max_wire_length
 repair_timing -setup -setup_margin 0.3 -match_cell_footprint

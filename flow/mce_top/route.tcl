@@ -1,5 +1,5 @@
 source flow/mce_top/common.tcl
-read_stage cts {slow fast}
+read_stage cts slow
 set ::clock_tree_built 1
 read_sdc constraints/mce_top/flow.sdc
 set_propagated_clock [all_clocks]
@@ -20,9 +20,9 @@ detailed_placement
 unset_dont_touch [get_nets scan_clk]
 
 # antenna diodes at the slices
-# The slice abstract states no antenna area, so the router cannot see the gates behind the slices' inputs or the
-# gates that the slices drive. Each slice input gets an sg13g2_antennanp at its pin, and each gate that a slice drives
-# one beside it.
+# Each slice input gets an sg13g2_antennanp at its pin, and each gate that a slice drives one beside it, before the
+# nets along the spine are routed. The slice abstract gives its pins' gate and diffusion areas, so the router's check
+# and repair count the slices' gates as well.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {

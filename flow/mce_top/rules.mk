@@ -6,9 +6,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
   PROJECT=$(CURDIR) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
-  NUM_CORES=$(THREADS)
+  NUM_CORES=$(LAYOUT_THREADS)
 TOP_SESSION = TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
-  /usr/bin/time -f '%e s %M kB' openroad -no_init -no_splash -exit -threads $(THREADS)
+  /usr/bin/time -f '%e s %M kB' openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
 TOP_SDC := $(wildcard constraints/mce_top/*.sdc)
 
@@ -73,7 +73,7 @@ top-ci:
 	$(MAKE) --no-print-directory top-early
 
 # clock tree, routing and layout
-.PHONY: top-cts top-route top-final top-gds top-final-checks top-final-picture
+.PHONY: top-cts top-route top-final top-gds top-final-checks top-final-picture top-signoff top-release
 
 top-cts: $(TOP_BUILD)/cts.odb
 top-route: $(TOP_BUILD)/route.odb
@@ -89,19 +89,26 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stitch.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/ho
 	TOP_HOLD_CORNER=slow TOP_HOLD_FROM=cts_hold_fast TOP_HOLD_TO=cts_hold_slow $(TOP_SESSION) $(TOP_FLOW)/hold.tcl 2>&1 \
 	  | tee $(TOP_BUILD)/logs/hold_slow.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(TOP_BUILD)/cts_hold_slow.odb $@
-	$(TOP_SESSION) $(TOP_FLOW)/cts_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts_report.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in slow fast; do \
+	  TOP_REPORT_CORNER=$$corner $(TOP_SESSION) $(TOP_FLOW)/cts_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/cts_report_$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
-ROUTE_THREADS ?= 8
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb $(TOP_FLOW)/route.tcl
-	ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_SESSION) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log; test $${PIPESTATUS[0]} -eq 0
+	ROUTE_THREADS=$(LAYOUT_THREADS) $(TOP_SESSION) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # diodes beside the gates that the router left near the antenna limit
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/antenna_eco.tcl
-	ROUTE_THREADS=$(ROUTE_THREADS) $(TOP_SESSION) $(TOP_FLOW)/antenna_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/antenna_eco.log; \
+	ROUTE_THREADS=$(LAYOUT_THREADS) $(TOP_SESSION) $(TOP_FLOW)/antenna_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/antenna_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl
+# extracted timing one corner a session, as sign-off times it
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/final_report.tcl
 	$(TOP_SESSION) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in slow fast; do \
+	  TOP_REPORT_CORNER=$$corner $(TOP_SESSION) $(TOP_FLOW)/final_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/final_report_$$corner.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # stream with the cells' and the slices' layouts merged
 TOP_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -126,3 +133,10 @@ top-final-checks: $(TOP_BUILD)/final.odb
 top-final-picture: $(TOP_BUILD)/final.odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(TOP_FLOW)/picture.py -rd def_file=$(CURDIR)/$(TOP_BUILD)/final.def \
 	  -rd slice_lef=$(TOP_SLICE_VIEWS)/mce_slice.lef -rd out=$(TOP_BUILD)/final.png -rd width=1600
+
+
+top-signoff: $(TOP_BUILD)/final.gds
+	signoff run signoff/mce_top.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top
+
+top-release: $(TOP_BUILD)/final.gds
+	signoff run signoff/mce_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_top_release
