@@ -20,8 +20,8 @@ include flow/checks.mk
 include flow/views.mk
 -include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 
-# every level from its sources to GDS, the sign-off command on each, and the project's own checks; hours, so
-# outside CI. The slice's sign-off runs beside the top's layout, and the top's beside the strict antenna deck.
+# every level from its sources to GDS, the sign-off command on each, the project's own checks and the hand-off
+# views; hours, so outside CI. The slice's sign-off runs beside the top's layout, and the top's beside the strict antenna deck.
 # Every step runs even after a failure, and the target fails if any did.
 signoff:
 	@status=0; \
@@ -29,6 +29,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j2 slice-signoff top-gds || status=1; \
 	$(MAKE) --no-print-directory -k -j4 top-signoff check-strict-antenna slice-final-checks top-final-checks || status=1; \
 	$(MAKE) --no-print-directory -k check-flat-timing check-scan-shift check-four-state check-ir-split || status=1; \
+	$(MAKE) --no-print-directory -k views handoff-checks || status=1; \
 	exit $$status
 
 # the release bars of both levels, on the layouts that make signoff left

@@ -3,11 +3,19 @@ Hand-off views
 
 Gauze-MCE is handed over at two levels. ``mce_slice`` is the hardened
 partition that stands four times in the top as ``u_slice0`` to ``u_slice3``,
-and ``mce_top`` is the block that chip integration places. Every view is
-written from the final routed database of its level, and ``make views``
-collects them in ``build/views``. The GDS of ``mce_top`` already contains the
-slice layout. The flat netlist is ``mce_top.v`` read together with
-``mce_slice.v``, which defines the module of the four slice instances.
+and ``mce_top`` is the block that chip integration places. The views are
+written from the final routed database of each level and from that level's
+sign-off run, whose exported netlists and extracted parasitics are the ones
+that sign-off timed. ``make views`` collects them in ``build/views``.
+
+Every rule of ``views`` that reads a sign-off run first runs
+``scripts/handoff_signoff_run.py``, which stops unless the run's verdict is
+PASS and the database (and, for the layouts, the GDS) has not changed since
+the run read it. The two checks below test the database in the same way and
+must reproduce the run's worst slacks. The rules read the databases and runs as they stand and
+never start the flow, so they write every file again on each call. The build
+folders come from ``BUILD``, ``TOP_BUILD``, ``SLICE_BUILD``,
+``TOP_SLICE_VIEWS``, ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_SLICE_SIGNOFF``.
 
 Files
 -----
@@ -18,108 +26,120 @@ Files
    * - file in ``build/views``
      - contents
      - make target
-     - corner or mode
-   * - ``mce_slice.gds``
-     - slice layout with the SRAM macros
-     - ``slice-gds``
-     -
-   * - ``mce_slice.v``
-     - slice netlist, without supply connections
-     - ``slice-final``
-     -
-   * - ``mce_slice.spef``
-     - slice parasitics
-     - ``slice-final``
-     - nominal RC
-   * - ``mce_slice.lef``
-     - slice abstract, pins and blockages
-     - ``slice-views``
-     -
-   * - ``mce_slice_slow.lib``, ``mce_slice_typ.lib``, ``mce_slice_fast.lib``
-     - slice timing model, cell ``mce_slice``
-     - ``slice-views``
-     - slow, typical, fast
-   * - ``mce_slice_func.sdc``, ``mce_slice_shift.sdc``, ``mce_slice_mbist.sdc``
-     - slice constraints
+   * - ``mce_top_flat.v``
+     - flat netlist of the block: the module ``mce_slice`` followed by
+       ``mce_top``, no supply connections
+     - ``flat-netlists``
+   * - ``mce_top_flat_pg.v``
+     - the same with every instance connected to ``VDD`` and ``VSS``, for
+       chip-level LVS and power analysis
+     - ``flat-netlists``
+   * - ``mce_top.v``, ``mce_slice.v``
+     - netlist of each level on its own, no supply connections
      - ``views`` (copied)
-     - function, shift, MBIST
+   * - ``mce_top_slow.spef``, ``mce_top_typ.spef``, ``mce_top_fast.spef``
+     - top parasitics by corner, slices excluded
+     - ``corner-parasitics``
+   * - ``mce_slice_slow.spef``, ``mce_slice_typ.spef``, ``mce_slice_fast.spef``
+     - slice parasitics by corner, read once for each instance
+     - ``corner-parasitics``
+   * - ``mce_top.gds``, ``mce_slice.gds``
+     - layouts, the top with the four slices merged
+     - ``views`` (copied)
+   * - ``mce_top.lef``, ``mce_slice.lef``
+     - abstracts, pins and blockages
+     - ``top-views``, ``slice-views``
+   * - ``mce_top_CORNER.lib``, ``mce_slice_CORNER.lib``
+     - timing models for slow, typ and fast, cells ``mce_top`` and
+       ``mce_slice``
+     - ``top-views``, ``slice-views``
+   * - ``mce_top_MODE.sdc``, ``mce_slice_MODE.sdc``
+     - constraints for func, shift and mbist
+     - ``views`` (copied)
    * - ``mce_slice_interface.sdc``
-     - slice port budgets and environment, read by the three above
+     - slice port budgets and environment, read by the three slice modes
      - ``views`` (copied)
-     - every mode
-   * - ``mce_slice_pins.csv``
-     - slice pin order
+   * - ``mce_top_pins.csv``, ``mce_slice_pins.csv``
+     - pin orders with side, layer and offset
      - ``pin-orders``
-     -
-   * - ``mce_slice_budgets.csv``
-     - slice port budgets
+   * - ``mce_top_budgets.csv``, ``mce_slice_budgets.csv``
+     - port budgets in func, shift and mbist
      - ``port-budgets``
-     - function
-   * - ``mce_top.gds``
-     - top layout with the four slices merged
-     - ``top-gds``
-     -
-   * - ``mce_top.v``
-     - top netlist, without supply connections
-     - ``top-final``
-     -
-   * - ``mce_top.spef``
-     - top parasitics, slices excluded
-     - ``top-final``
-     - nominal RC
-   * - ``mce_top.lef``
-     - top abstract, pins and blockages
-     - ``top-views``
-     -
-   * - ``mce_top_slow.lib``, ``mce_top_typ.lib``, ``mce_top_fast.lib``
-     - top timing model, cell ``mce_top``
-     - ``top-views``
-     - slow, typical, fast
-   * - ``mce_top_func.sdc``, ``mce_top_shift.sdc``, ``mce_top_mbist.sdc``
-     - top constraints
-     - ``views`` (copied)
-     - function, shift, MBIST
-   * - ``mce_top_pins.csv``
-     - top pin order
-     - ``pin-orders``
-     -
-   * - ``mce_top_budgets.csv``
-     - top port budgets
-     - ``port-budgets``
-     - function
+   * - ``mce_slice_placements.csv``
+     - the slice budgets at each of the four slices in the top
+     - ``handoff-placements``
+   * - ``mce_top_parent_slacks.csv``
+     - port slacks of the top's views in a parent against the top's sign-off
+     - ``handoff-parent``
 
 The corners are those of the standard cell Liberty: slow at 1.08 V and
-125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C. Both SPEF files
-come from the flow's own OpenRCX extraction at nominal RC, and the Liberty
-views of all three corners are written from them. The sign-off command
-extracts its own slow and fast RC corners and does not read these two files.
+125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C (the SRAM's
+-55 C view at fast). ``handoff-checks`` runs ``handoff-placements`` and
+``handoff-parent``. Their session files go to ``build/views/work``.
 
-``top-views``, ``pin-orders`` and ``port-budgets`` read the routed databases
-as they stand and never start the flow, so they are written again on every
-call. The top's LEF and Liberty are written to ``build/mce_top/views`` and
-copied by ``views``. The two CSV targets write straight into
-``build/views``. All of them take the build folders from ``TOP_BUILD``,
-``SLICE_BUILD``, ``TOP_SLICE_VIEWS`` and ``BUILD``.
+Netlists
+--------
+
+The flat netlist is needed because chip-level LVS and power analysis see the
+block as one design, and the slice is a separate module that the top
+instantiates four times. ``scripts/handoff_flat_netlist.py`` writes the slice
+module ahead of the top module. It takes both from the sign-off runs'
+``layout/final.v`` and ``layout/final.pg.v``, because the parasitics of the
+runs carry exactly their instance and net names. The slice's flow writes no
+netlist with supply connections of its own, so the sign-off export is the
+only one for that level.
+
+The script stops when a file holds any module but the expected one, when the
+top does not instantiate ``mce_slice`` as exactly ``u_slice0`` to
+``u_slice3``, when any master is neither ``mce_slice``, a kit standard cell
+nor the kit's SRAM (names from their LEF), and, for the supply version, when
+any instance leaves ``VDD`` or ``VSS`` unconnected. The SRAM's ``VDDARRAY!``
+is tied to ``VDD``.
+
+The sign-off export leaves out the cells without signal pins, which are the
+``sg13g2_fill_*`` cells. They hold no device, so LVS and power analysis
+need none of them, and the GDS holds them all. The antenna diodes
+(``sg13g2_antennanp``) have a signal pin and are in the netlists.
+
+Both flat files were linked once in OpenSTA with the typical Liberty:
+141,437 instances, which is the top's 9,865 instances (the four slices
+among them) plus 4 x 32,893 slice instances.
+
+Parasitics
+----------
+
+Sign-off extracts each level afresh with the kit's OpenRCX rules and times
+every corner with its own file: slow with the capacitance raised by 12%,
+fast with it lowered by 12%, and typical at nominal. The hand-off carries
+those three files per level, so that a parent times the block with the
+parasitics that signed it off. The flow's own nominal extraction is no longer
+handed over.
+
+The three files of a level differ only in the header. The scaling is written
+as ``*C_UNIT 1.12 PF`` at slow and ``*C_UNIT 0.88 PF`` at fast, which IEEE
+1481 allows. A reader that accepts only a unit of 1 PF must scale the
+capacitances itself. The slice file is read once for each instance, with
+``read_spef -path u_sliceN``.
 
 Timing models
 -------------
 
-Each Liberty view is written by ``write_timing_model`` in an OpenROAD session
-that holds one corner only, with clocks propagated and no driving cell on the
-inputs. A session with several corners gives the fast view the slow corner's
-clock-to-output delay, and a driving cell would be counted into every input
-arc.
+The slice views are written by the slice flow's ``slice-views`` rule and are
+the ones that the top's layout and sign-off read. The top views are written
+by ``flow/mce_top/views.tcl``, one corner a session, from the top's final
+database with the sign-off parasitics of that corner and each slice timed by
+its own Liberty view of the same corner. A session with several corners gives
+the fast view the slow corner's clock-to-output delay, and a driving cell
+would be counted into every input arc, so the session holds one corner and
+sets no driver.
 
-The slice view is written from the slice's flow constraints with core_clk
-alone. These leave ``scan_en`` and ``test_mode`` free, so the view carries
-the scan arcs next to the functional ones. The top view
-is written from the top's functional constraints with each slice timed by its
-own Liberty view of the same corner. ``write_timing_model`` relates an arc
-only to a clock defined on an input port, so the session removes ``axi_clk``
-and ``axi_clk_out`` and times core_clk through the AXI clock gate. Every arc
-of the top view is therefore related to ``clk``, including those of the
-AXI4-Lite ports and of ``axi_clk_out``. A parent that times the AXI4-Lite
-interface against ``axi_clk_out`` creates that clock again on the pin.
+``write_timing_model`` relates an arc only to a clock on an input port, so
+the session removes ``axi_clk`` and ``axi_clk_out`` and times core_clk
+through the AXI clock gate. Every arc of the top view is therefore related to
+``clk``, those of the AXI4-Lite ports and of ``axi_clk_out`` included. The
+register file takes only every second core_clk edge, so a parent that times
+the AXI4-Lite ports against ``axi_clk_out`` adds two-cycle paths between
+core_clk and ``axi_clk_out`` (Gauze-MCE integration notes, section Clocks).
 
 The following ports of the top view carry no arc, because they reach no
 register in function mode or are driven by a constant:
@@ -130,10 +150,180 @@ register in function mode or are driven by a constant:
   them)
 * ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
 
-``flow/mce_top/views.tcl`` stops, and keeps no file, when a written view
-lacks the cell ``mce_top``, any signal port of the top, or a setup and hold
-arc (inputs) or clock-to-output arc (outputs) related to ``clk`` on the
-stream ports, the AXI4-Lite handshake ports or ``axi_clk_out``.
+The session stops, and keeps no file, when a written view lacks the cell
+``mce_top``, any signal port of the top, a setup and hold arc (inputs) or
+clock-to-output arc (outputs) related to ``clk`` on the stream ports, the
+AXI4-Lite handshake ports or ``axi_clk_out``, a clock tree path arc on
+``clk`` that it can read, or a supply pin that it can turn into a
+``pg_pin``.
+
+Clock tree paths
+~~~~~~~~~~~~~~~~
+
+The top views written from top run 3 gave ``max_clock_tree_path`` on
+``clk`` as 0.914 ns at slow and 1.885 ns at typical, the wrong way round. The
+cause is in ``write_timing_model``. It picks the earliest and the latest clock pin by
+their whole latency, which for a slice's ``clk`` pin includes the slice's
+own ``max_clock_tree_path`` or ``min_clock_tree_path``, but it writes only
+the network latency up to that pin. At slow the latest pin was a slice's
+``clk``, and 0.914 ns left out the slice's 1.9 ns. At typical the latest pin
+was a top register, whose value is whole. On the run 5 database the latest
+pin at every corner is a register of the register file, so the maximum came
+out right by chance, but every minimum was a slice pin and short by the
+slice's 0.2 to 0.5 ns.
+
+``flow/mce_top/views.tcl`` now takes the whole latencies from
+``report_clock_latency -include_internal_latency``, with the derates removed
+as in the model's own arcs, and writes them over both arcs. The same script
+on the top run 3 database gives 2.831 ns at slow (rise) instead of 0.914 ns
+and 2.015 ns at typical (fall) instead of 0.668 ns.
+
+.. list-table:: ``clk`` clock tree paths of the run 5 views, rise and fall, ns
+   :header-rows: 1
+
+   * - corner
+     - min before
+     - min now
+     - max before
+     - max now
+   * - slow
+     - 0.892, 0.973
+     - 1.404, 1.506
+     - 2.942, 3.079
+     - 3.003, 3.138
+   * - typ
+     - 0.588, 0.645
+     - 0.913, 0.988
+     - 1.974, 2.076
+     - 1.974, 2.076
+   * - fast
+     - 0.419, 0.451
+     - 0.643, 0.685
+     - 1.429, 1.472
+     - 1.393, 1.439
+
+"Before" is the view as written from the flow's nominal extraction. Part of
+the change at slow and fast comes from the sign-off parasitics (1.12 and 0.88
+times the capacitance). With the nominal extraction the corrected slow
+minimum is 1.390 ns rise.
+
+Supply pins
+~~~~~~~~~~~
+
+``write_timing_model`` writes ``VDD`` and ``VSS`` as plain input pins, which
+a parent netlist without supply connections would leave undriven. The top
+view gives them as ``pg_pin`` groups, ``primary_power`` and
+``primary_ground``, with a ``voltage_map`` at the corner's voltage. The slice
+views still carry them as inputs, because the slice flow writes them.
+
+Views in a parent
+-----------------
+
+``make handoff-parent`` runs ``scripts/handoff_parent_timing.py``. For each
+corner it times two sessions and compares their port slacks.
+
+The reference session repeats the top's sign-off timing of func: the run's
+own Liberty list, its exported database and parasitics, and
+``constraints/mce_top/func.sdc``. It must reproduce the run's worst setup and
+hold slack to 0.5 ps, or the script stops. It also reports the late and early
+clock arrival at the register that the port budgets count from.
+
+The parent session reads the kit's technology and cell LEF, ``mce_top.lef``,
+the cell Liberty and ``mce_top_CORNER.lib``, and links a generated netlist
+``mce_chip`` that instantiates ``mce_top`` alone as ``u_mce`` with every
+port wired to a port of the parent. Its constraints follow the integration
+notes (Gauze-MCE integration notes, section Clocks): core_clk on ``clk``,
+``axi_clk_out`` created again as a generated clock on ``u_mce/axi_clk_out``
+with edges 1, 2 and 5 of ``u_mce/clk``, propagated clocks, the top's
+uncertainty, 5% derates, driver and load, and the two-cycle paths of the
+AXI4-Lite ports. The budgets of the top's functional constraints are set
+from the reference register's arrival: an input's maximum delay is its budget
+plus the late arrival, its minimum the early arrival, and outputs the other
+way round. The AXI4-Lite budgets count from ``axi_clk_out`` at its pin, as in
+the top.
+
+The worst setup and hold slack of the paths from each input and to each
+output are compared. The clock ports carry no data budget and are left out.
+A port that is timed on one side only fails, as does any difference larger
+than the tolerance.
+
+The tolerance is 0.35 ns at every corner. The view's setup and hold arcs
+hold the block's internal data and clock delays without derates, whereas
+sign-off lengthens the data path by 5% and shortens the capture clock by 5%
+(and the other way round for hold). With about 3.0 ns of clock latency at
+slow and up to 1 ns of data path behind the stream pins, this gives up to
+0.3 ns, always in the parent's favour at the inputs. A view of the wrong
+corner or database differs by over 1 ns.
+
+``core_rst_n`` and ``axi_aresetn`` are recorded and not compared. The top
+bounds them by ``set_max_delay -ignore_clock_latency``, while the view's
+setup arc already holds the clock latency at the synchronizer, which a
+parent cannot take out again. Their parent slack reads larger by about that
+latency.
+
+.. list-table:: port slack, parent minus sign-off, ns, on slice run 9 and top run 5
+   :header-rows: 1
+
+   * - ports
+     - check
+     - slow
+     - typ
+     - fast
+   * - ``in_*`` (131)
+     - setup
+     - +0.078 to +0.122
+     - +0.058 to +0.085
+     - +0.051 to +0.069
+   * - ``in_*``
+     - hold
+     - +0.271 to +0.309
+     - +0.164 to +0.191
+     - +0.103 to +0.121
+   * - ``out_*`` (194)
+     - setup
+     - +0.120 to +0.121
+     - +0.069 to +0.070
+     - +0.035 to +0.036
+   * - ``out_*``
+     - hold
+     - -0.108 to -0.107
+     - -0.060 to -0.059
+     - -0.031 to -0.030
+   * - ``s_axi_*`` inputs (21 timed)
+     - setup
+     - +0.020 to +0.214
+     - +0.009 to +0.123
+     - +0.004 to +0.074
+   * - ``s_axi_*`` inputs
+     - hold
+     - -0.040 to +0.022
+     - -0.022 to +0.015
+     - -0.013 to +0.009
+   * - ``s_axi_*`` outputs (39)
+     - setup
+     - -0.246 to -0.245
+     - -0.154 to -0.153
+     - -0.104 to -0.103
+   * - ``s_axi_*`` outputs
+     - hold
+     - -0.247 to +0.105
+     - -0.156 to +0.059
+     - -0.105 to +0.022
+   * - ``scan_in``, ``scan_out`` (36)
+     - setup and hold
+     - -0.108 to +0.300
+     - -0.060 to +0.183
+     - -0.031 to +0.115
+   * - ``core_rst_n``, ``axi_aresetn`` (recorded)
+     - setup
+     - +2.782, +2.889
+     - +1.791, +1.861
+     - +1.254, +1.301
+
+The largest compared difference is +0.309 ns (slow, ``in_data`` hold), so
+all 842 port checks of each corner pass. The worst slacks were 0.208 ns setup
+and 0.317 ns hold in sign-off at slow against 0.280 and 0.443 ns in the
+parent, where they are port paths only.
 
 Pin orders
 ----------
@@ -155,37 +345,60 @@ pins that the LEF describes.
    * - ``side``
      - ``north``, ``east``, ``south`` or ``west``, the die edge that the pin
        touches
+   * - ``order``
+     - position along the side from 1, west to east on the north and south
+       sides and south to north on the east and west sides
+   * - ``offset_um``
+     - centre of the pin along its side, from the west end of the north and
+       south sides and from the south end of the east and west sides
    * - ``layer``
      - metal layer of the pin shape
    * - ``x_um``, ``y_um``
      - centre of the pin shape, from the lower left corner of the die
-   * - ``order``
-     - position along the side from 1, west to east on the north and south
-       sides and south to north on the east and west sides
 
 The slice file describes the slice in R0, as placed south of the spine.
 ``u_slice1`` and ``u_slice3`` are placed MX north of the spine, so their
-north and south sides swap and their ``y`` is mirrored. The script fails on a
-pin that touches no edge or two, on a pin without a placement, on a die that
-is not a rectangle or does not match the LEF, on a missing file and on a
-level without signal pins.
+north and south sides swap and their ``y`` is mirrored, while ``offset_um``
+and the order along each side stay as they are. The script fails on a pin
+that touches no edge or two, on a pin without a placement, on a die that is
+not a rectangle or does not match the LEF, on a missing file and on a level
+without signal pins.
+
+.. list-table:: pins by side and layer
+   :header-rows: 1
+
+   * - level
+     - north
+     - east
+     - south
+     - west
+   * - ``mce_top``
+     - none
+     - 194 on Metal3
+     - 139 on Metal2, ``clk`` and ``scan_clk`` on TopMetal1
+     - 131 on Metal3
+   * - ``mce_slice`` (R0)
+     - 29 on Metal4
+     - 50 on Metal3
+     - none
+     - 45 on Metal3
 
 Port budgets
 ------------
 
 ``scripts/port_budgets.tcl`` links the final netlist of a level in OpenSTA,
-reads its functional constraints and takes the port delays back from
-``write_sdc``. The slice budgets come from the slice's flow constraints with
-the abstract-view setting, which are the budgets that the top must meet at
-every slice in all four placements. The top budgets come from its functional
-constraints. The shift-mode budgets of the scan ports stand in the shift
-constraints of each level and are not in these files.
+reads the sign-off constraints of one mode and takes the port delays back
+from ``write_sdc``. ``port-budgets`` runs it for func, shift and mbist and
+joins the three tables, so each row names its mode. The slice session sets
+the abstract-view setting, which leaves out the driving cells.
 
 .. list-table::
    :header-rows: 1
 
    * - column
      - contents
+   * - ``mode``
+     - ``func``, ``shift`` or ``mbist``
    * - ``port``
      - port name, one row per bit and clock
    * - ``direction``
@@ -206,8 +419,137 @@ constraints of each level and are not in these files.
 The reference register is chosen on the netlist without parasitics, so it
 names the reference and not a figure. Apart from the clock ports, only
 ``scan_en``, ``test_mode``, ``core_rst_n`` and ``axi_aresetn`` may go without
-a budget. They are listed
-as ``static`` with the case analysis or bound that the constraints give
-them. ``scan_clk`` is listed as a clock of the shift mode. Every other port
-without a budget stops the script, as do a constraint line that it cannot
-read, a missing netlist and a level without any budget.
+a budget in a mode. They are listed as ``static`` with the case analysis or
+bound that the constraints give them. ``clk`` is listed as stopped in shift
+and ``scan_clk`` as stopped in func and mbist. Every other port without a
+budget stops the script, as do a constraint line that it cannot read, a
+missing netlist or SDC, an unknown mode and a level without any budget.
+
+Slice budgets at the four placements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice is signed off alone against its budgets, and the top times each
+slice by its Liberty view. The budgets must therefore hold at each of the
+four slices, ``u_slice0`` and ``u_slice2`` in R0 south of the spine and
+``u_slice1`` and ``u_slice3`` in MX north of it. A north slice is mirrored,
+so it keeps its spine edge and the corners beside it next to the spine, and
+its pins have the same distance to their drivers and receivers in the spine.
+
+``make handoff-placements`` runs ``scripts/handoff_slice_placements.py``,
+which checks this in the top's sign-off timing. For every mode and corner it
+repeats the top's sign-off session (which must reproduce the run's worst
+slacks) and reads, at every pin of every slice, the data arrival and the
+slack by edge and the clock arrival at the slice's ``clk``. The slice's mean
+register arrival in the top is the clock arrival at its ``clk`` pin plus the
+slice's own mean insertion from its sign-off run (``clock_arrival`` figures:
+1.820, 1.165 and 0.803 ns at slow, typical and fast), taken 5% late or early
+as the top derates. Against that reference:
+
+* an input uses its latest arrival minus the late reference, which must not
+  exceed the maximum budget, and its earliest arrival minus the early
+  reference, which must not fall below the minimum;
+* an output uses the period plus the late reference, less the setup
+  uncertainty and the latest time the top requires at the pin, which must
+  not exceed the maximum budget, and the early reference plus the hold
+  uncertainty, less the earliest time the top requires, which must not fall
+  below the minimum.
+
+The uncertainties are those of every mode's SDC, 0.26 ns for setup and
+0.05 ns for hold. A pin without a path in the top is listed as such. In
+func and mbist the slice's scan pins are listed with their figures but not
+judged, because ``scan_en`` is 0 and no register takes their data. The flat
+timing check (Own sign-off checks, section Flat timing) times the chains
+whole in every mode.
+
+On slice run 9 and top run 5 the check fails. Every judged input budget
+holds at all four slices in every mode and corner, as do the outputs
+``idle``, ``bist_fail`` and, in shift, ``scan_out``. ``vout_data`` does not:
+
+.. list-table:: ``vout_data`` budget overruns, the same in func, shift and mbist
+   :header-rows: 1
+
+   * - corner
+     - budget
+     - pins over
+     - worst
+   * - slow
+     - maximum 2.0 ns
+     - 1 (``u_slice2``, R0)
+     - 2.096 ns used
+   * - slow
+     - minimum 0.0 ns
+     - 3 (``u_slice1``, MX)
+     - -0.007 ns
+   * - typ
+     - minimum 0.0 ns
+     - 15 (``u_slice1``, ``u_slice2``, ``u_slice3``)
+     - -0.013 ns
+   * - fast
+     - minimum 0.0 ns
+     - 104 (all four slices)
+     - -0.033 ns
+
+The top's own sign-off and the flat timing pass on these paths, because the
+slice's clock-to-output leaves more than its budget assumes. The slice
+budgets are thus met on every port but ``vout_data``, where the top needs up
+to 0.1 ns more than the maximum and 0.033 ns more than the minimum gives.
+With ``vout_*`` budgets of 2.2 ns maximum and -0.05 ns minimum the check
+passes at every slice, mode and corner (smallest margin 0.017 ns). Changing
+them is a change to the slice's constraints, and the slice must then be
+signed off again.
+
+Checks on bad inputs
+--------------------
+
+Every rule of ``views``, ``handoff-parent`` and ``handoff-placements`` was
+run once with ``BUILD`` set to an empty folder and stopped on its first
+missing input. The scripts were run once on an input made to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - input
+     - result
+   * - ``handoff_parent_timing.py``
+     - the slow Liberty given as the fast view
+     - fails, 812 port checks outside 0.35 ns, largest -4.087 ns
+   * - ``handoff_parent_timing.py``
+     - the top run 3 database given as the one signed off
+     - fails, the run did not read that database
+   * - ``handoff_slice_placements.py``
+     - the run 5 layouts with the current budgets
+     - fails, 369 budget overruns on ``vout_data``
+   * - ``handoff_flat_netlist.py``
+     - top netlist without ``u_slice3``
+     - fails, three slice instances
+   * - ``handoff_flat_netlist.py``
+     - slice netlist with one master renamed ``sg13g2_inv_99``
+     - fails, unknown master
+   * - ``handoff_flat_netlist.py``
+     - netlists without supplies given to ``--supplies``
+     - fails, 9,865 of 9,865 instances without ``VDD``
+   * - ``handoff_signoff_run.py``
+     - the slice run asked for the top's database
+     - fails, the run does not list it
+   * - ``handoff_signoff_run.py``
+     - the slice's early run
+     - fails, verdict PARTIAL
+   * - ``port_budgets.tcl``
+     - mode ``scan``
+     - fails, unknown mode
+   * - ``flow/mce_top/views.tcl``
+     - the top run 3 database, whose slow maximum was short
+     - writes 2.831 ns instead of 0.914 ns
+
+Not covered
+-----------
+
+* The views carry no antenna areas yet. ``flow/views.mk`` has an empty
+  post-processing step (``TOP_LEF_POSTPROCESS``) on the top LEF for them.
+* The top's Liberty is written from func only. Shift and mbist are timed in
+  the parent through the top's own SDC, not through the view.
+* The slice views are written by the slice flow from its nominal extraction,
+  not from the sign-off parasitics, and carry ``VDD`` and ``VSS`` as inputs.
+* The parent comparison covers ports only. Paths inside the block are left
+  to sign-off and the flat timing check.

@@ -4,7 +4,9 @@ Integration notes
 Gauze-MCE is delivered as one hardened block, ``mce_top``, that contains four
 hardened ``mce_slice`` partitions. Chip integration places ``mce_top`` between
 the beamformer, on its west side, and the scan converter, on its east side.
-The AXI4-Lite and test pins are on the south edge.
+The AXI4-Lite and test pins are on the south edge. The block measures
+4,356.96 x 2,033.64 um. Its views are listed in the Gauze-MCE hand-off views
+document.
 
 Neighbours
 ----------
@@ -13,9 +15,9 @@ Beamformer
    Drives ``in_valid``, ``in_first``, ``in_last`` and ``in_data`` from
    core_clk with at most 3.5 ns of output delay. It must deliver each lane as
    its own scan line with depth advancing by one per beat, in segments whose
-   lengths are multiples of the kernel length (specification, Function and
-   rates). Every beat of the first emission of a tile carries ``in_first``
-   and every beat of the last carries ``in_last``.
+   lengths are multiples of the kernel length (Gauze-MCE specification,
+   section Function and rates). Every beat of the first emission of a tile
+   carries ``in_first`` and every beat of the last carries ``in_last``.
 
 Scan converter
    Receives ``out_valid``, ``out_first`` and ``out_data`` on core_clk and must
@@ -26,17 +28,263 @@ Scan converter
 AXI4-Lite master
    Runs on ``axi_clk_out``, which the block forwards at 57.6 MHz, with 7.8 ns
    budgets each way at the pin. ``axi_clk_out`` keeps running through both
-   resets. ``axi_aresetn`` must be held for at least 4 ``axi_clk_out``
-   cycles.
+   resets.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``clk`` is the 115.2 MHz core clock, three times the beamformer's sample
-clock. ``core_rst_n`` must be held for at least 4 core_clk cycles. Both
-resets may be asserted and released at any time; the block synchronizes both
-edges. A core reset alone leaves the register file and ``axi_clk_out``
-running.
+The chip defines core_clk and, in shift, scan_clk at its own sources, and
+creates ``axi_clk_out`` again as a generated clock on the block's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - block pin
+     - definition
+     - modes
+   * - core_clk
+     - ``clk``
+     - 8.68 ns (115.2 MHz), three times the beamformer's sample clock
+     - func, mbist
+   * - axi_clk_out
+     - ``axi_clk_out`` (output)
+     - generated from ``clk`` with edges 1, 2 and 5: 17.36 ns, high for
+       4.34 ns after every second core_clk rising edge
+     - func, mbist
+   * - scan_clk
+     - ``scan_clk``
+     - 50 ns (20 MHz)
+     - shift
+
+In SDC, with the block instantiated as ``u_mce``::
+
+    create_clock -name core_clk -period 8.68 [get_ports CHIP_CLOCK_PORT]
+    create_generated_clock -name axi_clk_out -source [get_pins u_mce/clk] \
+      -edges {1 2 5} [get_pins u_mce/axi_clk_out]
+
+The clock is propagated into the block. The block's Liberty view relates
+every arc to ``clk``, those of the AXI4-Lite ports included, and takes each
+core_clk edge as a capture edge. The register file inside clocks only on the
+edges where ``axi_clk_out`` rises, so a parent that times the AXI4-Lite
+ports against ``axi_clk_out`` with the view adds::
+
+    set_multicycle_path 2 -setup -end -from [get_clocks axi_clk_out] -to [get_clocks core_clk]
+    set_multicycle_path 1 -hold -end -from [get_clocks axi_clk_out] -to [get_clocks core_clk]
+    set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to [get_clocks axi_clk_out]
+    set_multicycle_path 1 -hold -start -from [get_clocks core_clk] -to [get_clocks axi_clk_out]
+
+The clock insertion delay from ``clk`` to the block's registers, slice
+registers included, is given by the view's clock tree paths. The port budgets
+count from the mean arrival at the registers, which lies between them.
+
+.. list-table:: clock arrival behind ``clk``, ns
+   :header-rows: 1
+
+   * - corner
+     - ``min_clock_tree_path``, rise
+     - ``max_clock_tree_path``, rise
+     - core_clk mean arrival
+     - axi_clk mean arrival
+   * - slow
+     - 1.404
+     - 3.003
+     - 3.031
+     - 3.291
+   * - typ
+     - 0.913
+     - 1.974
+     - 1.931
+     - 2.136
+   * - fast
+     - 0.643
+     - 1.393
+     - 1.327
+     - 1.480
+
+The clock tree paths are those of the view and carry no derates. The mean
+arrivals are the figures of the top's sign-off with 5% derates (the midpoint
+of early and late), so at slow the mean lies slightly above the view's
+maximum.
+
+Resets
+------
+
+Both resets are active low and asynchronous to every clock. Each passes a
+two-flop synchronizer clocked by core_clk, so the chip may assert and release
+them at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - leaves running
+   * - ``core_rst_n``
+     - 4 core_clk cycles (34.72 ns)
+     - stream logic, slices, MBIST controller, tile counter, core error bits
+     - divider, ``axi_clk_out``, register file
+   * - ``axi_aresetn``
+     - 4 ``axi_clk_out`` cycles (69.44 ns)
+     - register file, stream enable, AXI handshakes
+     - core logic, ``axi_clk_out``
+
+Each reset pin is bounded by one core_clk period (8.68 ns) from the pin to
+its synchronizer, with no hold check. In test mode every reset is taken from
+its pin, so the tester holds both inactive through shift. The specification
+(Gauze-MCE specification, section Resets) gives the behaviour in full.
+
+Port budgets
+------------
+
+The block's port budgets are the delays of its sign-off constraints. Those
+on core_clk and scan_clk count from the mean clock arrival at the block's
+registers (table above), and those of the AXI4-Lite ports from
+``axi_clk_out`` at its pin. Every minimum is 0. The whole table, one row per
+bit and mode, is ``mce_top_budgets.csv``.
+
+.. list-table:: maximum delays outside the block, ns
+   :header-rows: 1
+
+   * - ports
+     - func and mbist
+     - shift
+   * - ``in_valid``, ``in_first``, ``in_last``, ``in_data``
+     - 3.5 input, core_clk
+     - 20 input, scan_clk
+   * - ``out_valid``, ``out_first``, ``out_data``
+     - 4.3 output, core_clk
+     - 20 output, scan_clk
+   * - ``s_axi_*``
+     - 7.8 each way, ``axi_clk_out``
+     - 20 each way, scan_clk
+   * - ``scan_in``, ``scan_out``
+     - 4.34 each way, core_clk
+     - 20 each way, scan_clk
+   * - ``scan_en``
+     - held at 0
+     - 20 input, scan_clk
+   * - ``axi_clk_out``
+     - forwarded clock
+     - 20 output, scan_clk (strobed low)
+   * - ``test_mode``
+     - held at 0
+     - held at 1
+   * - ``core_rst_n``, ``axi_aresetn``
+     - 8.68 from the pin, no hold
+     - 8.68 from the pin, no hold
+
+The top's Liberty view reproduces the top's sign-off port slacks in a parent
+within 0.35 ns at every corner, the view being the optimistic one by up to
+0.31 ns at the inputs (Gauze-MCE hand-off views, section Views in a parent).
+
+Power
+-----
+
+The block is fed on TopMetal2. Its grid ends in 68 straps, 10 um wide, that
+run east to west across the whole die: ``VSS`` centred at y = 13.78 um and
+every 60 um above, ``VDD`` at y = 43.78 um and every 60 um above, up to
+2,023.78 um. Each strap ends flush with the east and the west edge, and the
+abstract gives both ends as 2 um pins. The chip connects every strap at both
+ends.
+
+The static drop limit of 3% a rail is shared as 1.5% for the slice and 1.5%
+for the top. The top's analysis holds both ends of every strap at the ideal
+supply, 5 um inside the die edge. Those feed points are the ``[power]``
+sources of the top's sign-off configuration, generated from the final DEF by
+``scripts/power_sources.py``. The chip's own drop up to the strap ends is not
+part of these figures. The run of record gives 0.099% for the slice and
+0.248% for the top, 0.347% in all.
+
+TopMetal2 at the boundary
+-------------------------
+
+The kit's rule TM2.bR keeps TopMetal2 shapes 5 um apart wherever one of them
+is wider than 5 um and they run side by side for more than 50 um. Every strap
+of the block is 10 um wide, so the rule holds between any strap and any chip
+TopMetal2 shape that runs beside it for more than 50 um.
+
+* North edge: the top strap (``VDD``) ends 4.86 um below the edge, so chip
+  TopMetal2 that runs along the north edge for more than 50 um must stay
+  0.14 um outside the die.
+* South edge: the bottom strap (``VSS``) ends 8.78 um above the edge, which
+  needs no clearance outside the die.
+* East and west edges: the straps end at the edge, 20 um apart and
+  alternating ``VSS`` and ``VDD``. A chip feed that continues a strap in line
+  keeps 20 um from its neighbours. A TopMetal2 ring or strap running north to
+  south along these edges would short the two supplies and cannot abut them.
+
+The block's own layout holds the rule (``scripts/check_tm2_spacing.py`` finds
+0 places on top run 5). The chip repeats it on its merged layout.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - supply
+     - pins
+     - blockage in the abstract
+   * - ``mce_top``
+     - Metal2 to TopMetal1 (TopMetal1 only for the clock inputs up the
+       channel)
+     - Metal1 rails, TopMetal1 straps in the spine, TopMetal2 over the die
+     - Metal2, Metal3 and TopMetal1 at the die edge, supplies on TopMetal2
+     - Metal1 to TopMetal2 over the die, up to 3.15 um below the north edge
+   * - ``mce_slice``
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 and TopMetal1 straps
+     - Metal3 and Metal4 at the die edge, supplies on TopMetal1
+     - Metal1 to TopMetal1 over the die
+
+The chip routes nothing over the block, and reaches it only at its pins and
+strap ends. The top routes over the slices on TopMetal2 alone, with its
+supply straps, which join the slices' TopMetal1 pins. The 40 um channel
+between the west and east slices holds no logic, only routing and the
+repeaters and clock buffers that its wires need.
+
+Slice placements
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - lane
+     - position
+     - orientation
+     - origin, um
+   * - ``u_slice0``
+     - 0
+     - south-west
+     - R0
+     - 60.00, 37.80
+   * - ``u_slice1``
+     - 1
+     - north-west
+     - MX
+     - 60.00, 1,141.56
+   * - ``u_slice2``
+     - 2
+     - south-east
+     - R0
+     - 2,209.44, 37.80
+   * - ``u_slice3``
+     - 3
+     - north-east
+     - MX
+     - 2,209.44, 1,141.56
+
+Each slice measures 2,109.6 x 850.5 um. The slice's port budgets hold at all
+four placements on every port but ``vout_data``, where the top needs up to
+0.096 ns more than the 2.0 ns maximum (``u_slice2``, slow) and up to
+0.033 ns more than the 0.0 ns minimum (fast). The hand-off views document
+gives the check and its figures (Gauze-MCE hand-off views, section Slice
+budgets at the four placements).
 
 Test
 ----
@@ -45,13 +293,38 @@ Test
 from its pin. ``scan_en`` shifts the 18 chains, ``scan_in[17:0]`` to
 ``scan_out[17:0]``: chains 0 to 15 belong to the slices (four each, slice
 ``s`` on bits ``4s`` to ``4s+3``) and chains 16 and 17 to the top. MBIST is
-started over AXI4-Lite with the stream disabled (interface, Register map).
+started over AXI4-Lite with the stream disabled (Gauze-MCE interface, section
+Register map).
 
-Hand-off views
---------------
+Figures of the runs
+-------------------
 
-``make views`` collects the hand-off views of the built layouts into
-``build/views/``: the GDS, netlist, SPEF, LEF and slow, typical and fast
-Liberty of both levels, the SDC of each level by mode, and the pin order and
-port budgets of each level as tables. The Gauze-MCE hand-off views document
-lists every file with the make target that writes it.
+The figures come from the sign-off runs of slice run 9 and top run 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``mce_slice``
+     - ``mce_top``
+   * - outline
+     - 2,109.6 x 850.5 um
+     - 4,356.96 x 2,033.64 um
+   * - setup slack, slow, func
+     - +0.360 ns
+     - +0.208 ns
+   * - hold slack, fast, func
+     - +0.028 ns
+     - +0.086 ns
+   * - setup slack, slow, shift
+     - +18.792 ns
+     - +0.924 ns
+   * - static IR drop
+     - 0.099%
+     - 0.248%
+   * - power, workload at 115.2 MHz
+     - 55.6 mW
+     - 235.5 mW with four slices
+   * - wire length
+     - 1,149,946 um
+     - 1,039,802 um

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the signal pins of a placed level as a CSV, by die edge and in order along it."""
+"""Write the signal pins of a placed level as a CSV, by die edge, in order along it and with their offset."""
 import argparse
 import csv
 import re
@@ -170,10 +170,11 @@ def main():
     rows.sort(key=lambda row: (SIDES.index(row["side"]), row["order"]))
     with open(args.out, "w", newline="") as out:
         writer = csv.writer(out)
-        writer.writerow(["name", "direction", "side", "layer", "x_um", "y_um", "order"])
+        writer.writerow(["name", "direction", "side", "order", "offset_um", "layer", "x_um", "y_um"])
         for row in rows:
-            writer.writerow([row["name"], row["direction"], row["side"], row["layer"],
-                             f"{row['x']:.3f}", f"{row['y']:.3f}", row["order"]])
+            offset = row["x"] - die[0] / units if row["side"] in ("north", "south") else row["y"] - die[1] / units
+            writer.writerow([row["name"], row["direction"], row["side"], row["order"], f"{offset:.3f}", row["layer"],
+                             f"{row['x']:.3f}", f"{row['y']:.3f}"])
 
     counts = ", ".join(f"{sum(row['side'] == side for row in rows)} {side}" for side in SIDES)
     print(f"pin_order: {design}: {len(rows)} signal pins ({counts}), {supplies} supply pins left to the LEF, "

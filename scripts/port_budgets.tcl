@@ -1,23 +1,25 @@
 set level $::env(BUDGET_LEVEL)
+set mode $::env(BUDGET_MODE)
 set netlist $::env(BUDGET_NETLIST)
 set csv $::env(BUDGET_CSV)
 file delete $csv
 if {![file exists $netlist]} { error "missing netlist $netlist" }
+if {$mode ni {func shift mbist}} { error "unknown mode $mode, expected func, shift or mbist" }
 
-# libraries and constraints by level
+# libraries and the sign-off constraints of the mode, by level
 if {$level eq "mce_slice"} {
   set ::env(SLICE_CORNERS) slow
   source flow/mce_slice/libraries.tcl
-  set sdc constraints/mce_slice/flow.sdc
-  # the budgets that the slice's abstract views carry, which the top meets
+  # the environment of the abstract views, without drivers
   set slice_abstract_view 1
 } elseif {$level eq "mce_top"} {
   source flow/mce_top/common.tcl
   read_views slow
-  set sdc constraints/mce_top/func.sdc
 } else {
   error "unknown level $level, expected mce_slice or mce_top"
 }
+set sdc constraints/$level/$mode.sdc
+if {![file exists $sdc]} { error "missing constraints $sdc" }
 read_verilog $netlist
 link_design $level
 set clock_tree_built 1
@@ -33,6 +35,7 @@ file delete $sdc_file
 # Ports that may go without a budget, with the reason written into the CSV. The resets are asynchronous at the top
 # and synchronous at the slice, where a missing budget must fail.
 set listed {
+  clk {clock {core clock, stopped in the shift mode}}
   scan_clk {clock {scan clock, stopped in function and timed in the shift mode}}
   scan_en {static {scan shift enable, timed in the shift mode}}
   test_mode {static {test mode select, held still by the tester}}
@@ -109,7 +112,9 @@ proc record_delay {direction args} {
 }
 
 proc record_case {value objects} {
-  foreach port [names_of port $objects] { dict set ::cases $port $value }
+  foreach object [concat {*}$objects] {
+    if {[regexp {^port:(.+)$} $object -> port]} { dict set ::cases $port $value }
+  }
 }
 
 proc record_bound {args} {
@@ -208,10 +213,10 @@ proc csv_field {value} {
   return $value
 }
 set out [open $csv w]
-puts $out "port,direction,kind,clock,min_ns,max_ns,reference,note"
+puts $out "mode,port,direction,kind,clock,min_ns,max_ns,reference,note"
 foreach row $rows {
-  puts $out [join [lmap value $row { csv_field $value }] ,]
+  puts $out [join [lmap value [linsert $row 0 $mode] { csv_field $value }] ,]
 }
 close $out
-puts "port_budgets: $level: [dict get $counts budget] ports with a budget, [dict get $counts clock] clocks,\
+puts "port_budgets: $level $mode: [dict get $counts budget] ports with a budget, [dict get $counts clock] clocks,\
   [dict get $counts static] static, [dict get $counts supply] supplies left out, written to $csv"

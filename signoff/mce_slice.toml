@@ -35,7 +35,7 @@ driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = "vout_*"
-output_ns = [0.0, 2.0]
+output_ns = [-0.05, 2.2]
 load_ff = 20
 
 [[timing.port]]

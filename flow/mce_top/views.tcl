@@ -3,10 +3,12 @@ source flow/mce_top/common.tcl
 # one corner a session, because with several loaded the fast view takes the slow corner's clock-to-output
 set corner $::env(TOP_VIEW_CORNER)
 if {![dict exists $corner_libs $corner]} { error "unknown corner $corner, expected one of [dict keys $corner_libs]" }
+set spef $::env(TOP_VIEW_SPEF)
+if {![file exists $spef]} { error "missing parasitics $spef" }
 read_views $corner
 read_db $build/final.odb
 
-# extracted timing
+# extracted timing, with the parasitics that sign-off timed at this corner
 set top_abstract_view 1
 set clock_tree_built 1
 read_sdc constraints/mce_top/func.sdc
@@ -15,10 +17,10 @@ set_propagated_clock [all_clocks]
 # AXI4-Lite ports would get no arcs and axi_clk_out an arc to itself, so both are removed and core_clk is timed
 # through the AXI clock gate to the register file and to axi_clk_out.
 delete_generated_clock [get_clocks {axi_clk axi_clk_out}]
-read_spef $build/final.spef
+read_spef $spef
 
 # abstract views
-set view_dir $build/views
+set view_dir [expr {[info exists ::env(TOP_VIEW_DIR)] ? $::env(TOP_VIEW_DIR) : "$build/views"}]
 file mkdir $view_dir
 # Both are written under a temporary name and kept only once the view passes the checks below.
 set liberty $view_dir/mce_top_$corner.lib
@@ -27,8 +29,89 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/mce_top.lef.part
 }
 
-# cell, ports and stream arcs in the written view
+# clock insertion on clk
+# write_timing_model picks the earliest and latest clock pin by latency including the slices' own insertion delay,
+# but writes only the latency up to that pin. Where a slice's clk pin is chosen, the slice's 0.2 to 2.0 ns are lost,
+# which made the slow maximum smaller than the typical one. The latencies are therefore taken whole from
+# report_clock_latency, without derates as in the model, and written over the model's values.
+unset_timing_derate
+set latency_report $view_dir/mce_top_$corner.latency.part
+report_clock_latency -clock core_clk -include_internal_latency -digits 5 > $latency_report
+set latencies [dict create]
+set edges ""
+foreach line [split [exec cat $latency_report] \n] {
+  if {[regexp {^(rise|fall) -> (rise|fall)$} [string trim $line] -> from to]} {
+    set edges $from,$to
+  } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+    if {$edges eq ""} { error "$latency_report: latency line before its edges: $line" }
+    dict set latencies $edges [list $early $late]
+    set edges ""
+  }
+}
+file delete $latency_report
+foreach edges {rise,rise fall,fall} {
+  if {![dict exists $latencies $edges]} { error "report_clock_latency gave no core_clk latency for $edges" }
+}
+
 set text [exec cat $liberty.part]
+set clk_start [string first {pin("clk")} $text]
+if {$clk_start < 0} { error "$liberty has no pin clk" }
+set clk_end [string first {pin(} $text [expr {$clk_start + 1}]]
+if {$clk_end < 0} { set clk_end [string length $text] }
+set clk_body [string range $text $clk_start [expr {$clk_end - 1}]]
+set replaced 0
+set arcs_written [dict create]
+set arc_pattern {(timing_sense\s*:\s*(\w+);\s*timing_type\s*:\s*(min|max)_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(")([-0-9.]+)("\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\(")([-0-9.]+)("\);)}
+while {[regexp -indices -start $replaced $arc_pattern $clk_body match head sense side rise middle fall tail]} {
+  set sense [string range $clk_body {*}$sense]
+  set side [string range $clk_body {*}$side]
+  set index [expr {$side eq "min" ? 0 : 1}]
+  # a negative-unate arc's rise comes from the clock's fall
+  set rise_edges [expr {$sense eq "positive_unate" ? "rise,rise" : "fall,rise"}]
+  set fall_edges [expr {$sense eq "positive_unate" ? "fall,fall" : "rise,fall"}]
+  foreach edges [list $rise_edges $fall_edges] {
+    if {![dict exists $latencies $edges]} { error "no core_clk latency for $edges, which the $sense arc needs" }
+  }
+  set written [string range $clk_body {*}$head][format %.5f [lindex [dict get $latencies $rise_edges] $index]]
+  append written [string range $clk_body {*}$middle][format %.5f [lindex [dict get $latencies $fall_edges] $index]]
+  append written [string range $clk_body {*}$tail]
+  puts [format "clk %s %s: %s -> %s rise, %s -> %s fall" ${side}_clock_tree_path $sense \
+    [string range $clk_body {*}$rise] [format %.5f [lindex [dict get $latencies $rise_edges] $index]] \
+    [string range $clk_body {*}$fall] [format %.5f [lindex [dict get $latencies $fall_edges] $index]]]
+  set clk_body [string replace $clk_body [lindex $match 0] [lindex $match 1] $written]
+  set replaced [expr {[lindex $match 0] + [string length $written]}]
+  dict incr arcs_written $side
+}
+foreach side {min max} {
+  if {![dict exists $arcs_written $side]} {
+    error "$liberty has no ${side}_clock_tree_path arc on clk that this script can read"
+  }
+}
+set text [string replace $text $clk_start [expr {$clk_end - 1}] $clk_body]
+
+# supply pins
+# write_timing_model gives VDD and VSS as signal inputs, which a parent's netlist would leave undriven. They become
+# pg_pin groups on the corner's voltages.
+if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text match voltage]} { error "$liberty has no nom_voltage" }
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if {$type ni {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pattern "pin\\(\"$name\"\\)\\s*\\{\\s*direction\\s*:\\s*input;\\s*capacitance\\s*:\\s*\[0-9.\]+;\\s*\\}"
+  set pg_type [expr {$type eq "POWER" ? "primary_power" : "primary_ground"}]
+  if {[regsub $pattern $text "pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : $pg_type;\n    }" text] != 1} {
+    error "$liberty has no plain input pin $name to turn into a supply pin"
+  }
+  lappend supplies "  voltage_map ($name, [expr {$type eq "POWER" ? $voltage : "0.0"}]);"
+}
+if {[llength $supplies] != 2} { error "expected one power and one ground port, found [llength $supplies] supply ports" }
+set text [regsub {(nom_voltage\s*:\s*[0-9.]+\s*;\n)} $text "\\1[join $supplies \n]\n"]
+set out [open $liberty.part w]
+puts -nonewline $out $text
+close $out
+
+# cell, ports and stream arcs in the written view
 if {![regexp {cell\s*\(\s*"?mce_top"?\s*\)} $text]} { error "$liberty has no cell mce_top" }
 set starts {}
 foreach {match name} [regexp -all -inline -indices {pin\s*\(\s*"?([^")\s]+)"?\s*\)} $text] {
@@ -63,7 +146,8 @@ foreach pattern {in_* out_* s_axi_*valid s_axi_*ready axi_clk_out} {
     incr checked
   }
 }
-puts "$liberty: cell mce_top, $ports signal ports, arcs to clk checked on $checked stream, handshake and clock ports"
+puts "$liberty: cell mce_top, $ports signal ports, arcs to clk checked on $checked stream, handshake and clock ports,\
+  clock tree paths from $spef"
 
 file rename -force $liberty.part $liberty
 if {$corner eq "slow"} {
