@@ -100,6 +100,8 @@ def port_areas(def_path, cells):
 
 def annotate(lef_in, areas, lef_out):
     lines = open(lef_in).read().splitlines(keepends=True)
+    if any(line.split()[:1] and line.split()[0].startswith("ANTENNA") for line in lines):
+        fail(f"{lef_in} already holds antenna data")
     out = []
     pin = None
     annotated = set()
@@ -107,8 +109,6 @@ def annotate(lef_in, areas, lef_out):
         words = line.split()
         if words[:1] == ["PIN"]:
             pin = words[1]
-        if pin and words[:1] and words[0].startswith("ANTENNA"):
-            fail(f"{lef_in} already holds antenna data on pin {pin}")
         out.append(line)
         if pin and words == ["USE", "SIGNAL", ";"]:
             if pin not in areas:
