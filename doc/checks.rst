@@ -162,9 +162,9 @@ over its share.
 Strict antenna
 --------------
 
-The slice abstract carries no antenna areas, so the router cannot see the
-gates behind the slice pins, and the top protects them with diodes of its
-own. The kit's antenna deck credits a diode to a gate wherever the two share
+The top protects the nets at the slice pins with diodes of its own, placed
+before routing, and the slice abstract gives each pin's gate and diffusion
+areas (see Antenna areas in the abstracts). The kit's antenna deck credits a diode to a gate wherever the two share
 a net, even where they meet only on a higher metal, and then passes a gate
 that is bare at the layer under test. The script writes a copy of the kit's
 deck, at run time and into the output folder, in which a diode counts only
@@ -206,6 +206,70 @@ run 3 and top runs 1 and 2. No SDC of either level sets a slew limit on the
 clock paths, so no separate clock-slew check runs. The sign-off command's
 electrical check holds every pin, clock pins included, to its Liberty limit
 in every mode and corner.
+
+Antenna areas in the abstracts
+------------------------------
+
+``write_abstract_lef`` leaves antenna data out, so a parent's router and
+antenna check would see no gate behind a block's input. ``scripts/lef_antenna.py``
+adds ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` to every signal pin of the
+slice and top abstracts. Each figure is the sum over the cell and macro pins
+that the block's own DEF connects to the port's net, taken from the kit's
+cell LEF and the SRAM LEF. The metal inside the block
+(``ANTENNAPARTIALMETALAREA``) is not given. The script fails on a LEF that
+already holds antenna data, on a DEF section it cannot read, on a pin
+without a net, and on a cell pin that no LEF describes.
+
+Equivalence with the RTL
+------------------------
+
+The sign-off command's rtl check proves every compare point of the slice
+but 34: the Horner registers of the sine and cosine unit
+(``u_sincos.horner_one_q`` and ``u_sincos.horner_two_q``). These rest on
+the check's 64 random runs of 20,000 cycles, which is a weakness of the
+proof. Each register takes the sum of seven radix-4 Booth rows, a
+correction word and a constant. Yosys merges the eight additions into one
+multi-operand adder and builds a tree of full adders for it, and the
+grouping of bits in that tree follows net names. The check's reading of the
+RTL and the flow's synthesis therefore build different trees for the same
+sum, and the check's SAT limit is too small to show that they agree. The
+third Horner step (``magnitude_q``) has the same form and is proved only
+because its trees happen to line up. The equiv check proves the final
+netlist against the synthesized netlist in full, so the gap lies between
+the RTL and synthesis alone.
+
+These settings of the slice's synthesis were tried, each through ORFS
+synthesis and the rtl check on its netlist. None closed the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - undecided points
+     - cells
+   * - the flow's own (``ABC_AREA = 1``)
+     - 35
+     - 31,826
+   * - ``SYNTH_WRAPPED_OPERATORS = 1`` with ``OPENROAD_HIERARCHICAL = 1``
+     - 34
+     - 28,669
+   * - ``ABC_AREA = 0``
+     - 34
+     - 36,470
+   * - ``SYNTH_ARGS = -noalumacc``
+     - 120, and the Horner paths miss setup by 2.7 ns before placement
+     - 32,471
+   * - ``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 1000``
+     - 88, and the check fails on 14 registers behind a merged one
+     - 28,999
+   * - ``SYNTH_HIERARCHICAL = 1`` with only ``u_sincos`` kept
+     - 66
+     - 28,265
+
+Operator wrapping did not reach the merged adder, because ORFS selects
+``$macc`` cells and this Yosys builds ``$macc_v2``. ABC's ``&sat`` with a
+limit of 100,000 conflicts on the check's remaining miter did not finish in
+300 s.
 
 Failure on bad inputs
 ---------------------
@@ -249,6 +313,12 @@ same databases, or small report files written for the purpose.
    * - IR-drop split
      - a report without ``ir_drop_pct``
      - fails, no figure
+   * - antenna areas
+     - the annotated slice abstract given again
+     - fails, the LEF already holds antenna data
+   * - antenna areas
+     - the slice abstract with the SRAM LEF alone as cell LEF
+     - fails, no LEF pin for ``sg13g2_antennanp/A`` and others
    * - strict antenna
      - the merged layout of top run 3
      - fails, 48 markers on four output-buffer nets, worst cumulative
