@@ -436,13 +436,17 @@ ATAN once. Ten entries are odd, so the angle is always even, and bit 0 of the
 mirrored angle is always 0 when the cosine takes it. ``tb/unit/cordic_even.sby``
 proves with abc pdr that ``done`` never comes with an odd ``angle`` in
 ``mce_cordic``, from a reset in the first cycle, with kernel sums at least
-``KERNEL_LENGTH`` cycles apart and the design's own assertions removed. It
-fails at step 16 when entry 1 of the table is changed from 4836 to 4837, and
-without the spacing assumption, where a load in the last iteration gives an
-odd angle.
+``KERNEL_LENGTH`` cycles apart and the design's own assertions removed.
+Without the spacing assumption it fails, because a load in the last
+iteration gives an odd angle. With entry 1 of the table changed from 4836 to
+4837 an earlier hand run reported a failure at step 16, but the make target
+run on that change did not decide within its 900 s limit and failed on the
+time limit, so the step-16 figure is not reproduced.
 ``tb/unit/sincos_survivors.py`` runs a copy of ``mce_sincos`` with the
 mutation against the design over every binary angle. Outputs differ in
-11,832 cycles, all after odd angles.
+11,832 cycles, all after odd angles. ``make proofs`` runs the proof and this
+script in CI, in about 10 s. A proof that does not decide within 900 s fails
+the target.
 
 Last Horner step
 ~~~~~~~~~~~~~~~~

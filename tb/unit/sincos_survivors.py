@@ -29,6 +29,7 @@ def mutate(text, name, edits):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", help="build folder, a temporary one by default")
+    parser.add_argument("--threads", type=int, default=4, help="verilator build jobs")
     args = parser.parse_args()
     out = Path(args.out or tempfile.mkdtemp(prefix="sincos_survivors_"))
     out.mkdir(parents=True, exist_ok=True)
@@ -50,7 +51,7 @@ def main():
     (out / "mce_sincos_mirror.sv").write_text(mirror)
 
     build = subprocess.run(
-        ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", "4",
+        ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-j", str(args.threads),
          "--top-module", "sincos_survivors_tb", "-Mdir", str(out / "obj"),
          str(ROOT / "rtl/mce_sincos.sv"), str(out / "mce_sincos_horner.sv"), str(out / "mce_sincos_mirror.sv"),
          str(ROOT / "tb/unit/sincos_survivors_tb.sv")],
