@@ -17,6 +17,14 @@ never start the flow, so they write every file again on each call. The build
 folders come from ``BUILD``, ``TOP_BUILD``, ``SLICE_BUILD``,
 ``TOP_SLICE_VIEWS``, ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_SLICE_SIGNOFF``.
 
+The views of record were written by ``make signoff`` on commit 93dec7a, run
+in one piece from a clean checkout with an empty build folder. Its layouts
+are slice run 10 and top run 6. Slice run 10 reproduces the final DEF and
+netlist of slice run 9 byte for byte, and top run 6 is a new layout of the
+top. Both levels gave SIGNOFF PASS, and ``views`` and ``handoff-checks``
+passed as the last step of that run. Figures in this document come from that
+run unless a run is named with them.
+
 Files
 -----
 
@@ -47,7 +55,7 @@ Files
      - layouts, the top with the four slices merged
      - ``views`` (copied)
    * - ``mce_top.lef``, ``mce_slice.lef``
-     - abstracts, pins and blockages
+     - abstracts, pins with their antenna areas, and blockages
      - ``top-views``, ``slice-views``
    * - ``mce_top_CORNER.lib``, ``mce_slice_CORNER.lib``
      - timing models for slow, typ and fast, cells ``mce_top`` and
@@ -101,9 +109,12 @@ The sign-off export leaves out the cells without signal pins, which are the
 need none of them, and the GDS holds them all. The antenna diodes
 (``sg13g2_antennanp``) have a signal pin and are in the netlists.
 
-Both flat files were linked once in OpenSTA with the typical Liberty:
-141,437 instances, which is the top's 9,865 instances (the four slices
-among them) plus 4 x 32,893 slice instances.
+On top run 6 the module ``mce_top`` holds 9,860 instances (the four slices
+among them, and 4,281 antenna diodes) and ``mce_slice`` holds 32,893, so
+the expanded block has 141,432 instances. These counts were taken from the
+flat files as written. The link of both flat files in OpenSTA with the
+typical Liberty was made on top run 5 (141,437 instances, with 9,865 in the
+top) and was not repeated on top run 6.
 
 Parasitics
 ----------
@@ -168,7 +179,7 @@ own ``max_clock_tree_path`` or ``min_clock_tree_path``, but it writes only
 the network latency up to that pin. At slow the latest pin was a slice's
 ``clk``, and 0.914 ns left out the slice's 1.9 ns. At typical the latest pin
 was a top register, whose value is whole. On the run 5 database the latest
-pin at every corner is a register of the register file, so the maximum came
+pin at every corner was a register of the register file, so the maximum came
 out right by chance, but every minimum was a slice pin and short by the
 slice's 0.2 to 0.5 ns.
 
@@ -178,34 +189,35 @@ as in the model's own arcs, and writes them over both arcs. The same script
 on the top run 3 database gives 2.831 ns at slow (rise) instead of 0.914 ns
 and 2.015 ns at typical (fall) instead of 0.668 ns.
 
-.. list-table:: ``clk`` clock tree paths of the run 5 views, rise and fall, ns
+On top run 6 both the earliest and the latest pin are a slice's ``clk`` at
+every corner. Each arc as ``write_timing_model`` writes it is short by the
+slice's own ``min_clock_tree_path`` or ``max_clock_tree_path``, at slow
+0.498 ns and 1.976 ns rise. The session log gives both values of each arc,
+with the sign-off parasitics of the corner.
+
+.. list-table:: ``clk`` clock tree paths of the top run 6 views, rise and fall, ns
    :header-rows: 1
 
    * - corner
-     - min before
-     - min now
-     - max before
-     - max now
+     - min from ``write_timing_model``
+     - min in the view
+     - max from ``write_timing_model``
+     - max in the view
    * - slow
-     - 0.892, 0.973
-     - 1.404, 1.506
-     - 2.942, 3.079
-     - 3.003, 3.138
+     - 0.903, 0.983
+     - 1.401, 1.502
+     - 0.910, 0.994
+     - 2.886, 3.083
    * - typ
-     - 0.588, 0.645
-     - 0.913, 0.988
-     - 1.974, 2.076
-     - 1.974, 2.076
+     - 0.586, 0.643
+     - 0.910, 0.986
+     - 0.594, 0.654
+     - 1.883, 2.033
    * - fast
-     - 0.419, 0.451
-     - 0.643, 0.685
-     - 1.429, 1.472
-     - 1.393, 1.439
-
-"Before" is the view as written from the flow's nominal extraction. Part of
-the change at slow and fast comes from the sign-off parasitics (1.12 and 0.88
-times the capacitance). With the nominal extraction the corrected slow
-minimum is 1.390 ns rise.
+     - 0.411, 0.443
+     - 0.642, 0.683
+     - 0.419, 0.452
+     - 1.338, 1.417
 
 Supply pins
 ~~~~~~~~~~~
@@ -215,6 +227,39 @@ a parent netlist without supply connections would leave undriven. The top
 view gives them as ``pg_pin`` groups, ``primary_power`` and
 ``primary_ground``, with a ``voltage_map`` at the corner's voltage. The slice
 views still carry them as inputs, because the slice flow writes them.
+
+Antenna areas
+-------------
+
+Both abstracts give every signal pin the gate and diffusion area that the
+block connects to it (Own sign-off checks, section Antenna areas in the
+abstracts). ``scripts/lef_antenna.py`` adds them when the slow view's
+session writes the LEF.
+
+.. list-table:: signal pins by antenna area, slice run 10 and top run 6
+   :header-rows: 1
+
+   * - level
+     - pins
+     - gate area
+     - diffusion area
+     - neither
+   * - ``mce_slice``
+     - 124
+     - 66, every input
+     - 124
+     - none
+   * - ``mce_top``
+     - 466
+     - 176 inputs
+     - 256, the 254 outputs with ``clk`` and ``scan_clk``
+     - 36 inputs
+
+The 36 top pins without either area are the inputs that nothing reads:
+``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``, ``s_axi_wdata[31:3]`` and
+``s_axi_wstrb[3:1]``. Their nets in the final DEF join the pin to no cell,
+and the sign-off configuration lists them as unread inputs. A parent's
+antenna check sees no gate behind them.
 
 Views in a parent
 -----------------
@@ -261,7 +306,7 @@ setup arc already holds the clock latency at the synchronizer, which a
 parent cannot take out again. Their parent slack reads larger by about that
 latency.
 
-.. list-table:: port slack, parent minus sign-off, ns, on slice run 9 and top run 5
+.. list-table:: port slack, parent minus sign-off, ns, on slice run 10 and top run 6
    :header-rows: 1
 
    * - ports
@@ -271,59 +316,61 @@ latency.
      - fast
    * - ``in_*`` (131)
      - setup
-     - +0.078 to +0.122
-     - +0.058 to +0.085
-     - +0.051 to +0.069
+     - +0.077 to +0.119
+     - +0.057 to +0.084
+     - +0.050 to +0.068
    * - ``in_*``
      - hold
-     - +0.271 to +0.309
+     - +0.272 to +0.309
      - +0.164 to +0.191
      - +0.103 to +0.121
    * - ``out_*`` (194)
      - setup
-     - +0.120 to +0.121
+     - +0.121 to +0.122
      - +0.069 to +0.070
      - +0.035 to +0.036
    * - ``out_*``
      - hold
-     - -0.108 to -0.107
+     - -0.109 to -0.108
      - -0.060 to -0.059
      - -0.031 to -0.030
    * - ``s_axi_*`` inputs (21 timed)
      - setup
-     - +0.020 to +0.214
-     - +0.009 to +0.123
-     - +0.004 to +0.074
+     - +0.044 to +0.251
+     - +0.025 to +0.145
+     - +0.015 to +0.089
    * - ``s_axi_*`` inputs
      - hold
-     - -0.040 to +0.022
-     - -0.022 to +0.015
-     - -0.013 to +0.009
+     - -0.009 to +0.059
+     - -0.003 to +0.037
+     - +0.000 to +0.025
    * - ``s_axi_*`` outputs (39)
      - setup
-     - -0.246 to -0.245
-     - -0.154 to -0.153
-     - -0.104 to -0.103
+     - -0.188
+     - -0.118 to -0.117
+     - -0.079 to -0.078
    * - ``s_axi_*`` outputs
      - hold
-     - -0.247 to +0.105
-     - -0.156 to +0.059
-     - -0.105 to +0.022
+     - -0.189 to +0.178
+     - -0.119 to +0.104
+     - -0.080 to +0.054
    * - ``scan_in``, ``scan_out`` (36)
      - setup and hold
-     - -0.108 to +0.300
-     - -0.060 to +0.183
+     - -0.108 to +0.301
+     - -0.060 to +0.184
      - -0.031 to +0.115
    * - ``core_rst_n``, ``axi_aresetn`` (recorded)
      - setup
-     - +2.782, +2.889
-     - +1.791, +1.861
-     - +1.254, +1.301
+     - +2.767, +2.891
+     - +1.782, +1.863
+     - +1.248, +1.303
 
-The largest compared difference is +0.309 ns (slow, ``in_data`` hold), so
-all 842 port checks of each corner pass. The worst slacks were 0.208 ns setup
-and 0.317 ns hold in sign-off at slow against 0.280 and 0.443 ns in the
-parent, where they are port paths only.
+The largest compared difference is +0.309 ns (slow, ``in_data[71]`` hold),
+so all 842 port checks of each corner pass. At slow the worst slacks were
+0.221 ns setup and 0.351 ns hold in sign-off, against 0.294 and 0.411 ns in
+the parent, where they are port paths only. The reference register at slow
+is ``u_collector.out_data[167]``, with its clock arriving between 2.872 and
+3.176 ns.
 
 Pin orders
 ----------
@@ -364,7 +411,7 @@ that touches no edge or two, on a pin without a placement, on a die that is
 not a rectangle or does not match the LEF, on a missing file and on a level
 without signal pins.
 
-.. list-table:: pins by side and layer
+.. list-table:: pins by side and layer, slice run 10 and top run 6
    :header-rows: 1
 
    * - level
@@ -425,6 +472,35 @@ and ``scan_clk`` as stopped in func and mbist. Every other port without a
 budget stops the script, as do a constraint line that it cannot read, a
 missing netlist or SDC, an unknown mode and a level without any budget.
 
+.. list-table:: ports by kind on slice run 10 and top run 6
+   :header-rows: 1
+
+   * - level
+     - mode
+     - budget
+     - clock
+     - static
+   * - ``mce_slice``
+     - func, mbist
+     - 121
+     - 1
+     - 2
+   * - ``mce_slice``
+     - shift
+     - 122
+     - 1
+     - 1
+   * - ``mce_top``
+     - func, mbist
+     - 459
+     - 3
+     - 4
+   * - ``mce_top``
+     - shift
+     - 461
+     - 2
+     - 3
+
 Slice budgets at the four placements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -461,11 +537,12 @@ judged, because ``scan_en`` is 0 and no register takes their data. The flat
 timing check (Own sign-off checks, section Flat timing) times the chains
 whole in every mode.
 
-On slice run 9 and top run 5 the check fails. Every judged input budget
-holds at all four slices in every mode and corner, as do the outputs
-``idle``, ``bist_fail`` and, in shift, ``scan_out``. ``vout_data`` does not:
+On slice run 9 and top run 5 the check failed on ``vout_data`` alone,
+against ``vout_*`` budgets of 2.0 ns maximum and 0.0 ns minimum. The top's
+own sign-off and the flat timing passed on these paths, because the slice's
+clock-to-output leaves more than its budget assumes.
 
-.. list-table:: ``vout_data`` budget overruns, the same in func, shift and mbist
+.. list-table:: ``vout_data`` overruns of the former budgets on top run 5, the same in every mode
    :header-rows: 1
 
    * - corner
@@ -489,21 +566,50 @@ holds at all four slices in every mode and corner, as do the outputs
      - 104 (all four slices)
      - -0.033 ns
 
-The top's own sign-off and the flat timing pass on these paths, because the
-slice's clock-to-output leaves more than its budget assumes. The slice
-budgets are thus met on every port but ``vout_data``, where the top needs up
-to 0.1 ns more than the maximum and 0.033 ns more than the minimum gives.
-With ``vout_*`` budgets of 2.2 ns maximum and -0.05 ns minimum the check
-passes at every slice, mode and corner (smallest margin 0.017 ns). Changing
-them is a change to the slice's constraints, and the slice must then be
-signed off again.
+Since commit 93dec7a the ``vout_*`` budgets are 2.2 ns maximum and -0.05 ns
+minimum, in the slice's interface constraints and in its sign-off
+configuration, and slice run 10 is signed off against them.
+
+On slice run 10 and top run 6 the check passes in func, shift and mbist at
+slow, typical and fast. Every judged pin of the four slices holds its
+budget. The smallest margin lies on the minimum of ``vout_data`` at
+``u_slice2`` in every mode, and the maximum of ``vout_data`` keeps at least
+0.102 ns.
+
+.. list-table:: ``vout_data`` on top run 6 against 2.2 and -0.05 ns, the same in every mode
+   :header-rows: 1
+
+   * - corner
+     - latest used
+     - earliest used
+     - smallest margin
+   * - slow
+     - 2.098 ns (``u_slice2``)
+     - -0.010 ns (``u_slice2``)
+     - 0.040 ns
+   * - typ
+     - 1.269 ns (``u_slice2``)
+     - -0.020 ns (``u_slice2``)
+     - 0.030 ns
+   * - fast
+     - 0.804 ns (``u_slice2``)
+     - -0.038 ns (``u_slice2``)
+     - 0.012 ns
+
+Top run 6 would also overrun the former budgets, at slow on the maximum and
+at every corner on the minimum. In every mode ``vout_first`` and
+``vout_valid`` of ``u_slice1``, ``u_slice2`` and ``u_slice3`` have no path
+in the top, as do ``rst_n`` of all four slices in shift and ``bist_en`` of
+all four in mbist.
 
 Checks on bad inputs
 --------------------
 
 Every rule of ``views``, ``handoff-parent`` and ``handoff-placements`` was
 run once with ``BUILD`` set to an empty folder and stopped on its first
-missing input. The scripts were run once on an input made to fail:
+missing input. The scripts were run once on an input made to fail. These
+runs were made while slice run 9 and top run 5 were current and were not
+repeated on the run of record.
 
 .. list-table::
    :header-rows: 1
@@ -518,7 +624,7 @@ missing input. The scripts were run once on an input made to fail:
      - the top run 3 database given as the one signed off
      - fails, the run did not read that database
    * - ``handoff_slice_placements.py``
-     - the run 5 layouts with the current budgets
+     - the run 5 layouts with the former ``vout_*`` budgets
      - fails, 369 budget overruns on ``vout_data``
    * - ``handoff_flat_netlist.py``
      - top netlist without ``u_slice3``
@@ -545,8 +651,8 @@ missing input. The scripts were run once on an input made to fail:
 Not covered
 -----------
 
-* The views carry no antenna areas yet. ``flow/views.mk`` has an empty
-  post-processing step (``TOP_LEF_POSTPROCESS``) on the top LEF for them.
+* The abstracts give no metal area inside the block
+  (``ANTENNAPARTIALMETALAREA``), only the gate and diffusion areas.
 * The top's Liberty is written from func only. Shift and mbist are timed in
   the parent through the top's own SDC, not through the view.
 * The slice views are written by the slice flow from its nominal extraction,

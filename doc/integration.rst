@@ -76,9 +76,9 @@ ports against ``axi_clk_out`` with the view adds::
 
 The clock insertion delay from ``clk`` to the block's registers, slice
 registers included, is given by the view's clock tree paths. The port budgets
-count from the mean arrival at the registers, which lies between them.
+count from the mean arrival at the registers.
 
-.. list-table:: clock arrival behind ``clk``, ns
+.. list-table:: clock arrival behind ``clk`` on slice run 10 and top run 6, ns
    :header-rows: 1
 
    * - corner
@@ -87,25 +87,26 @@ count from the mean arrival at the registers, which lies between them.
      - core_clk mean arrival
      - axi_clk mean arrival
    * - slow
-     - 1.404
-     - 3.003
-     - 3.031
-     - 3.291
+     - 1.401
+     - 2.886
+     - 3.022
+     - 2.718
    * - typ
-     - 0.913
-     - 1.974
-     - 1.931
-     - 2.136
+     - 0.910
+     - 1.883
+     - 1.924
+     - 1.775
    * - fast
-     - 0.643
-     - 1.393
-     - 1.327
-     - 1.480
+     - 0.642
+     - 1.338
+     - 1.323
+     - 1.229
 
-The clock tree paths are those of the view and carry no derates. The mean
-arrivals are the figures of the top's sign-off with 5% derates (the midpoint
-of early and late), so at slow the mean lies slightly above the view's
-maximum.
+The clock tree paths are those of the view, which carries no derates and no
+driving cell on ``clk``. The mean arrivals are the figures of the top's
+sign-off, the midpoint of the early and late arrival with 5% derates and
+with the driving cell of the sign-off constraints. The two are not directly
+comparable, and at slow and typical the mean lies above the view's maximum.
 
 Resets
 ------
@@ -175,9 +176,10 @@ bit and mode, is ``mce_top_budgets.csv``.
      - 8.68 from the pin, no hold
      - 8.68 from the pin, no hold
 
-The top's Liberty view reproduces the top's sign-off port slacks in a parent
-within 0.35 ns at every corner, the view being the optimistic one by up to
-0.31 ns at the inputs (Gauze-MCE hand-off views, section Views in a parent).
+On top run 6 the top's Liberty view reproduces the top's sign-off port
+slacks in a parent within 0.35 ns at every corner, the view being the
+optimistic one by up to 0.31 ns at the inputs (Gauze-MCE hand-off views,
+section Views in a parent).
 
 Power
 -----
@@ -185,17 +187,17 @@ Power
 The block is fed on TopMetal2. Its grid ends in 68 straps, 10 um wide, that
 run east to west across the whole die: ``VSS`` centred at y = 13.78 um and
 every 60 um above, ``VDD`` at y = 43.78 um and every 60 um above, up to
-2,023.78 um. Each strap ends flush with the east and the west edge, and the
-abstract gives both ends as 2 um pins. The chip connects every strap at both
-ends.
+2,023.78 um. Each strap ends flush with the east and the west edge. The
+abstract gives each end as a 10 um square pin, with a 2 um pin shape at the
+edge. The chip connects every strap at both ends.
 
 The static drop limit of 3% a rail is shared as 1.5% for the slice and 1.5%
 for the top. The top's analysis holds both ends of every strap at the ideal
 supply, 5 um inside the die edge. Those feed points are the ``[power]``
 sources of the top's sign-off configuration, generated from the final DEF by
 ``scripts/power_sources.py``. The chip's own drop up to the strap ends is not
-part of these figures. The run of record gives 0.099% for the slice and
-0.248% for the top, 0.347% in all.
+part of these figures. Slice run 10 and top run 6 give 0.099% for the slice
+and 0.248% for the top, 0.347% in all.
 
 TopMetal2 at the boundary
 -------------------------
@@ -215,8 +217,10 @@ TopMetal2 shape that runs beside it for more than 50 um.
   keeps 20 um from its neighbours. A TopMetal2 ring or strap running north to
   south along these edges would short the two supplies and cannot abut them.
 
-The block's own layout holds the rule (``scripts/check_tm2_spacing.py`` finds
-0 places on top run 5). The chip repeats it on its merged layout.
+The block's own layout holds the rule. On top run 6
+``scripts/check_tm2_spacing.py`` reads 3,894 TopMetal2 polygons, 68 of them
+wider than 5 um, and finds no place under 5 um with over 50 um of parallel
+run. The chip repeats the check on its merged layout.
 
 Layers and keep-outs
 --------------------
@@ -230,8 +234,7 @@ Layers and keep-outs
      - pins
      - blockage in the abstract
    * - ``mce_top``
-     - Metal2 to TopMetal1 (TopMetal1 only for the clock inputs up the
-       channel)
+     - Metal2 to TopMetal1
      - Metal1 rails, TopMetal1 straps in the spine, TopMetal2 over the die
      - Metal2, Metal3 and TopMetal1 at the die edge, supplies on TopMetal2
      - Metal1 to TopMetal2 over the die, up to 3.15 um below the north edge
@@ -243,9 +246,15 @@ Layers and keep-outs
 
 The chip routes nothing over the block, and reaches it only at its pins and
 strap ends. The top routes over the slices on TopMetal2 alone, with its
-supply straps, which join the slices' TopMetal1 pins. The 40 um channel
-between the west and east slices holds no logic, only routing and the
-repeaters and clock buffers that its wires need.
+supply straps, which join the slices' TopMetal1 pins. The channel between
+the west and east slices is 39.84 um wide and holds no logic, only routing
+and the repeaters and clock buffers that its wires need.
+
+On top run 6 the sign-off run counts 3,119.5 um of signal wire on
+TopMetal1. The clock inputs ``clk`` and ``scan_clk`` take 2,070.8 um of it
+up the channel, and the router placed the other 1,048.7 um on eight further
+nets (lengths by net from the final DEF). ``scripts/check_channel.py`` finds
+no logic cell in either channel.
 
 Slice placements
 ----------------
@@ -279,12 +288,12 @@ Slice placements
      - MX
      - 2,209.44, 1,141.56
 
-Each slice measures 2,109.6 x 850.5 um. The slice's port budgets hold at all
-four placements on every port but ``vout_data``, where the top needs up to
-0.096 ns more than the 2.0 ns maximum (``u_slice2``, slow) and up to
-0.033 ns more than the 0.0 ns minimum (fast). The hand-off views document
-gives the check and its figures (Gauze-MCE hand-off views, section Slice
-budgets at the four placements).
+Each slice measures 2,109.6 x 850.5 um. On slice run 10 and top run 6 the
+slice's port budgets hold at all four placements in func, shift and mbist at
+every corner. The smallest margin is 0.012 ns, on the minimum of
+``vout_data`` at ``u_slice2`` at fast, against the budget of -0.05 ns. The
+hand-off views document gives the check and its figures (Gauze-MCE hand-off
+views, section Slice budgets at the four placements).
 
 Test
 ----
@@ -299,7 +308,8 @@ Register map).
 Figures of the runs
 -------------------
 
-The figures come from the sign-off runs of slice run 9 and top run 5.
+The figures come from the sign-off runs of slice run 10 and top run 6, made
+by ``make signoff`` on commit 93dec7a.
 
 .. list-table::
    :header-rows: 1
@@ -312,19 +322,22 @@ The figures come from the sign-off runs of slice run 9 and top run 5.
      - 4,356.96 x 2,033.64 um
    * - setup slack, slow, func
      - +0.360 ns
-     - +0.208 ns
+     - +0.221 ns
    * - hold slack, fast, func
      - +0.028 ns
-     - +0.086 ns
+     - +0.100 ns
    * - setup slack, slow, shift
      - +18.792 ns
-     - +0.924 ns
+     - +0.657 ns
+   * - hold slack, fast, shift
+     - +0.028 ns
+     - +0.033 ns
    * - static IR drop
      - 0.099%
      - 0.248%
    * - power, workload at 115.2 MHz
      - 55.6 mW
-     - 235.5 mW with four slices
+     - 235.4 mW with four slices
    * - wire length
      - 1,149,946 um
-     - 1,039,802 um
+     - 1,039,344 um

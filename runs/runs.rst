@@ -110,6 +110,15 @@ that the run did not measure the figure.
      - 0
      - 467,110
      - mce_slice_9_macro_clock_names.rst
+   * - mce_slice 10
+     - run of record, clean checkout of 93dec7a; SIGNOFF PASS, release PASS; run 9 byte for byte
+     - +0.360 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - -
+     - 0 (router and sign-off)
+     - 467,106
+     - record_1_clean_checkout.rst
    * - mce_top 1
      - floorplan and register groups on a stand-in
      - -
@@ -155,3 +164,12 @@ that the run did not measure the figure.
      - 0 (router and sign-off)
      - 143,960
      - mce_top_5_antenna_eco.rst
+   * - mce_top 6
+     - run of record, clean checkout of 93dec7a, one corner a session, ECO of two shorted nets; SIGNOFF PASS, release PASS
+     - +0.221 (func, sign-off)
+     - 0
+     - +0.033 (shift, fast)
+     - 178 (global route, channel mouths)
+     - 4 (router), 0 after ECO and at sign-off
+     - 143,492
+     - record_1_clean_checkout.rst

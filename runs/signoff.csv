@@ -17,16 +17,16 @@ mce_slice,wire_length_um,1.14995e+06
 mce_top,bench_latency_cycles,50
 mce_top,bench_mbist_cycles,5144
 mce_top,bench_tile_cycles,8192
-mce_top,cell_area_um2,143962
+mce_top,cell_area_um2,143492
 mce_top,core_area_um2,8.8256e+06
 mce_top,die_area_um2,8.86049e+06
 mce_top,excepted_endpoints,1208
 mce_top,exceptions,8
-mce_top,hold_slack_ns,0.0857
+mce_top,hold_slack_ns,0.032851
 mce_top,max_delays_ns,8.68
 mce_top,period_ns,8.68
-mce_top,power_mw,235.46
-mce_top,setup_slack_ns,0.208181
+mce_top,power_mw,235.387
+mce_top,setup_slack_ns,0.220905
 mce_top,synth_cells,1670
 mce_top,timed_endpoints,7981
-mce_top,wire_length_um,1.0398e+06
+mce_top,wire_length_um,1.03934e+06
