@@ -173,3 +173,20 @@ that the run did not measure the figure.
      - 4 (router), 0 after ECO and at sign-off
      - 143,492
      - record_1_clean_checkout.rst
+
+Records made on the run of record (slice run 10 and top run 6) without
+building anything:
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - contents
+   * - risk_1_memory_paths.rst
+     - test logic on the macros' functional paths, by pin class
+   * - risk_2_spine_bist.rst
+     - the MBIST bus across the spine, per slice, beside the stream data
+   * - risk_3_functional_margin.rst
+     - the top's and the flat design's setup margin with and without scan paths
+   * - density_1_filled_copies.rst
+     - metal density on filled copies (made on slice run 9 and top run 5)
