@@ -554,4 +554,4 @@ the 40 um channel and the 60 um west margin, about 4,340 um, and two slices
 high plus a spine of about 250 um, about 1,950 um. At the final utilization
 of 52.1%, with 467,110 um2 of cells, the slice measures 2,109.6 x 850.5 um
 (1.794 mm2) and the top 4,356.96 x 2,033.64 um (8.861 mm2, aspect ratio
-2.14), as slice run 9 and top run 4 built them.
+2.14), as slice runs 9 and 10 and top runs 4 to 6 built them.

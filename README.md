@@ -11,51 +11,86 @@ distributor, sequencer, collector, AXI4-Lite register file, MBIST controller
 and clocking; it instantiates four hardened `mce_slice` partitions with three
 two-port 512x32 SRAMs each.
 
-![Routed top: four slices around the spine](runs/mce_top_4_final_small.png)
+![Routed top of top run 6: four slices around the spine](runs/mce_top_6_final_small.png)
 
-**Status: signed off.** The slice gives SIGNOFF PASS (slice run 9) and the
-top SIGNOFF PASS (top run 5), each recorded in `runs/signoff.csv`. The
-project's own checks pass on the final layouts: flat timing across both
-levels in all three modes at the slow and fast corners, the scan shift
-through all 18 chains, the four-state reset simulation, the IR-drop split,
-the strict antenna deck, the slice utilization, the channel width and the
-TopMetal2 spacing. `signoff/pending` holds no open item.
+**Status: release 1.0.** The run of record is one `make signoff` from a
+clean checkout of commit 93dec7a with an empty `build` folder: slice run 10
+and top run 6, recorded in `runs/record_1_clean_checkout.rst`. It gives
+SIGNOFF PASS on `mce_slice` (30 checks) and `mce_top` (31 checks) against
+the specification's limits and outline goals, every own check passes, and
+`signoff run --release` passes on both levels. Release 1.0 is the commit
+that adds this paragraph. No commit after 93dec7a changes the RTL, the
+constraints, the designs, the sign-off configurations or a layout stage, so
+its layouts and views are those of the run of record. `signoff/pending`
+holds no open item.
 
 **RTL freeze.** The RTL is frozen at commit ba0d099, the last commit that
-changed `rtl/`. The first full pass called for no RTL change: the flat timing
-misses of top run 3 were closed in the top's flow. A later RTL change needs a
-reason from a report, a review or a failing test, and the bench's line and
-branch coverage (at least 90% of each, judged by the sign-off command in CI)
-stays in CI.
+changed `rtl/`. A later RTL change needs a reason from a report, a review or
+a failing test, and the bench's line and branch coverage (at least 90% of
+each, judged by the sign-off command in CI) stays in CI.
 
 ## Targets and results
 
-Figures come from the sign-off command's whole runs on slice run 9 and top
-run 5 (records in `runs/`; top run 5 is run 4 with one antenna diode added
-by ECO), built from the flow scripts as of commit a3ce457 and the top's
-antenna ECO stage, unless a row says otherwise. The SRAM macros are timed by the kit's Liberty
-views.
+Every figure comes from the run of record (slice run 10, top run 6, commit
+93dec7a) unless its row names another run. The SRAM macros are timed by the
+kit's Liberty views.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.360 ns, top +0.208 ns (func, mbist) | slice 9, top 5 |
-| hold, all corners | slack >= 0 | slice +0.028 ns, top +0.086 ns (fast) | slice 9, top 5 |
-| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.924 ns, hold +0.086 ns | top 5 |
-| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.034 ns, hold +0.021 ns | own check on slice 9 and top 5 |
-| throughput | 8,192 cycles a tile | 8,192 | testbench workload |
-| latency, last emission, gap-free | 60 cycles | 50 (slice 46, top 4) | testbench workload |
-| MBIST March C- over 12 macros | 8,000 cycles | 5,144 | testbench mbist, and gate-level at sign-off |
-| slice utilization, cells and macros over the core | 52% | 52.1% | slice 9 |
-| slice outline | | 2,109.6 x 850.5 um (1.794 mm2) | slice 9 |
-| top outline | | 4,356.96 x 2,033.64 um (8.861 mm2) | top 5 |
-| channel between slices | 40 um | 39.84 um, no logic | top 5 |
-| scan chains | 1,000 flops, none across a partition | slice 4 x 630, top 466 and 404 | slice 9, top 5 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places | top 5 |
-| antenna, strict deck on the merged GDS | ratio 200 | no marker (one gate at 203.4 before the ECO) | top 5 |
-| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 9, top 5 |
-| power, workload at 115.2 MHz | | slice 55.6 mW, top 235.5 mW with four slices | slice 9, top 5 |
-| slice size | about 17,000 cells | 31,826 synthesized cells | slice 9 |
-| top's own logic | about 11,000 cells | 1,670 synthesized cells | top 5 |
+| target | limit | measured |
+| --- | --- | --- |
+| core clock, setup, slow corner with 5% OCV | 8.68 ns, slack >= 0 | slice +0.360 ns; top +0.221 ns (func, mbist), set by the scan inputs, +0.523 ns on functional paths |
+| hold, all corners | slack >= 0 | slice +0.028 ns; top +0.033 ns (`axi_clk_out` in shift), +0.100 ns in func |
+| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.657 ns, hold +0.033 ns |
+| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.040 ns, hold +0.021 ns |
+| throughput | 8,192 cycles a tile | 8,192 (testbench workload) |
+| latency, last emission, gap-free | 60 cycles | 50 (slice 46, top 4) |
+| MBIST March C- over 12 macros | 8,000 cycles | 5,144 (testbench, and gate-level at sign-off) |
+| slice outline (goal) | 1,800,000 um2 | 2,109.6 x 850.5 um, 1,794,215 um2 |
+| top outline (goal) | 8,890,000 um2 | 4,356.96 x 2,033.64 um, 8,860,488 um2, aspect ratio 2.14 |
+| slice utilization, cells and macros over the core | 52% | 52.2% |
+| channel between slices | 40 um | 39.84 um, no logic |
+| scan chains | 1,000 flops, none across a partition | slice 4 x 630 or 631, top 466 and 404; all 18 shifted |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places |
+| antenna, strict deck on the merged GDS | ratio 200 | no marker |
+| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% |
+| power, workload at 115.2 MHz | | slice 55.6 mW, top 235.4 mW with four slices |
+| size | about 17,000 cells a slice, 11,000 for the top's own logic | 31,826 and 1,670 synthesized cells |
+
+**Planned size corrected.** At kernel length 16 the slice synthesizes to
+about 31,800 cells and the top's own logic to about 1,700, against
+estimates of 17,000 and 11,000, so the block is about 129,000 synthesized
+cells rather than 79,000. The four 16 x 16 products of the correlation and
+the four 16 x 12 products of the rotation serve one voxel a cycle and make
+most of the slice, while the top's own logic is mostly its 870 spine and
+register flops. Kernel length 8 gives a larger slice, because kernels then
+come every 8 cycles and a second angle unit is needed.
+
+## Closed and open
+
+Closed in the run of record: the layout thread count is pinned in the
+Makefile; the top is built on the views of the slice that its GDS merges;
+every repair and report session of the top's flow loads one corner, as
+sign-off does; both abstracts give their pins' antenna gate and diffusion
+areas; the unit proofs run in CI; metal density was run once on filled
+copies of both levels (`runs/density_1_filled_copies.rst`, where Activ and
+Metal1 to Metal3 stay under the kit's minimum density, which is no limit
+for a block); the hand-off views are complete (`doc/handoff.rst`).
+
+Open, each with its reason where it is described:
+
+- The rtl check proves every compare point of the slice but the 34 Horner
+  registers of the sine and cosine unit, which rest on 64 random runs of
+  20,000 cycles. No setting of the project's synthesis closed the gap
+  (`doc/checks.rst`, Equivalence with the RTL).
+- Two mutants survive that no test of the specification can catch, and two
+  more are argued equivalent by simulation, not by proof
+  (`doc/testbench.rst`).
+- The CORDIC proof did not reproduce, within its 900 s limit, the failure
+  that an earlier hand run reported on a changed ATAN entry
+  (`doc/testbench.rst`).
+- The routers' results depend on the thread count, which is why it is
+  pinned. A build at another count is not a run of record.
+- Density fill is left to the chip, and the block's own fill reaches the
+  minimum only on Metal4 and above.
 
 ## Building and testing
 
@@ -63,29 +98,32 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci THREADS=8
 
-It runs the model's tests, the sign-off command's lock, design, bench and
-mutation checks on both levels, the slice flow through placement with its
-floorplan and scan checks and `signoff run --early`, the slice views, and the
-top flow through placement with its own checks and early run. It took 13 minutes (770 s) on 8 threads from a clean clone of commit 6a3bf1d, with an empty HOME.
+It runs the model's tests, the unit proofs, the sign-off command's lock,
+design, bench and mutation checks on both levels, the slice flow through
+placement with its floorplan and scan checks and `signoff run --early`, the
+slice views, and the top flow through placement with its own checks and
+early run.
 
-Other targets: `make slice-place`, `make slice-views`, `make top-stitch`,
-`make signoff` (not in CI) for the whole build of both levels to GDS with
-the sign-off command and the project's own checks on each, `make check-own`
-for the own checks alone, and `make views` for the hand-off views. A whole
-`make signoff` from a clean checkout takes about three hours on 8 threads,
-most of it in the slice's detailed routing and the two sign-off runs. The
-routers' results depend on the thread count. The layouts of record were made
-with 8 threads up to the slice's placement and 6 from its clock tree on
-(slice runs 8 and 9), and with 4 threads and 8 for routing at the top (top
-run 4) and 8 for its antenna ECO (top run 5), so `make signoff THREADS=8` can give slightly different
-layouts from these.
+`make signoff` builds both levels from their sources to GDS, runs the
+sign-off command on each, the project's own checks and the hand-off views
+with their checks; it took 77 minutes with THREADS=6 in the run of record.
+Every layout stage runs at `LAYOUT_THREADS`, fixed at 8 in the Makefile,
+because the placers' and routers' results follow the thread count; THREADS
+sets only the sign-off runs and the checks. `make release` then runs the
+release bars of both levels. Other targets: `make check-own` (the own
+checks), `make views` and `make handoff-checks` (the hand-off views,
+`doc/handoff.rst`), `make risks` (timing records of test logic on the
+memory paths, the BIST bus and the functional margin), `make proofs`,
+`make density`, and the stage targets of each level (`make slice-place`,
+`make top-stitch` and so on). The own checks are described in
+`doc/checks.rst`.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD and Yosys, the IHP SG13G2 kit under
-`$PDK_ROOT`, Verilator, Icarus Verilog, KLayout and Python 3 with numpy and
-pytest.
+`$PDK_ROOT`, Verilator, Icarus Verilog, SymbiYosys, KLayout and Python 3
+with numpy and pytest.
 
 ## Layout of the repository
 
