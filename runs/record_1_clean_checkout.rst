@@ -50,8 +50,8 @@ Results
      - SIGNOFF PASS, 30 checks
      - SIGNOFF PASS, 31 checks
    * - ``--release``
-     - PASS
-     - see below
+     - PASS, 30 checks, 846 s
+     - PASS, 31 checks, 1,521 s
    * - setup, slow corner
      - +0.360 ns
      - +0.221 ns (func, mbist), +0.657 ns (shift)
@@ -225,7 +225,8 @@ added two diodes; the strict deck shows no marker.
 Not checked
 -----------
 
-The release run of the top was started after ``make signoff`` and is
-recorded below when it ends. The outputs of the run live in the clone's
-``build`` folder, outside the repository; ``runs/signoff.csv`` was brought
-to these figures from the two ``report.json`` files.
+The release runs were separate commands after ``make signoff``, on the same
+clone and layouts, not part of its wall time. The outputs of the run live in
+the clone's ``build`` folder, outside the repository; ``runs/signoff.csv``
+was brought to these figures from the two ``report.json`` files. The
+at-speed gate-level runs with back-annotated delays are recorded apart.
