@@ -102,7 +102,8 @@ It runs the model's tests, the unit proofs, the sign-off command's lock,
 design, bench and mutation checks on both levels, the slice flow through
 placement with its floorplan and scan checks and `signoff run --early`, the
 slice views, and the top flow through placement with its own checks and
-early run.
+early run. It took 810 s on 8 threads from a clean clone of commit 1e22e39,
+with an empty HOME.
 
 `make signoff` builds both levels from their sources to GDS, runs the
 sign-off command on each, the project's own checks and the hand-off views
