@@ -18,7 +18,7 @@ include flow/mce_slice/rules.mk
 include flow/mce_top/rules.mk
 include flow/checks.mk
 include flow/views.mk
--include flow/atspeed.mk flow/risks.mk flow/proofs.mk
+include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 
 # every level from its sources to GDS, the sign-off command on each, the project's own checks and the hand-off
 # views; hours, so outside CI. The slice's sign-off runs beside the top's layout, and the top's beside the strict antenna deck.
