@@ -41,7 +41,7 @@ clean:
 
 # CI: the function checks of both levels, the model, the slice through
 # placement with its checks, and the top through placement from those views
-ci: ci-model ci-function proofs slice-ci
+ci: ci-model ci-function proofs atspeed-checks-test slice-ci
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=place
 	$(MAKE) --no-print-directory top-ci
 

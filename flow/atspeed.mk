@@ -46,3 +46,13 @@ $(ATSPEED_MBIST_TARGETS): atspeed-mbist-%: $(ATSPEED_BUILD)/sdf/mce_top_%.sdf
 $(ATSPEED_SHIFT_TARGETS): atspeed-shift-%: $(ATSPEED_BUILD)/sdf/mce_top_%.sdf
 	$(call ATSPEED_SIM,$*) shift --out $(ATSPEED_BUILD)/shift_$* 2>&1 | tee $(ATSPEED_BUILD)/shift_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# the flop checker on changes inside and after a window with a negative hold; a second, so CI runs it
+.PHONY: atspeed-checks-test
+atspeed-checks-test:
+	mkdir -p $(ATSPEED_BUILD)/checks_test
+	printf '`timescale 1ns / 1ps\n' > $(ATSPEED_BUILD)/checks_test/timescale.v
+	iverilog -g2012 -o $(ATSPEED_BUILD)/checks_test/test.vvp $(ATSPEED_BUILD)/checks_test/timescale.v \
+	  tb/gate/atspeed_checks.sv tb/gate/atspeed_checks_test.sv
+	vvp -n $(ATSPEED_BUILD)/checks_test/test.vvp | tee $(ATSPEED_BUILD)/checks_test/test.log
+	grep -q '^atspeed_checks_test: PASS' $(ATSPEED_BUILD)/checks_test/test.log

@@ -1,7 +1,8 @@
 // Icarus Verilog parses the timing checks of the cell models and never executes them, so these checkers stand in
 // for them. Each one watches the pins of one cell from outside, after the interconnect delays, with the limits of the
-// SDF. Negative limits count as zero, which reports a change on the far side of the edge that the kit would allow,
-// because the cell models have no delayed copies of their inputs to capture such a change right.
+// SDF. With a negative hold, a change of D or SCD between the end of the hold window and the edge is allowed by the
+// kit, but the cell models have no delayed copies of their inputs and capture the new value, so such a change is
+// reported only where the flop selects that input at the edge. Other negative limits count as zero.
 // The checks count from the release of the bench's resets. Before it, flops start from arbitrary values and the
 // reset tree clears them through their asynchronous arcs, paths that static timing does not follow, so violations
 // there are counted and listed apart.
@@ -32,6 +33,11 @@ package atspeed_check_pkg;
 
   function automatic real positive(input real bound);
     return bound > 0.0 ? bound : 0.0;
+  endfunction
+
+  // a change this long before the edge lies after a negative hold window has closed
+  function automatic bit beyond_hold(input realtime gap, input real hold);
+    return hold < 0.0 && gap < -hold;
   endfunction
 endpackage
 
@@ -71,10 +77,18 @@ module atspeed_flop_check #(
       if ($realtime - fall < LOW)
         report(NAME, "low pulse width", "CLK", $realtime - fall, LOW);
       rise = $realtime;
-      if (rise - d_time < positive(SETUP_D))
-        report(NAME, "setup", "D", rise - d_time, SETUP_D);
-      if (rise - scd_time < positive(SETUP_SCD))
-        report(NAME, "setup", "SCD", rise - scd_time, SETUP_SCD);
+      if (rise - d_time < positive(SETUP_D)) begin
+        if (!beyond_hold(rise - d_time, HOLD_D))
+          report(NAME, "setup", "D", rise - d_time, SETUP_D);
+        else if (SCE !== 1'b1)
+          report(NAME, "change after the hold window, selected", "D", rise - d_time, -HOLD_D);
+      end
+      if (rise - scd_time < positive(SETUP_SCD)) begin
+        if (!beyond_hold(rise - scd_time, HOLD_SCD))
+          report(NAME, "setup", "SCD", rise - scd_time, SETUP_SCD);
+        else if (SCE !== 1'b0)
+          report(NAME, "change after the hold window, selected", "SCD", rise - scd_time, -HOLD_SCD);
+      end
       if (rise - sce_time < positive(SETUP_SCE))
         report(NAME, "setup", "SCE", rise - sce_time, SETUP_SCE);
       if (rise - release_time < positive(RECOVERY))
