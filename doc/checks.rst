@@ -220,6 +220,32 @@ cell LEF and the SRAM LEF. The metal inside the block
 already holds antenna data, on a DEF section it cannot read, on a pin
 without a net, and on a cell pin that no LEF describes.
 
+At-speed gate-level runs
+------------------------
+
+The sign-off command's gate-level runs are zero-delay. ``make atspeed``
+repeats the bench's ``mbist`` and ``mbist_fault`` runs at 8.68 ns, and the
+scan shift of all 18 chains at a 50 ns scan_clk, on the complete final
+netlist of both levels with delays back-annotated from the sign-off
+extraction, at the slow and the fast corner. ``scripts/sdf_write.tcl``
+writes one SDF a corner, each in a session of its own, and
+``scripts/atspeed_sim.py`` runs Icarus Verilog with the kit's cell models
+and ``tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist_timed.sv``, whose read data
+follows the macro's clock-to-output delay at that corner.
+
+Icarus parses the cell models' timing checks but does not execute them, so
+``tb/gate/atspeed_checks.sv`` holds a checker for every flop and clock gate,
+with the limits of its SDF entries, and the timed macro model checks its own
+pins. With a negative hold, a change of D or SCD after the hold window has
+closed and before the edge is allowed by the kit, but the cell models would
+capture the new value, so it counts only where the flop selects that input
+at the edge. ``make atspeed-checks-test`` (in CI) shows the checker flag a
+change inside the window and a selected change after it, and pass an
+unselected one. A run fails on a missing or incomplete SDF, a connection
+without an INTERCONNECT entry, a timing-check violation after the resets
+are released, a bench error, a missing verdict and on its time limit. The
+run of record is described in ``runs/atspeed_1_record.rst``.
+
 Equivalence with the RTL
 ------------------------
 
