@@ -188,5 +188,7 @@ building anything:
      - the MBIST bus across the spine, per slice, beside the stream data
    * - risk_3_functional_margin.rst
      - the top's and the flat design's setup margin with and without scan paths
+   * - atspeed_1_record.rst
+     - MBIST and scan shift on the final netlist with back-annotated delays
    * - density_1_filled_copies.rst
      - metal density on filled copies (made on slice run 9 and top run 5)

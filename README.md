@@ -49,6 +49,7 @@ kit's Liberty views.
 | slice utilization, cells and macros over the core | 52% | 52.2% |
 | channel between slices | 40 um | 39.84 um, no logic |
 | scan chains | 1,000 flops, none across a partition | slice 4 x 630 or 631, top 466 and 404; all 18 shifted |
+| MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | `mbist_fault` (bit 7 and mask f7f) and the scan shift of 18 chains pass at slow and fast; the full `mbist` run (three MBIST runs around two tiles) had not reached its verdict when this was written (`runs/atspeed_1_record.rst`) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places |
 | antenna, strict deck on the merged GDS | ratio 200 | no marker |
 | static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% |
@@ -87,6 +88,12 @@ Open, each with its reason where it is described:
 - The CORDIC proof did not reproduce, within its 900 s limit, the failure
   that an earlier hand run reported on a changed ATAN entry
   (`doc/testbench.rst`).
+- The bench's full `mbist` run on the back-annotated netlist, about 32,000
+  cycles at a few cycles a second in Icarus, had not reached its verdict
+  when this was written (`runs/atspeed_1_record.rst`).
+- The at-speed runs use Icarus Verilog, which does not execute the cell
+  models' timing checks; the project's own checkers stand in for them, with
+  the SDF's limits (`doc/checks.rst`, At-speed gate-level runs).
 - The routers' results depend on the thread count, which is why it is
   pinned. A build at another count is not a run of record.
 - Density fill is left to the chip, and the block's own fill reaches the
@@ -102,7 +109,7 @@ It runs the model's tests, the unit proofs, the sign-off command's lock,
 design, bench and mutation checks on both levels, the slice flow through
 placement with its floorplan and scan checks and `signoff run --early`, the
 slice views, and the top flow through placement with its own checks and
-early run. It took 810 s on 8 threads from a clean clone of commit 1e22e39,
+early run. It took 709 s on 8 threads from a clean clone of commit 17af150,
 with an empty HOME.
 
 `make signoff` builds both levels from their sources to GDS, runs the
@@ -115,7 +122,8 @@ release bars of both levels. Other targets: `make check-own` (the own
 checks), `make views` and `make handoff-checks` (the hand-off views,
 `doc/handoff.rst`), `make risks` (timing records of test logic on the
 memory paths, the BIST bus and the functional margin), `make proofs`,
-`make density`, and the stage targets of each level (`make slice-place`,
+`make density`, `make atspeed` (MBIST and scan shift on the final netlist
+with back-annotated delays, hours), and the stage targets of each level (`make slice-place`,
 `make top-stitch` and so on). The own checks are described in
 `doc/checks.rst`.
 
