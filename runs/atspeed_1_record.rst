@@ -155,8 +155,8 @@ Results
      - pass, 773 s
      - pass, 769 s
    * - ``mbist``
-     - not finished
-     - not finished
+     - stopped at the 2 h limit, fail
+     - stopped at the 2 h limit, fail
    * - scan shift, 18 chains, 1,390 cycles
      - pass, 1,768 s
      - pass, 1,620 s
@@ -168,12 +168,17 @@ every run. The scan shift reads back every bit of all 18 chains, the
 alternating pattern first and a random one after it, with no timing-check
 violation.
 
-The ``mbist`` runs, with a limit of 2 hours, had not reached the bench's
-verdict when this record was written. In both, the first MBIST run from
-idle finished in 5,144 cycles, and the reads of MBIST_STATUS, MBIST_FAIL
-and ERROR that follow raised no bench error. The run holds about 32,000
-cycles: three MBIST runs, two full tiles and a part of one. On top run 5
-the same runs were stopped by a limit of 45 minutes.
+The ``mbist`` runs were stopped by their limit of 2 hours at both corners
+and count as failed: no ``mbist`` run has reached the bench's verdict with
+back-annotated delays. In both, the first MBIST run from idle finished in
+5,144 cycles with no timing-check violation, and the reads of MBIST_STATUS,
+MBIST_FAIL and ERROR that follow raised no bench error. The bench prints
+nothing more until its verdict, so how far the two tiles, the stop in the
+middle of a kernel and the two further MBIST runs got is not known. The run
+holds about 32,000 cycles, and at the 7 cycles a second of the fault runs
+it needs well over 75 minutes for its MBIST phases alone. On top run 5 the
+same runs were stopped by a limit of 45 minutes. The make targets allow 4
+hours (``ATSPEED_TIMEOUT``), which is an estimate and was not tried.
 
 On top run 5 the fast-corner scan shift also read back every bit, but the
 checker of that time, which counted every change inside a setup window,

@@ -49,7 +49,7 @@ kit's Liberty views.
 | slice utilization, cells and macros over the core | 52% | 52.2% |
 | channel between slices | 40 um | 39.84 um, no logic |
 | scan chains | 1,000 flops, none across a partition | slice 4 x 630 or 631, top 466 and 404; all 18 shifted |
-| MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | `mbist_fault` (bit 7 and mask f7f) and the scan shift of 18 chains pass at slow and fast; the full `mbist` run (three MBIST runs around two tiles) had not reached its verdict when this was written (`runs/atspeed_1_record.rst`) |
+| MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | `mbist_fault` (bit 7 and mask f7f) and the scan shift of 18 chains pass at slow and fast; the full `mbist` run (three MBIST runs around two tiles) was stopped at its 2 h limit at both corners, a listed miss (`runs/atspeed_1_record.rst`) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide for 50 um | 0 places |
 | antenna, strict deck on the merged GDS | ratio 200 | no marker |
 | static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% |
@@ -89,8 +89,10 @@ Open, each with its reason where it is described:
   that an earlier hand run reported on a changed ATAN entry
   (`doc/testbench.rst`).
 - The bench's full `mbist` run on the back-annotated netlist, about 32,000
-  cycles at a few cycles a second in Icarus, had not reached its verdict
-  when this was written (`runs/atspeed_1_record.rst`).
+  cycles at a few cycles a second in Icarus, was stopped at its 2 h limit at
+  both corners without a verdict, so it stands as failed. Its first MBIST run
+  finished in 5,144 cycles with no error, and both `mbist_fault` runs pass
+  (`runs/atspeed_1_record.rst`).
 - The at-speed runs use Icarus Verilog, which does not execute the cell
   models' timing checks; the project's own checkers stand in for them, with
   the SDF's limits (`doc/checks.rst`, At-speed gate-level runs).
