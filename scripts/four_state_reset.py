@@ -52,7 +52,8 @@ def run(name, sources, out, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of designs/mce_top.json")
+    parser.add_argument("--rtl", action="store_true", help="simulate the RTL of the design file")
+    parser.add_argument("--design", default="designs/mce_top.json", help="the design file of --rtl")
     parser.add_argument("--top-netlist", help="simulate this netlist of the top, with --slice-netlist")
     parser.add_argument("--slice-netlist")
     parser.add_argument("--out", default="build/checks/fourstate")
@@ -68,7 +69,7 @@ def main():
     out = pathlib.Path(args.out)
     failures = []
     if args.rtl:
-        rtl = json.loads(pathlib.Path("designs/mce_top.json").read_text())["files"]
+        rtl = json.loads(pathlib.Path(args.design).read_text())["files"]
         failures += run("rtl", library + [pathlib.Path(path) for path in rtl] + [pathlib.Path(BENCH)], out, args.timeout)
     if args.top_netlist:
         netlists = [pathlib.Path(args.slice_netlist), pathlib.Path(args.top_netlist)]
