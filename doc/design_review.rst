@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it by reading
-and arithmetic. A second reading of the plan added cases 12 to 17. Each row
+and arithmetic. A second reading of the plan added cases 12 to 17, and a review
+of the release 1.1 change added cases 18 to 21. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row whose cover is marked open has no test in place yet.
 
@@ -52,8 +53,8 @@ covers it. A row whose cover is marked open has no test in place yet.
      - A zero correlation (a kernel outside the previous field) makes the
        CORDIC return about 100 degrees.
      - medium
-     - Both parts of the correlation in [-256, 255] pass the kernel
-       unrotated.
+     - Both parts of the correlation in [-1024, 1023] pass the kernel
+       unrotated ([-256, 255] in release 1.0, see case 18).
      - model tests and testbench run extreme
    * - 6
      - Cosine taken as the sine of pi/2 minus the reduced angle has the wrong
@@ -154,3 +155,53 @@ covers it. A row whose cover is marked open has no test in place yet.
        the controller samples idle only after the flush has reached every
        slice.
      - testbench run mbist_guard (a request in the middle of a kernel)
+   * - 18
+     - With a zero bound of [-4096, 4095] a noise-free echo of 15 LSB that
+       turns 20 degrees an emission gives R = (3383, 1231), is passed
+       unrotated on every emission and compounds to 30 instead of 240,
+       18 dB down, although its phase is known to about 12 degrees.
+     - high
+     - The bound is [-1024, 1023], 2.8 standard deviations of a noise-only
+       R at 8 LSB, which keeps echoes above about 8 LSB aligned
+       (specification, Zero correlation and bypass).
+     - model tests of the bound at its edges on each axis and sign and at
+       the release 1.0 edges (``test_zero_threshold``,
+       ``test_zero_threshold_in_slice``, ``test_zero_bound_case_coverage``),
+       an echo of 10 LSB kept aligned (``test_weak_echo_case_stays_aligned``)
+       and the cases extreme, zero_bound and weak_echo, whose output the
+       release 1.0 bound changes (``test_cases_tell_releases_apart``);
+       the generated cases zero_bound and weak_echo through the testbench
+       runs of the same names and the extreme run; the CORDIC unit vectors
+       at the new edges
+   * - 19
+     - The ID of release 1.1 ends in 0x02 instead of 0x01, which clears
+       bit 0 and sets bit 1. The constant is folded into the read
+       multiplexer and leaves no gate for bit 1 to reuse, and the final
+       layout has fill in every free site. A change that needs a cell would
+       break a freeze of the base layers.
+     - high
+     - The method was settled on the release 1.0 netlist first. The slice
+       change is metal only and keeps the base layers. The top's frozen
+       table keeps the placement, and its three new cells take fill sites.
+     - the frozen check of the top ECO level and its equivalence with the
+       patched RTL in sign-off
+   * - 20
+     - Routed databases are not committed, so a frozen start named after
+       the run of record does not exist in a clean checkout and is missing
+       at ``make signoff``.
+     - high
+     - The start is the release 1.0 final database that the same make run
+       builds first, and the ECO scripts find every object by query on it.
+     - open: one ``make signoff`` from a clean checkout that passes all
+       four levels, not yet recorded
+   * - 21
+     - Document changes kept only as a patch beside the RTL would leave the
+       documents describing release 1.0 for a release 1.1 layout, and those
+       handed over with it would give ID 0x4D434501 and the bound
+       [-256, 255].
+     - medium
+     - ``eco/eco1`` holds only the RTL, model and test-case patches. The
+       documents describe release 1.1 and give the values of release 1.0
+       where they differ.
+     - testbench run axi, which reads the new ID, and the bound cases of
+       case 18

@@ -6,24 +6,64 @@ partition that stands four times in the top as ``u_slice0`` to ``u_slice3``,
 and ``mce_top`` is the block that chip integration places. The views are
 written from the final routed database of each level and from that level's
 sign-off run, whose exported netlists and extracted parasitics are the ones
-that sign-off timed. ``make views`` collects them in ``build/views``.
+that sign-off timed.
+
+``make views`` writes the views of both releases, each into its own folder.
+Its part for release 1.1, ``views-eco1``, also runs ``handoff-checks`` on
+them, and those of release 1.0 are checked by ``make handoff-checks``. The
+files have the same names in both folders, and the cells and modules keep
+the names ``mce_slice`` and ``mce_top`` in both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - views
+     - slice level and database
+     - top level and database
+     - sign-off runs
+   * - 1.1
+     - ``build/views_eco1``
+     - ``mce_slice_eco1``, ``build/mce_slice_eco1``
+     - ``mce_top_eco1``, ``build/mce_top_eco1``
+     - ``build/signoff/mce_slice_eco1``, ``build/signoff/mce_top_eco1``
+   * - 1.0
+     - ``build/views``
+     - ``mce_slice``, ``build/mce_slice``
+     - ``mce_top``, ``build/mce_top``
+     - ``build/signoff/mce_slice``, ``build/signoff/mce_top``
+
+The release 1.1 databases are engineering change orders on those of release
+1.0 (Gauze-MCE specification, section Releases). Their sign-off keeps the
+ports, pins, pin order, outline and clock tree of release 1.0, so the pin
+orders, the port budgets and the outlines of the abstracts are the same in
+both releases. The release 1.1 slice has the cells of release 1.0, and its
+top has three more. The netlists, parasitics, timing models and layouts are
+written afresh for each release. The top's ECO database holds the slice
+abstract of release 1.0, so make stops the top ECO unless the release 1.1
+slice abstract is the same file byte for byte.
 
 Every rule of ``views`` that reads a sign-off run first runs
 ``scripts/handoff_signoff_run.py``, which stops unless the run's verdict is
 PASS and the database (and, for the layouts, the GDS) has not changed since
 the run read it. The two checks below test the database in the same way and
-must reproduce the run's worst slacks. The rules read the databases and runs as they stand and
-never start the flow, so they write every file again on each call. The build
-folders come from ``BUILD``, ``TOP_BUILD``, ``SLICE_BUILD``,
-``TOP_SLICE_VIEWS``, ``HANDOFF_TOP_SIGNOFF`` and ``HANDOFF_SLICE_SIGNOFF``.
+must reproduce the run's worst slacks. The rules read the databases and
+runs as they stand and never start the flow, so they write every file again
+on each call. The build folders come from ``BUILD``, ``TOP_BUILD``,
+``SLICE_BUILD``, ``TOP_SLICE_VIEWS``, ``HANDOFF_TOP_SIGNOFF``,
+``HANDOFF_SLICE_SIGNOFF`` and ``HANDOFF_VIEWS``, which ``views-eco1`` sets
+to the release 1.1 folders.
 
-The views of record were written by ``make signoff`` on commit 93dec7a, run
-in one piece from a clean checkout with an empty build folder. Its layouts
-are slice run 10 and top run 6. Slice run 10 reproduces the final DEF and
-netlist of slice run 9 byte for byte, and top run 6 is a new layout of the
-top. Both levels gave SIGNOFF PASS, and ``views`` and ``handoff-checks``
-passed as the last step of that run. Figures in this document come from that
-run unless a run is named with them.
+The views of record of release 1.0 were written by ``make signoff`` on
+commit 93dec7a, run in one piece from a clean checkout with an empty build
+folder. Its layouts are slice run 10 and top run 6. Slice run 10 reproduces
+the final DEF and netlist of slice run 9 byte for byte, and top run 6 is a
+new layout of the top. Both levels gave SIGNOFF PASS, and ``views`` and
+``handoff-checks`` passed as the last step of that run. Figures in this
+document come from that run unless a run is named with them. No run of
+record of release 1.1 is given here. Its views are written and checked by
+the same rules, and where its figures would differ (slacks, clock tree
+paths, instance counts of the top), the figure given is that of release 1.0.
 
 Files
 -----
@@ -31,7 +71,7 @@ Files
 .. list-table::
    :header-rows: 1
 
-   * - file in ``build/views``
+   * - file in ``build/views_eco1`` and ``build/views``
      - contents
      - make target
    * - ``mce_top_flat.v``
@@ -83,7 +123,7 @@ Files
 The corners are those of the standard cell Liberty: slow at 1.08 V and
 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C (the SRAM's
 -55 C view at fast). ``handoff-checks`` runs ``handoff-placements`` and
-``handoff-parent``. Their session files go to ``build/views/work``.
+``handoff-parent``. Their session files go to ``work`` in the views folder.
 
 Netlists
 --------
@@ -114,7 +154,8 @@ among them, and 4,281 antenna diodes) and ``mce_slice`` holds 32,893, so
 the expanded block has 141,432 instances. These counts were taken from the
 flat files as written. The link of both flat files in OpenSTA with the
 typical Liberty was made on top run 5 (141,437 instances, with 9,865 in the
-top) and was not repeated on top run 6.
+top) and was not repeated on top run 6. Release 1.1 adds three instances to
+``mce_top`` and none to ``mce_slice``.
 
 Parasitics
 ----------
@@ -136,13 +177,14 @@ Timing models
 -------------
 
 The slice views are written by the slice flow's ``slice-views`` rule and are
-the ones that the top's layout and sign-off read. The top views are written
-by ``flow/mce_top/views.tcl``, one corner a session, from the top's final
-database with the sign-off parasitics of that corner and each slice timed by
-its own Liberty view of the same corner. A session with several corners gives
-the fast view the slow corner's clock-to-output delay, and a driving cell
-would be counted into every input arc, so the session holds one corner and
-sets no driver.
+the ones that the top's layout and sign-off read. Those of release 1.1 are
+written by ``slice-eco1-views`` with the same script from the ECO database.
+The top views are written by ``flow/mce_top/views.tcl``, one corner a
+session, from the top's final database with the sign-off parasitics of that
+corner and each slice timed by its own Liberty view of the same corner. A
+session with several corners gives the fast view the slow corner's
+clock-to-output delay, and a driving cell would be counted into every input
+arc, so the session holds one corner and sets no driver.
 
 ``write_timing_model`` relates an arc only to a clock on an input port, so
 the session removes ``axi_clk`` and ``axi_clk_out`` and times core_clk
@@ -609,7 +651,7 @@ Every rule of ``views``, ``handoff-parent`` and ``handoff-placements`` was
 run once with ``BUILD`` set to an empty folder and stopped on its first
 missing input. The scripts were run once on an input made to fail. These
 runs were made while slice run 9 and top run 5 were current and were not
-repeated on the run of record.
+repeated on the run of record, nor on the release 1.1 views.
 
 .. list-table::
    :header-rows: 1

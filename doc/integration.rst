@@ -8,6 +8,15 @@ The AXI4-Lite and test pins are on the south edge. The block measures
 4,356.96 x 2,033.64 um. Its views are listed in the Gauze-MCE hand-off views
 document.
 
+Release 1.1 is delivered in ``build/views_eco1`` and release 1.0 in
+``build/views``. The two have the same outline, pins, port budgets, power
+grid and blockages, so the requirements of these notes hold for both, and
+their run figures are those of release 1.0 (section Figures of the runs).
+Software tells the releases apart by the ID register (Gauze-MCE interface,
+section Register map). The other change of release 1.1 lies inside the
+phase estimate and is not seen at the ports (Gauze-MCE specification,
+section Zero correlation and bypass).
+
 Neighbours
 ----------
 
@@ -78,7 +87,7 @@ The clock insertion delay from ``clk`` to the block's registers, slice
 registers included, is given by the view's clock tree paths. The port budgets
 count from the mean arrival at the registers.
 
-.. list-table:: clock arrival behind ``clk`` on slice run 10 and top run 6, ns
+.. list-table:: clock arrival behind ``clk`` on slice run 10 and top run 6 (release 1.0), ns
    :header-rows: 1
 
    * - corner
@@ -308,8 +317,13 @@ Register map).
 Figures of the runs
 -------------------
 
-The figures come from the sign-off runs of slice run 10 and top run 6, made
-by ``make signoff`` on commit 93dec7a.
+The figures of these notes come from the sign-off runs of slice run 10 and
+top run 6, made by ``make signoff`` on commit 93dec7a, the run of record
+of release 1.0. No run of record of release 1.1 is given here. Its
+layouts keep the outline and the placement of release 1.0, but its slacks,
+drop, power and wire length come from its own sign-off runs
+(``mce_slice_eco1`` and ``mce_top_eco1``) and may differ from the figures
+below.
 
 .. list-table::
    :header-rows: 1

@@ -167,8 +167,8 @@ Register map
    * - 0x00
      - ID
      - RO
-     - 31:0 identifier 0x4D434501
-     - 0x4D434501
+     - 31:0 identifier 0x4D434502 (0x4D434501 in release 1.0)
+     - the identifier
    * - 0x04
      - CONTROL
      - RW
@@ -211,6 +211,10 @@ Register map
      - RO
      - 7:0 KERNEL_LENGTH
      - 16
+
+ID is the only register that differs between releases 1.0 and 1.1, so that
+software can tell them apart. Every other register, port and timing of this
+document holds for both.
 
 CONTROL and ERROR are cleared by an AXI reset. STATUS, TILE_COUNT and the
 MBIST registers show core-domain state: during a core reset they read

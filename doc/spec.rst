@@ -52,9 +52,11 @@ Arithmetic
 ----------
 
 The model in ``model/mce_model.py`` is the bit-exact reference, and the RTL
-must match it on every output bit. ``a >>> n`` is an arithmetic shift right,
-which rounds toward minus infinity. All quantities are two's complement
-integers unless called unsigned.
+must match it on every output bit. The reference of release 1.1 is that
+model with the model patch of ``eco/eco1`` applied (section Releases).
+``a >>> n`` is an arithmetic shift right, which rounds toward minus
+infinity. All quantities are two's complement integers unless called
+unsigned.
 
 Correlation
 ~~~~~~~~~~~
@@ -74,12 +76,27 @@ Zero correlation and bypass
 A kernel is passed unrotated when either
 
 * it belongs to the first emission of a tile, which has no reference, or
-* both ``R_re`` and ``R_im`` lie in [-256, 255] (bits 37 to 8 of each are all
-  equal).
+* both ``R_re`` and ``R_im`` lie in [-1024, 1023] (bits 37 to 10 of each are
+  all equal). Release 1.0 uses [-256, 255] (bits 37 to 8).
 
 The second rule is needed because a vectoring CORDIC started at the origin
 returns about 100 degrees. A kernel outside the previous emission's field
 (a zero reference) would otherwise be turned by that angle.
+
+The bound is set by noise. With uncorrelated noise of sigma LSB on each part
+of a voxel and of its reference, ``R_re`` and ``R_im`` are each a sum of 32
+products, with a standard deviation of about 5.7 sigma^2. A kernel of noise
+alone that falls outside the bound is turned by a random angle, which
+compounding then adds as phase noise. At sigma = 8 LSB the standard deviation
+is about 360. The release 1.0 bound is 0.7 of it there, and about three
+quarters of the noise-only kernels fall outside it, whereas [-1024, 1023] is
+2.8 standard deviations and holds about 99% of them.
+
+An echo of constant amplitude ``A`` against an aligned reference gives
+``|R| = 16 A^2``, so echoes down to about 8 LSB stay aligned. At 10 LSB and
+above a part of ``R`` lies outside the bound at every angle. A wider bound
+would stop the alignment of real weak echoes, where compounding gains most.
+At [-4096, 4095] every echo below about 16 LSB would be passed unrotated.
 
 Angle
 ~~~~~
@@ -554,4 +571,54 @@ the 40 um channel and the 60 um west margin, about 4,340 um, and two slices
 high plus a spine of about 250 um, about 1,950 um. At the final utilization
 of 52.1%, with 467,110 um2 of cells, the slice measures 2,109.6 x 850.5 um
 (1.794 mm2) and the top 4,356.96 x 2,033.64 um (8.861 mm2, aspect ratio
-2.14), as slice runs 9 and 10 and top runs 4 to 6 built them.
+2.14), as slice runs 9 and 10 and top runs 4 to 6 built them. Release 1.1
+keeps the outline, the pins and the placement of every release 1.0 cell.
+
+Releases
+--------
+
+Release 1.1 differs from release 1.0 in the zero bound (section Zero
+correlation and bypass) and in the value of the ID register (Gauze-MCE
+interface, section Register map). Formats, latency, throughput, ports, the
+scaling shift and the first-emission bypass are unchanged, and the kernels
+that reach the CORDIC in release 1.1 are a subset of those of release 1.0.
+
+The RTL, flow and constraints of release 1.0 are frozen, and ``make
+signoff`` still builds its layouts from them. Release 1.1 is made by
+engineering change orders on those routed databases, in the same make run.
+Its RTL, model and testbench changes are kept as patches in ``eco/eco1``,
+which make applies to a copy of the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.0
+     - release 1.1
+     - change
+   * - slice
+     - ``mce_slice``
+     - ``mce_slice_eco1``
+     - Metal only. Eight gate inputs of the zero test that took bit 8 or 9
+       of a sum, directly or through an inverter shared with other logic,
+       are moved to the net of bit 10 of the same sum in the same polarity.
+       Nine nets are routed again, and no cell is added or moved.
+   * - top
+     - ``mce_top``
+     - ``mce_top_eco1``
+     - Three cells are placed in sites that held fill beside the read-data
+       registers: an sg13g2_nor4_1 that decodes an accepted read of
+       address 0 (``s_axi_araddr[7:2]`` all zero), an sg13g2_nor2b_1 that
+       clears read-data bit 0 on such a read and an sg13g2_a21o_1 that sets
+       bit 1 on it. No other cell moves.
+
+The rewired gates feed only the zero-test register
+(``u_cordic.scale_zero_q``). ``scripts/eco1_plan.py`` finds them on the
+release 1.0 netlist, checks this, and checks the rewired gates against the
+new bound before it writes the change. The identifier needs new cells
+because its constant is folded into the read multiplexer, so no gate of the
+read decode has a free input for bit 1.
+
+Each release 1.1 level is signed off with the limits of its release 1.0
+level and a frozen table whose start is that level's release 1.0 final
+database. The slice keeps its base layers and the top keeps its placement.
