@@ -46,9 +46,14 @@ clean:
 
 # CI: the function checks of both levels, the model, the slice through
 # placement with its checks, and the top through placement from those views
-ci: ci-model ci-function ci-eco1-function proofs atspeed-checks-test slice-ci
+ci: ci-model ci-function ci-eco1-function proofs atspeed-checks-test atspeed-paths-test slice-ci
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=place
 	$(MAKE) --no-print-directory top-ci
+
+# every IOPATH of the at-speed runs' cell-model copy against its SDF delay, under a second, so CI runs it
+.PHONY: atspeed-paths-test
+atspeed-paths-test:
+	python3 scripts/atspeed_paths_test.py --out $(BUILD)/atspeed/paths_test
 
 ci-model:
 	python3 -m pytest -p no:cacheprovider -q model
