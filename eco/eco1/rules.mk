@@ -55,9 +55,15 @@ $(SLICE_ECO1_BUILD)/eco_plan.tcl: $(SLICE_BUILD)/final.odb scripts/eco1_plan.py
 	python3 scripts/eco1_plan.py slice $(SLICE_BUILD)/final.v --out $@ 2>&1 | tee $(SLICE_ECO1_BUILD)/logs/eco_plan.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(SLICE_ECO1_BUILD)/final.odb: $(SLICE_ECO1_BUILD)/eco_plan.tcl $(ECO1)/slice_eco.tcl
+ECO1_RESTORE_LIST = python3 $(ECO1)/restore_list.py $(1)/final.def $(2)/routed.def \
+  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --out $(2)/restore.tcl
+$(SLICE_ECO1_BUILD)/final.odb: $(SLICE_ECO1_BUILD)/eco_plan.tcl $(ECO1)/slice_eco.tcl $(ECO1)/restore_list.py $(ECO1)/finish.tcl
 	ECO_BASE=$(SLICE_BUILD) ECO_BUILD=$(SLICE_ECO1_BUILD) ROUTE_THREADS=$(LAYOUT_THREADS) \
 	  $(ECO1_SLICE_OPENROAD) $(ECO1)/slice_eco.tcl 2>&1 | tee $(SLICE_ECO1_BUILD)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(call ECO1_RESTORE_LIST,$(SLICE_BUILD),$(SLICE_ECO1_BUILD)) | tee $(SLICE_ECO1_BUILD)/logs/restore_list.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	ECO_LEVEL=slice ECO_BASE=$(SLICE_BUILD) ECO_BUILD=$(SLICE_ECO1_BUILD) \
+	  $(ECO1_SLICE_OPENROAD) $(ECO1)/finish.tcl 2>&1 | tee $(SLICE_ECO1_BUILD)/logs/finish.log; test $${PIPESTATUS[0]} -eq 0
 
 $(SLICE_ECO1_BUILD)/final.gds: $(SLICE_ECO1_BUILD)/final.odb $(SLICE_FLOW)/stream.py
 	klayout -zz -r $(SLICE_FLOW)/stream.py -rd def_file=$(SLICE_ECO1_BUILD)/final.def -rd out_file=$@ -rd top=mce_slice \
@@ -86,10 +92,15 @@ $(TOP_ECO1_BUILD)/eco_plan.tcl: $(TOP_BUILD)/final.odb scripts/eco1_plan.py
 	python3 scripts/eco1_plan.py top $(TOP_BUILD)/final.v --def $(TOP_BUILD)/final.def --out $@ 2>&1 \
 	  | tee $(TOP_ECO1_BUILD)/logs/eco_plan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_ECO1_BUILD)/final.odb: $(TOP_ECO1_BUILD)/eco_plan.tcl $(ECO1)/top_eco.tcl $(SLICE_ECO1_VIEWS)
+$(TOP_ECO1_BUILD)/final.odb: $(TOP_ECO1_BUILD)/eco_plan.tcl $(ECO1)/top_eco.tcl $(ECO1)/restore_list.py $(ECO1)/finish.tcl \
+  $(SLICE_ECO1_VIEWS)
 	cmp $(TOP_SLICE_VIEWS)/mce_slice.lef $(SLICE_ECO1_BUILD)/views/mce_slice.lef
 	ECO_BASE=$(TOP_BUILD) ECO_BUILD=$(TOP_ECO1_BUILD) ROUTE_THREADS=$(LAYOUT_THREADS) \
 	  $(ECO1_TOP_SESSION) $(ECO1)/top_eco.tcl 2>&1 | tee $(TOP_ECO1_BUILD)/logs/eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(call ECO1_RESTORE_LIST,$(TOP_BUILD),$(TOP_ECO1_BUILD)) | tee $(TOP_ECO1_BUILD)/logs/restore_list.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	ECO_LEVEL=top ECO_BASE=$(TOP_BUILD) ECO_BUILD=$(TOP_ECO1_BUILD) \
+	  $(ECO1_TOP_SESSION) $(ECO1)/finish.tcl 2>&1 | tee $(TOP_ECO1_BUILD)/logs/finish.log; test $${PIPESTATUS[0]} -eq 0
 	for corner in slow fast; do \
 	  TOP_REPORT_CORNER=$$corner $(ECO1_TOP_SESSION) $(TOP_FLOW)/final_report.tcl 2>&1 \
 	    | tee $(TOP_ECO1_BUILD)/logs/final_report_$$corner.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \

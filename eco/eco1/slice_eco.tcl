@@ -70,22 +70,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-
-set ::clock_tree_built 1
-read_sdc constraints/mce_slice/flow.sdc
-read_spef $out/final.spef
-report_design_area
-foreach corner $corners {
-  puts "final, $corner"
-  report_checks -path_delay max -scenes $corner -format slack_only
-  report_checks -path_delay min -scenes $corner -format slack_only
-}
-report_worst_slack -max
-report_worst_slack -min
+# wires that the router wrote anew in place get their release 1.0 form back in eco/eco1/finish.tcl
+write_db $out/routed.odb
+write_def $out/routed.def

@@ -109,11 +109,6 @@ check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog $out/final.v
-write_verilog -include_pwr_gnd $out/final_pg.v
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $out/final.spef
+# wires that the router wrote anew in place get their release 1.0 form back in eco/eco1/finish.tcl
+write_db $out/routed.odb
+write_def $out/routed.def
