@@ -246,6 +246,36 @@ without an INTERCONNECT entry, a timing-check violation after the resets
 are released, a bench error, a missing verdict and on its time limit. The
 run of record is described in ``runs/atspeed_1_record.rst``.
 
+Icarus drops the cell models' ``ifnone`` paths that have an edge, and gives
+no delay through a conditional path whose condition is false or unknown, so
+in those input states a gate's output followed its input at once. The model
+copy that ``scripts/atspeed_sim.py`` compiles therefore has one plain path
+for each edge of every pin pair that had conditional paths (34 pairs in 17
+cell types), and a compile that still reports a dropped path stops the run.
+``make atspeed-paths-test`` (in CI) simulates each gate type with such
+paths on its own and requires every output change to equal its SDF delay;
+the copy of the release 1.0 runs fails it with 28 delays of zero
+(``runs/atspeed_2_model_paths.rst``). The release 1.0 at-speed runs predate
+this change. ``make atspeed-eco1`` runs the same set on the release 1.1
+netlist with the patched bench and cases.
+
+Release 1.1
+-----------
+
+``make signoff`` runs the same checks on the release 1.1 layouts through
+``make eco1-checks`` and ``make eco1-strict-antenna``, with the inputs taken
+from the sign-off folders of ``mce_slice_eco1`` and ``mce_top_eco1`` and the
+output in ``build/checks_eco1``; the four-state reset simulates the patched
+RTL as well. The hand-off checks of release 1.1 run in ``make views``.
+
+Two scripts of the ECO stages check their own premises and stop otherwise.
+``scripts/eco1_plan.py`` evaluates the rewired zero test on 3,644 sums
+against the new bound, and checks the top's three cells over all 2^27
+input patterns of the read data registers' cones. ``eco/eco1/restore_list.py``
+refuses to restore a wire whose default-width marks would change its
+geometry, which is the case if a non-default rule's width differs from the
+layer's default.
+
 Equivalence with the RTL
 ------------------------
 
@@ -349,3 +379,12 @@ same databases, or small report files written for the purpose.
      - the merged layout of top run 3
      - fails, 48 markers on four output-buffer nets, worst cumulative
        ratio 924.9
+   * - ECO plan, slice
+     - the rewired zero test held to the release 1.0 bound (``--bound-bit 8``)
+     - fails, 2,199 of 3,644 sums against the bound
+   * - ECO wire restore
+     - a technology LEF with Metal2 0.24 um wide
+     - fails, ``CTS_NDR_0`` on Metal2 is 200 wide against 240
+   * - at-speed cell paths
+     - the cell-model copy of the release 1.0 at-speed runs
+     - fails, 28 delays of zero and 68 dropped paths

@@ -17,6 +17,14 @@ after at most ten ``BENCH ERROR`` lines. A violation in the macro model stops
 the run with ``$error``. Every run has a watchdog of a fixed number of core
 cycles, set from the length of its stimulus.
 
+The bench of release 1.1 is the patched copy that ``make eco1-source`` writes
+to ``build/eco1/src`` from ``eco/eco1/bench.patch``. It expects the new ID,
+streams the zero_bound and weak_echo cases in the extreme run, and reads its
+cases from the ``tests/cases`` folder beside its own file by default. Its
+runs, coverage and mutants are those of the sign-off levels
+``mce_slice_eco1`` and ``mce_top_eco1``; their figures are in
+``runs/eco_1_tests.rst``.
+
 Stimulus and output checking
 ----------------------------
 
@@ -160,7 +168,11 @@ Runs
        degrees, and angles at which bit 0 of the reduced angle decides the
        cosine or the sine, on both paths of the quadrant reduction in every
        lane). Then the rounding tile, which the testbench builds itself.
-       Every output beat, TILE_COUNT (2), ERROR (0).
+       In release 1.1 the zero_bound and weak_echo cases follow (the zero
+       bound's edges on each axis and sign, the release 1.0 edges, and a
+       tile of a weak echo, noise and a weaker echo; ``runs/eco_1_tests.rst``).
+       Every output beat, TILE_COUNT (2, then 3 and 4 after the release 1.1
+       cases), ERROR (0).
    * - mbist
      - MBIST with the stream disabled, polled to done. MBIST_STATUS shows
        running until done, then done and pass. MBIST_FAIL reads 0. Figure
@@ -210,7 +222,7 @@ Runs
        earliest offsets, set for the latest, and never clear again once set.
        Then the clean tile.
    * - axi
-     - Reset values, ID (``0x4D434501``) and KERNEL (16), address bits 1 and 0
+     - Reset values, ID (``0x4D434502``, ``0x4D434501`` in release 1.0) and KERNEL (16), address bits 1 and 0
        ignored, SLVERR and zero data outside the map, read-only registers
        unchanged by writes, WSTRB, address and data in either order, held
        responses. A read and a write of CONTROL accepted in one cycle must
@@ -392,7 +404,7 @@ four survivors again, and the slice draw gave no new one.
 Read data bit 23
 ~~~~~~~~~~~~~~~~
 
-Bit 23 is 0 in ID (``0x4D434501``), KERNEL and every status and error
+Bit 23 is 0 in ID (``0x4D434502``, and ``0x4D434501`` in release 1.0), KERNEL and every status and error
 register, so only TILE_COUNT can set it. That takes 2^23 = 8,388,608
 complete tiles after a core reset, or about 6.9 x 10^10 core cycles (10
 minutes of the chip at 115.2 MHz). No run of the bench can reach it.
