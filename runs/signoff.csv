@@ -14,6 +14,21 @@ mce_slice,setup_slack_ns,0.36024
 mce_slice,synth_cells,31826
 mce_slice,timed_endpoints,19127
 mce_slice,wire_length_um,1.14995e+06
+mce_slice_eco1,bench_latency_cycles,50
+mce_slice_eco1,bench_mbist_cycles,5144
+mce_slice_eco1,bench_tile_cycles,8192
+mce_slice_eco1,cell_area_um2,467106
+mce_slice_eco1,core_area_um2,1.76224e+06
+mce_slice_eco1,die_area_um2,1.79421e+06
+mce_slice_eco1,excepted_endpoints,0
+mce_slice_eco1,exceptions,6
+mce_slice_eco1,hold_slack_ns,0.027955
+mce_slice_eco1,period_ns,8.68
+mce_slice_eco1,power_mw,55.6298
+mce_slice_eco1,setup_slack_ns,0.360624
+mce_slice_eco1,synth_cells,32235
+mce_slice_eco1,timed_endpoints,19127
+mce_slice_eco1,wire_length_um,1.14993e+06
 mce_top,bench_latency_cycles,50
 mce_top,bench_mbist_cycles,5144
 mce_top,bench_tile_cycles,8192
@@ -30,3 +45,19 @@ mce_top,setup_slack_ns,0.220905
 mce_top,synth_cells,1670
 mce_top,timed_endpoints,7981
 mce_top,wire_length_um,1.03934e+06
+mce_top_eco1,bench_latency_cycles,50
+mce_top_eco1,bench_mbist_cycles,5144
+mce_top_eco1,bench_tile_cycles,8192
+mce_top_eco1,cell_area_um2,143524
+mce_top_eco1,core_area_um2,8.8256e+06
+mce_top_eco1,die_area_um2,8.86049e+06
+mce_top_eco1,excepted_endpoints,1208
+mce_top_eco1,exceptions,8
+mce_top_eco1,hold_slack_ns,0.032859
+mce_top_eco1,max_delays_ns,8.68
+mce_top_eco1,period_ns,8.68
+mce_top_eco1,power_mw,235.389
+mce_top_eco1,setup_slack_ns,0.220905
+mce_top_eco1,synth_cells,1663
+mce_top_eco1,timed_endpoints,7981
+mce_top_eco1,wire_length_um,1.03989e+06
