@@ -173,6 +173,69 @@ that the run did not measure the figure.
      - 4 (router), 0 after ECO and at sign-off
      - 143,492
      - record_1_clean_checkout.rst
+   * - mce_slice 11
+     - release 1.0 rebuilt in the run of record of release 1.1; SIGNOFF PASS, release PASS; run 10 byte for byte
+     - +0.360 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - -
+     - 0
+     - 467,106
+     - eco_1_release_1_1.rst
+   * - mce_top 7
+     - release 1.0 rebuilt in the run of record of release 1.1; SIGNOFF PASS, release PASS; run 6 byte for byte
+     - +0.221 (func, sign-off)
+     - 0
+     - +0.033 (shift, fast)
+     - -
+     - 0
+     - 143,492
+     - eco_1_release_1_1.rst
+   * - mce_slice_eco1 trial 1
+     - ECO on the run of record's slice 10, fill in place; router faults on the clock rule, 80 nets rerouted (frozen check)
+     - -
+     - -
+     - -
+     - -
+     - 139 (router, first iteration), 0 at its end
+     - 467,106
+     - eco_1_release_1_1.rst
+   * - mce_slice_eco1 trial 2
+     - clock rule set aside; 91 clock wires rewritten in place, frozen counts 100 nets; goals FAIL
+     - +0.361 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - -
+     - 0
+     - 467,106
+     - eco_1_release_1_1.rst
+   * - mce_slice_eco1 1
+     - run of record of release 1.1; wires restored, 9 nets rerouted; SIGNOFF PASS
+     - +0.361 (sign-off)
+     - 0
+     - +0.028 (fast)
+     - -
+     - 0
+     - 467,106
+     - eco_1_release_1_1.rst
+   * - mce_top_eco1 trial 1
+     - ECO on the run of record's top 6; net and cell of one name stopped the frozen check
+     - -
+     - -
+     - -
+     - -
+     - 72 (router, first iteration), 0 at its end
+     - -
+     - eco_1_release_1_1.rst
+   * - mce_top_eco1 1
+     - run of record of release 1.1; 3 cells in fill sites, 14 nets rerouted; SIGNOFF PASS
+     - +0.221 (func, sign-off)
+     - 0
+     - +0.033 (shift, fast)
+     - -
+     - 0
+     - 143,524
+     - eco_1_release_1_1.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -192,3 +255,11 @@ building anything:
      - MBIST and scan shift on the final netlist with back-annotated delays
    * - density_1_filled_copies.rst
      - metal density on filled copies (made on slice run 9 and top run 5)
+   * - trace_1_open_causes.rst
+     - the D change 2 ps before a clock edge in the at-speed shift, and the 96 fF on a BIST return gate
+   * - atspeed_2_model_paths.rst
+     - the at-speed cell models' conditional paths, rewritten so that every arc has its delay
+   * - eco_1_tests.rst
+     - release 1.1's bench cases, and their failure on the release 1.0 RTL
+   * - eco_1_release_1_1.rst
+     - release 1.1 by ECO: netlist change, routing, frozen figures, timing before and after, at-speed runs
