@@ -6,7 +6,10 @@ bench's MBIST runs at 8.68 ns and the scan shift of all 18 chains at a 50 ns
 scan_clk on the complete final netlist, the top with its four slice
 instances, with the delays of the sign-off extraction at the slow and the
 fast corner. They were made on the run of record (slice run 10 and top run
-6, commit 93dec7a), with the scripts as of commit f109b4a::
+6, commit 93dec7a), with the scripts as of commit f109b4a. Those scripts'
+cell-model copy gave some arcs no delay in Icarus, which was found and fixed
+later (``runs/atspeed_2_model_paths.rst``); these runs were not repeated
+with the fix, and release 1.1's runs are in ``runs/eco_1_release_1_1.rst``::
 
     make atspeed-sdf atspeed-mbist-CORNER atspeed-shift-CORNER \
       CHECK_TOP_SIGNOFF=build/signoff/mce_top CHECK_SLICE_SIGNOFF=build/signoff/mce_slice \
