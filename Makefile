@@ -6,6 +6,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 BUILD := build
 
+# Core clock period in ns, the one input by which the speed grades differ: releases 1.0 and 1.1 at 115.2 MHz. The
+# 120 MHz grade's rules (flow/grade_120mhz.mk) pass 8.333 on the command line of their own make. Every constraint
+# derives its figures from it in constraints/grade.tcl.
+MCE_CORE_PERIOD := 8.68
+export MCE_CORE_PERIOD
+
 # Thread count of every layout stage. The placers' and routers' results follow it, so it is fixed here and
 # the command line cannot change it; THREADS sets only the checks and the sign-off runs.
 override LAYOUT_THREADS := 8
@@ -20,6 +26,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 include eco/eco1/source.mk eco/eco1/rules.mk
+include flow/grade_120mhz.mk
 
 # Every level from its sources to GDS, release 1.0 and the release 1.1 ECO levels on its final databases, the
 # sign-off command on each, the project's own checks on both releases and the hand-off views; hours, so outside CI.
@@ -42,7 +49,8 @@ release:
 	$(MAKE) --no-print-directory -k -j2 slice-eco1-release top-eco1-release
 
 clean:
-	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top $(BUILD)/mce_slice_eco1 $(BUILD)/mce_top_eco1 $(BUILD)/eco1
+	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top $(BUILD)/mce_slice_eco1 $(BUILD)/mce_top_eco1 $(BUILD)/eco1 \
+	  $(BUILD)/mce_slice_120mhz $(BUILD)/mce_top_120mhz
 
 # CI: the function checks of both levels, the model, the slice through
 # placement with its checks, and the top through placement from those views

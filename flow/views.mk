@@ -12,6 +12,19 @@ HANDOFF_TOLERANCE = 0.35
 HANDOFF_KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 TOP_VIEWS = $(TOP_BUILD)/views/mce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/views/mce_top_$(corner).lib)
+# SDC by mode of both levels, each sourcing its neighbours from its own folder, and the grade file with the release's
+# core period set in it
+HANDOFF_HERE = [file join [file dirname [file normalize [info script]]]
+HANDOFF_CONSTRAINTS = \
+	{ echo "\# core period of this release, set by make views"; echo "set ::env(MCE_CORE_PERIOD) $(2)"; \
+	  cat constraints/grade.tcl; } > $(1)/grade.tcl; \
+	for sdc in $(foreach level,mce_slice mce_top,$(foreach mode,$(HANDOFF_MODES),$(level)/$(mode))) mce_slice/interface; do \
+	  sed -e 's|source constraints/grade.tcl|source $(HANDOFF_HERE) grade.tcl]|' \
+	    -e 's|source constraints/mce_slice/interface.sdc|source $(HANDOFF_HERE) mce_slice_interface.sdc]|' \
+	    -e 's|source constraints/mce_top/func.sdc|source $(HANDOFF_HERE) mce_top_func.sdc]|' \
+	    constraints/$$sdc.sdc > $(1)/$$(echo $$sdc | tr / _).sdc || exit 1; \
+	done; \
+	! grep -l 'source constraints/' $(1)/*.sdc
 handoff_empty :=
 handoff_comma := ,
 handoff_list = $(subst $(handoff_empty) $(handoff_empty),$(handoff_comma),$(strip $(1)))
@@ -136,8 +149,5 @@ views: top-views flat-netlists corner-parasitics pin-orders port-budgets
 	cp $(SLICE_BUILD)/final.gds $(HANDOFF_VIEWS)/mce_slice.gds
 	cp $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_VIEWS)/mce_top.v
 	cp $(HANDOFF_SLICE_SIGNOFF)/layout/final.v $(HANDOFF_VIEWS)/mce_slice.v
-	for level in mce_slice mce_top; do \
-	  for mode in $(HANDOFF_MODES); do cp constraints/$$level/$$mode.sdc $(HANDOFF_VIEWS)/$${level}_$$mode.sdc; done; \
-	done
-	cp constraints/mce_slice/interface.sdc $(HANDOFF_VIEWS)/mce_slice_interface.sdc
+	$(call HANDOFF_CONSTRAINTS,$(HANDOFF_VIEWS),$(MCE_CORE_PERIOD))
 	rm -f $(HANDOFF_VIEWS)/mce_slice.spef $(HANDOFF_VIEWS)/mce_top.spef

@@ -28,7 +28,8 @@ MBIST_RUNS = {
     "mbist_fault_f7f": ["+test=mbist_fault", "+sram_fault_mask=f7f"],
 }
 FAULT_COUNTS = {"mbist": 0, "mbist_fault_7": 1, "mbist_fault_f7f": 11}
-PERIOD_NS = "8.68"
+# core clock of the MBIST runs: the grade's period, as the Makefile exports it for the constraints
+PERIOD_NS = os.environ.get("MCE_CORE_PERIOD", "")
 
 # Icarus 13 cannot parse or run a few constructs of the bench, so a copy is compiled with these exact rewrites. None of
 # them changes what the MBIST runs do (the netlist holds no assertions), and each must match as often as stated.
@@ -415,6 +416,11 @@ def main():
     parser.add_argument("--bench", help="the bench, for a release other than the checkout's")
     parser.add_argument("--cases", help="the folder of the bench's cases, for a release other than the checkout's")
     args = parser.parse_args()
+    try:
+        if not 5.0 <= float(PERIOD_NS) <= 10.0:
+            raise ValueError
+    except ValueError:
+        raise Fail(f"MCE_CORE_PERIOD '{PERIOD_NS}' is no core period in ns")
     if args.bench:
         global BENCH
         BENCH = args.bench

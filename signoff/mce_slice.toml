@@ -13,17 +13,20 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/mce_slice/func.sdc"]
+vars = { MCE_CORE_PERIOD = "8.68" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mce_slice/shift.sdc"]
+vars = { MCE_CORE_PERIOD = "8.68" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mce_slice/mbist.sdc"]
+vars = { MCE_CORE_PERIOD = "8.68" }
 
-# Port budgets of the slice, valid in all four of its placements in the top. The derivation stands beside the
-# delays in constraints/mce_slice/interface.sdc.
+# Port budgets of the slice, valid in all four of its placements in the top. Their figures and derivation stand in
+# constraints/grade.tcl.
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_4"

@@ -1,4 +1,7 @@
-create_clock -name core_clk -period 8.68 [get_ports clk]
+# the grade's period and the figures that follow from it
+source constraints/grade.tcl
+
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -13,7 +16,7 @@ set port_clocks core_clk
 source constraints/mce_slice/interface.sdc
 
 # scan ports, quiet outside shift
-set_input_delay {*}$outside -max 4.0 [get_ports scan_in*]
+set_input_delay {*}$outside -max $slice_budget(scan) [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max $slice_budget(scan) [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

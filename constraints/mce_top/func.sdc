@@ -1,3 +1,6 @@
+# the grade's period and the figures that follow from it
+source constraints/grade.tcl
+
 source /opt/signoff/sdc.tcl
 
 # functional mode, with the root mux on clk and no scan shift
@@ -5,7 +8,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # core_clk
-create_clock -name core_clk -period 8.68 [get_ports clk]
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # axi_clk
 set axi_gate [get_cells -filter "ref_name == sg13g2_slgcp_1" u_axi_clock_gate.*]
@@ -57,15 +60,15 @@ set_output_delay -clock axi_clk_out -min 0.0 $axi_out
 # They are timed as ordinary core_clk ports with half a period each way, so that the chain ends near the pins stay
 # checked without a false path on them.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}[at_mean_arrival core_clk] -max 4.34 $scan_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -max $scan_pin_budget $scan_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival core_clk] -max 4.34 $scan_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -max $scan_pin_budget $scan_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
 
 # resets
 set reset_pins [get_ports {core_rst_n axi_aresetn}]
 # Both reset pins are asynchronous to every clock and enter through two-flop synchronizers, so their paths get a
 # bound of one core_clk period from the pin instead of a clocked check, and no hold check.
-set_max_delay 8.68 -ignore_clock_latency -from $reset_pins
+set_max_delay $reset_max_delay -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

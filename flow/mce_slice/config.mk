@@ -6,7 +6,9 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = mce_slice
 export DESIGN_NICKNAME = mce_slice
 
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/designs/mce_slice.json))
+# the design file names the RTL: release 1.0's, or the patched copy for the 120 MHz grade
+SLICE_DESIGN ?= designs/mce_slice.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/$(SLICE_DESIGN)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/mce_slice/flow.sdc
 export SYNTH_HDL_FRONTEND = slang
 
@@ -18,7 +20,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # map for the slow corner, where setup is signed off
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
-export ABC_CLOCK_PERIOD_IN_PS = 8680
+# the grade's core period (MCE_CORE_PERIOD, exported by the Makefile), in ps
+ifndef MCE_CORE_PERIOD
+$(error MCE_CORE_PERIOD is not set: the Makefile exports the grade's core period)
+endif
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", $(MCE_CORE_PERIOD) * 1000 + 0.5 }')
 
 # The stock ABC script gives slow logic on this kit. The area script maps for delay and keeps fewer cells.
 export ABC_AREA = 1

@@ -10,7 +10,8 @@ set units [$block getDbUnitsPerMicron]
 
 # The tree is built for core_clk alone. The full constraints are read once it stands, so that the port delays
 # count from the registers' mean arrival and no delay of the ideal clock is left beside them.
-create_clock -name core_clk -period 8.68 [get_ports clk]
+source constraints/grade.tcl
+create_clock -name core_clk -period $core_period [get_ports clk]
 
 # macro clock pins off the register tree
 # The SRAM inputs need about 1 ns of hold at the slow corner, so the macros are clocked from a branch of their

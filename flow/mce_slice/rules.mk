@@ -2,8 +2,9 @@ SLICE_BUILD := $(BUILD)/mce_slice
 SLICE_FLOW := flow/mce_slice
 SLICE_ORFS_RESULTS := $(SLICE_BUILD)/orfs/results/ihp-sg13g2/mce_slice/base
 SLICE_ORFS_REPORTS := $(SLICE_BUILD)/orfs/reports/ihp-sg13g2/mce_slice/base
-SLICE_SDC := $(wildcard constraints/mce_slice/*.sdc)
-SLICE_RTL := designs/mce_slice.json $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/mce_slice.json)
+SLICE_SDC := $(wildcard constraints/mce_slice/*.sdc) constraints/grade.tcl
+SLICE_DESIGN ?= designs/mce_slice.json
+SLICE_RTL := $(SLICE_DESIGN) $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SLICE_DESIGN))
 SLICE_OPENROAD = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \
   openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 SLICE_OPENROAD_ROUTE = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' \

@@ -8,21 +8,27 @@ SLICE_VIEWS ?= $(PROJECT)/build/mce_slice/views
 
 # the slice is hardened: its instances resolve to the Liberty view, so none of its RTL is read
 export SYNTH_HDL_FRONTEND = slang
+# the RTL folder: release 1.0's, or the patched copy for the 120 MHz grade
+TOP_RTL_DIR ?= $(PROJECT)/rtl
 export VERILOG_FILES = \
-  $(PROJECT)/rtl/mce_pkg.sv \
-  $(PROJECT)/rtl/mce_clock_gate.sv \
-  $(PROJECT)/rtl/mce_sync.sv \
-  $(PROJECT)/rtl/mce_reset_sync.sv \
-  $(PROJECT)/rtl/mce_clock_mux.sv \
-  $(PROJECT)/rtl/mce_clock_divider.sv \
-  $(PROJECT)/rtl/mce_distributor.sv \
-  $(PROJECT)/rtl/mce_sequencer.sv \
-  $(PROJECT)/rtl/mce_collector.sv \
-  $(PROJECT)/rtl/mce_regfile.sv \
-  $(PROJECT)/rtl/mce_mbist.sv \
-  $(PROJECT)/rtl/mce_top.sv
+  $(TOP_RTL_DIR)/mce_pkg.sv \
+  $(TOP_RTL_DIR)/mce_clock_gate.sv \
+  $(TOP_RTL_DIR)/mce_sync.sv \
+  $(TOP_RTL_DIR)/mce_reset_sync.sv \
+  $(TOP_RTL_DIR)/mce_clock_mux.sv \
+  $(TOP_RTL_DIR)/mce_clock_divider.sv \
+  $(TOP_RTL_DIR)/mce_distributor.sv \
+  $(TOP_RTL_DIR)/mce_sequencer.sv \
+  $(TOP_RTL_DIR)/mce_collector.sv \
+  $(TOP_RTL_DIR)/mce_regfile.sv \
+  $(TOP_RTL_DIR)/mce_mbist.sv \
+  $(TOP_RTL_DIR)/mce_top.sv
 export SDC_FILE = $(PROJECT)/constraints/mce_top/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 8680
+# the grade's core period (MCE_CORE_PERIOD, exported by the Makefile), in ps
+ifndef MCE_CORE_PERIOD
+$(error MCE_CORE_PERIOD is not set: the Makefile exports the grade's core period)
+endif
+export ABC_CLOCK_PERIOD_IN_PS := $(shell awk 'BEGIN { printf "%d", $(MCE_CORE_PERIOD) * 1000 + 0.5 }')
 
 # macro views of the hardened slice
 export ADDITIONAL_LEFS = $(SLICE_VIEWS)/mce_slice.lef

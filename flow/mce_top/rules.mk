@@ -1,16 +1,18 @@
 TOP_BUILD := $(BUILD)/mce_top
 TOP_FLOW := flow/mce_top
 TOP_SLICE_VIEWS ?= $(BUILD)/mce_slice/views
+# the RTL folder: release 1.0's, or the patched copy for the 120 MHz grade
+TOP_RTL ?= rtl
 TOP_ORFS_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/mce_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
-  PROJECT=$(CURDIR) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  PROJECT=$(CURDIR) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) TOP_RTL_DIR=$(abspath $(TOP_RTL)) \
   NUM_CORES=$(LAYOUT_THREADS)
 TOP_SESSION = TOP_BUILD=$(TOP_BUILD) SLICE_VIEWS=$(TOP_SLICE_VIEWS) \
   /usr/bin/time -f '%e s %M kB' openroad -no_init -no_splash -exit -threads $(LAYOUT_THREADS)
 
-TOP_SDC := $(wildcard constraints/mce_top/*.sdc)
+TOP_SDC := $(wildcard constraints/mce_top/*.sdc) constraints/grade.tcl
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-place top-stitch top-timing top-early top-checks top-picture top-ci
 
@@ -26,7 +28,7 @@ top-timing: $(foreach mode,func shift mbist,$(TOP_BUILD)/reports/placed_summary_
 TOP_SLICE_VIEW_FILES = $(addprefix $(TOP_SLICE_VIEWS)/mce_slice,.lef _slow.lib _fast.lib _typ.lib)
 TOP_NEEDS_VIEWS = for view in $(TOP_SLICE_VIEW_FILES); do test -f $$view || { echo "missing slice view $$view"; exit 1; }; done
 
-$(TOP_BUILD)/synth/1_synth.v: $(TOP_FLOW)/config.mk $(wildcard rtl/*.sv) constraints/mce_top/func.sdc
+$(TOP_BUILD)/synth/1_synth.v: $(TOP_FLOW)/config.mk $(wildcard $(TOP_RTL)/*.sv) constraints/mce_top/func.sdc constraints/grade.tcl
 	$(TOP_NEEDS_VIEWS)
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs
 	$(TOP_ORFS) $(CURDIR)/$(TOP_ORFS_RESULTS)/1_2_yosys.v
