@@ -16,7 +16,7 @@ export MCE_CORE_PERIOD
 # the command line cannot change it; THREADS sets only the checks and the sign-off runs.
 override LAYOUT_THREADS := 8
 
-.PHONY: all signoff release views ci ci-function ci-eco1-function ci-model clean
+.PHONY: all signoff release views ci ci-function ci-eco1-function ci-120mhz-function ci-model clean
 
 all: slice-place top-place
 
@@ -28,25 +28,27 @@ include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 include eco/eco1/source.mk eco/eco1/rules.mk
 include flow/grade_120mhz.mk
 
-# Every level from its sources to GDS, release 1.0 and the release 1.1 ECO levels on its final databases, the
-# sign-off command on each, the project's own checks on both releases and the hand-off views; hours, so outside CI.
-# Sign-off runs beside the next level's layout. Every step runs even after a failure, and the target fails if any did.
+# Every level from its sources to GDS: release 1.0, the release 1.1 ECO levels on its final databases and the 120 MHz
+# grade; the sign-off command on each, the project's own checks on releases 1.0, 1.1 and the grade, and the hand-off
+# views. Hours, so outside CI. Independent levels run side by side, and sign-off runs beside the next level's layout.
+# Every step runs even after a failure, and the target fails if any did.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory slice-gds slice-views eco1-source || exit 1; \
-	$(MAKE) --no-print-directory -k -j3 slice-signoff top-gds slice-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k -j4 top-signoff check-strict-antenna slice-final-checks top-final-checks \
-	  slice-eco1-signoff top-eco1 || status=1; \
-	$(MAKE) --no-print-directory -k -j3 top-eco1-signoff eco1-strict-antenna check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source slice-120mhz || exit 1; \
+	$(MAKE) --no-print-directory -k -j5 slice-signoff top-gds slice-eco1 slice-120mhz-signoff top-120mhz || status=1; \
+	$(MAKE) --no-print-directory -k -j5 top-signoff check-strict-antenna slice-final-checks top-final-checks \
+	  slice-eco1-signoff top-eco1 top-120mhz-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j4 top-eco1-signoff eco1-strict-antenna check-flat-timing strict-antenna-120mhz || status=1; \
 	$(MAKE) --no-print-directory -k check-scan-shift check-four-state check-ir-split || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
-	$(MAKE) --no-print-directory -k views handoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-120mhz || status=1; \
+	$(MAKE) --no-print-directory -k views handoff-checks picture-120mhz || status=1; \
 	exit $$status
 
-# the release bars of all four levels, on the layouts that make signoff left
+# the release bars of all six levels, on the layouts that make signoff left
 release:
-	$(MAKE) --no-print-directory -k -j2 slice-release top-release
-	$(MAKE) --no-print-directory -k -j2 slice-eco1-release top-eco1-release
+	$(MAKE) --no-print-directory -k -j3 slice-release top-release slice-120mhz-release
+	$(MAKE) --no-print-directory -k -j3 slice-eco1-release top-eco1-release top-120mhz-release
 
 clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top $(BUILD)/mce_slice_eco1 $(BUILD)/mce_top_eco1 $(BUILD)/eco1 \
@@ -54,7 +56,7 @@ clean:
 
 # CI: the function checks of both levels, the model, the slice through
 # placement with its checks, and the top through placement from those views
-ci: ci-model ci-function ci-eco1-function proofs atspeed-checks-test atspeed-paths-test slice-ci
+ci: ci-model ci-function ci-eco1-function ci-120mhz-function proofs atspeed-checks-test atspeed-paths-test slice-ci
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=place
 	$(MAKE) --no-print-directory top-ci
 
@@ -70,6 +72,11 @@ ci-eco1-function: eco1-source
 	cd $(BUILD)/eco1/src && python3 -m pytest -p no:cacheprovider -q model
 	signoff run signoff/mce_top_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_eco1_function
 	signoff run signoff/mce_slice_eco1.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_slice_eco1_function
+
+# the grade's lock, design and testbench checks, with the release 1.1 sources at 8.333 ns
+ci-120mhz-function: eco1-source
+	signoff run signoff/mce_top_120mhz.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top_120mhz_function
+	signoff run signoff/mce_slice_120mhz.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_slice_120mhz_function
 
 ci-function:
 	signoff run signoff/mce_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_function

@@ -18,7 +18,8 @@ missing, a tool stops or times out, or a report cannot be read.
      - reads
    * - ``check-flat-timing``
      - ``scripts/flat_timing.py``, ``scripts/flat_timing.tcl``
-     - final netlists and SPEF of both levels, the top's SDC by mode
+     - final netlists and SPEF of both levels, the ``effective.sdc`` of the
+       top's sign-off by mode and corner
    * - ``check-scan-shift``
      - ``scripts/scan_shift_sim.py``
      - final netlists of both levels
@@ -63,11 +64,18 @@ The top netlist is linked with the slice netlist as the module of
 through real cells. The top's SPEF is read once and the slice's SPEF once for
 each instance (``read_spef -path``). Every driver that has a load must then
 carry parasitics, and no driver may be partially annotated. Unused input
-ports and unused SRAM outputs drive nothing and are left out. The top's SDC of the mode is read with the clock tree taken as
-built, so clocks are propagated and the port budgets count from the mean
-arrival at every register, slice registers included. The slice's own SDC is
-not read, because its port budgets are internal nets here and it holds no
-exception of its own.
+ports and unused SRAM outputs drive nothing and are left out.
+
+The standard cells are timed with the ORFS platform's Liberty and the SRAM
+with the kit's, the files that every sign-off session reads, because the
+kit's own standard-cell views are a later revision whose input capacitance
+ranges make the slice's long paths about 0.3 ns slower. The constraints of
+each mode and corner are the ``effective.sdc`` that the top's sign-off
+wrote. Every port budget there counts from the register that sign-off chose
+near the mean clock arrival of the top's own registers, where the mode's SDC
+would take the mean over the slice registers and SRAM clock pins as well.
+The slice's own SDC is not read, because its port budgets are internal nets
+here and it holds no exception of its own.
 
 Each of the three modes (func, shift, mbist) is timed at the slow corner
 (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C, with the SRAM's
@@ -79,15 +87,21 @@ and the ten worst paths of each path group.
 The check fails on any negative slack, on a missing netlist, SPEF, Liberty
 or SDC, on a loaded driver without parasitics or with only part of them, on a session that stops or runs
 past an hour, and on a summary that lacks a check or holds a line that
-cannot be read.
+cannot be read. It also fails on an ``effective.sdc`` that is not a
+``write_sdc`` output of ``mce_top``, that the sign-off session in its folder
+did not write for the same mode and corner, whose clocks and case settings
+differ from the mode's SDC, whose core period is not ``MCE_CORE_PERIOD``, or
+that gives any warning when it is read, such as an object that the flat
+design lacks.
 
 Note that in mbist mode the SDC holds only the controller's enable register
 at 1. Constants do not cross the registers of the BIST bus, so the collars'
 functional and BIST inputs are both timed, which is more than the slice's
 own mbist mode times.
 
-The option ``--estimate`` reads no parasitics and keeps the clocks ideal.
-It serves databases from before the clock tree, and make never uses it.
+The option ``--estimate`` reads no parasitics, keeps the clocks ideal and
+reads the mode's SDC. It serves databases from before the clock tree, and
+make never uses it.
 
 Scan shift
 ----------
@@ -207,6 +221,102 @@ clock paths, so no separate clock-slew check runs. The sign-off command's
 electrical check holds every pin, clock pins included, to its Liberty limit
 in every mode and corner.
 
+Floorplan equality
+------------------
+
+Release 1.2 must fit the chip floorplan of release 1.0. ``make
+floorplan-120mhz`` runs ``scripts/compare_floorplan.py`` once a level, with
+the final DEF of release 1.0 as the reference and that of release 1.2 as the
+candidate, and for the slice also with both slice abstracts. It compares:
+
+* the design name, the DEF units and the DIEAREA
+* every pin's direction and use, and each of its ports' shapes, placement
+  point, orientation and status
+* the order of the pins along each side of the die, from their shapes
+* the master, location, orientation and status of every instance of the
+  macro masters named (the SRAM in the slice, ``mce_slice`` in the top)
+* in the abstracts, the SIZE and ORIGIN and every pin's port shapes
+
+The check fails on any difference, on a DEF or LEF statement that it cannot
+read, on a missing file, on a macro master without an instance in the
+reference, and when no macro master is given. ``--loose-pin-status`` turns a
+pin that changed only between PLACED and FIXED into a note, and make does not
+set it. In runs made while the check was written, release 1.1 against
+release 1.0 passed at both levels, and the edited copies in section Failure
+on bad inputs failed.
+
+Slack by path class
+-------------------
+
+``scripts/path_classes.py`` reports the worst setup and hold slack of every
+path class of one level's sign-off run, by mode and corner (slow and fast
+unless told otherwise), at the period in ``MCE_CORE_PERIOD``. Make does not
+run it. Each session reads the Liberty files that the sign-off session's own
+``sta.tcl`` names, the run's ``final.odb`` and the corner's SPEF, sources the
+level's SDC of the mode and times as sign-off does. The classes follow the
+launch and capture clocks and the pins that start and end a path, and are
+listed in ``runs/grade_120_forecast.rst``. Endpoints whose worst path fits
+no class are reported as ``unclassified``. The table goes to
+``path_classes.csv`` and ``path_classes.txt``, with the worst path of each
+class as a report beside them.
+
+Where the run was timed at the same period, each session's worst setup and
+hold slack must equal the run's own within 1 ps. The script exits non-zero
+on that, on a period that is not a number, on a missing ``sta.tcl``,
+Liberty file, database or SPEF, on a sign-off script that times other
+constraints, on a session that stops or runs past an hour, and on a table
+that it cannot read.
+
+Layout picture
+--------------
+
+``make picture-120mhz`` draws the merged GDS of the release 1.2 top with
+``scripts/gds_picture.py`` into ``build/mce_top_120mhz/final_small.png``. It
+loads the layout in KLayout and draws through every hierarchy level, so the
+slices' cells and macros show, laying Activ, GatPoly, Metal2 to Metal5,
+TopMetal1 and TopMetal2 over one another as tinted films. The SRAMs and the
+slices are outlined. The picture is 1,600 pixels wide with 64 colours. The
+script fails on a missing GDS, on a top or outline cell that the layout
+lacks or does not place, on an empty window, and on a picture over 300 kB.
+
+Repair stages after routing
+---------------------------
+
+Two stages follow routing. Each first checks the routed database, and when
+it finds nothing to mend it copies that database on as its output, so a
+layout without faults passes through them unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage
+     - checks
+     - mends
+   * - slice, ``flow/mce_slice/slew_eco.tcl``, after the hold ECO
+     - gates over their antenna ratio, and pins over their slew limit on a
+       fresh extraction
+     - upsizes the driver of each such pin in place (a buffer or inverter to
+       ``_8``, or ``_8`` to ``_16``) and places an ``sg13g2_antennanp``
+       beside each such gate
+   * - top, ``flow/mce_top/timing_eco.tcl``, after the antenna ECO
+     - setup in func, shift and mbist at the slow corner, on a fresh
+       extraction with the capacitance scaled by 1.12
+     - ``repair_timing`` with a setup margin of 0.05 ns
+
+The slice stage is needed because the hold ECO legalizes its buffers where
+the rows leave room, which can put a long-wire buffer far from the point
+that repair chose for it. The top stage is needed because sign-off times the
+slow corner at 1.12 times the extracted capacitance, which the flow's own
+extraction leaves out. Both stages move only the cells that they add or
+resize, and route only their nets again. Each checks its result once more.
+
+The slice stage fails on a fault left after the fix, on a slow pin whose
+driver is not a buffer or an inverter or is already ``_16``, on an antenna
+or slew report that it cannot read, and on unrouted nets. The top stage
+fails on setup still missed in any mode, on routing violations or unrouted
+nets after the repair, on a SPEF without a ``C_UNIT`` line, and on a mode
+without a setup slack. Either fails on a session that stops.
+
 Antenna areas in the abstracts
 ------------------------------
 
@@ -257,7 +367,10 @@ paths on its own and requires every output change to equal its SDF delay;
 the copy of the release 1.0 runs fails it with 28 delays of zero
 (``runs/atspeed_2_model_paths.rst``). The release 1.0 at-speed runs predate
 this change. ``make atspeed-eco1`` runs the same set on the release 1.1
-netlist with the patched bench and cases.
+netlist with the patched bench and cases. ``make atspeed-120mhz`` runs it on
+the release 1.2 netlists with the release 1.1 bench and cases, MBIST with
+core_clk at 8.333 ns and the scan shift with scan_clk at 50 ns, at the slow
+and the fast corner. ``make signoff`` does not run it.
 
 Release 1.1
 -----------
@@ -275,6 +388,20 @@ input patterns of the read data registers' cones. ``eco/eco1/restore_list.py``
 refuses to restore a wire whose default-width marks would change its
 geometry, which is the case if a non-default rule's width differs from the
 layer's default.
+
+Release 1.2
+-----------
+
+``make signoff`` runs the checks on the release 1.2 layouts through ``make
+checks-120mhz`` and ``make strict-antenna-120mhz``, with ``MCE_CORE_PERIOD``
+at 8.333, the inputs taken from the sign-off folders of ``mce_slice_120mhz``
+and ``mce_top_120mhz`` and the output in ``build/checks_120mhz``.
+``checks-120mhz`` runs the flat timing, the scan shift, the IR-drop split,
+the four-state reset on the release 1.1 RTL and the release 1.2 netlists,
+the layout checks of both levels and the floorplan equality, each even
+after another has failed. The flat timing reads the ``effective.sdc`` that
+the top's sign-off wrote at 8.333 ns. The hand-off checks of release 1.2
+run in ``make views``.
 
 Equivalence with the RTL
 ------------------------
@@ -333,7 +460,11 @@ Failure on bad inputs
 Each check was run once on an input made to fail. The inputs were copies of
 netlists written from the placed slice and the stitched top, edited as the
 table says, parasitics that ``estimate_parasitics -placement`` wrote from the
-same databases, or small report files written for the purpose.
+same databases, or small report files written for the purpose. The
+floorplan equality was given copies of the release 1.0 final DEF and slice
+abstract, edited as the table says, in runs made while the check was
+written. A pin, shape or edge that was moved went by one routing track,
+0.48 um.
 
 .. list-table::
    :header-rows: 1
@@ -388,3 +519,25 @@ same databases, or small report files written for the purpose.
    * - at-speed cell paths
      - the cell-model copy of the release 1.0 at-speed runs
      - fails, 28 delays of zero and 68 dropped paths
+   * - floorplan equality
+     - slice DEF with pin ``bist_addr[0]`` moved one track; top DEF with
+       ``axi_aresetn`` moved one track
+     - fails, the pin's port differs
+   * - floorplan equality
+     - slice DEF with the names of ``bist_addr[0]`` and ``bist_addr[1]``
+       swapped
+     - fails on both pins and on the pin order of the north side
+   * - floorplan equality
+     - slice DEF with ``u_acc_i/u_macro`` turned from FS to N; top DEF with
+       ``u_slice1`` turned from FS to N
+     - fails, orientation
+   * - floorplan equality
+     - slice DIEAREA one track wider; top DIEAREA one track taller
+     - fails on the DIEAREA, and in the slice the 50 east pins leave the
+       edge
+   * - floorplan equality
+     - slice abstract with the shape of ``bist_addr[0]`` moved one track
+     - fails, the LEF pin's shapes differ
+   * - slack by path class
+     - a top sign-off folder without the slow SPEF
+     - fails, SPEF missing

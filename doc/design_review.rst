@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it by reading
-and arithmetic. A second reading of the plan added cases 12 to 17, and a review
-of the release 1.1 change added cases 18 to 21. Each row
+and arithmetic. A second reading of the plan added cases 12 to 17, a review
+of the release 1.1 change added cases 18 to 21, and a review of the plan of
+the 120 MHz grade (release 1.2) added cases 22 to 25. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row whose cover is marked open has no test in place yet.
 
@@ -205,3 +206,48 @@ covers it. A row whose cover is marked open has no test in place yet.
        where they differ.
      - testbench run axi, which reads the new ID, and the bound cases of
        case 18
+   * - 22
+     - The rule for RTL changes kept the grade's RTL that of release 1.1
+       and so shut off the latency reserve. The block takes 50 of its 60
+       cycles and the slice 46 of its 52, and the slice's rotator path is
+       forecast to keep +0.013 ns at 8.333 ns, yet a path that missed could
+       not be given a pipeline stage.
+     - high
+     - An RTL patch may add a pipeline stage if the locked testbench passes
+       it unchanged and the latency stays within 60 cycles (52 in the
+       slice). The grade needed no RTL change.
+     - latency_cycles of the workload run and the comparison with the model,
+       on the grade's RTL and netlists (sign-off of ``mce_slice_120mhz`` and
+       ``mce_top_120mhz``); run of record, see
+       ``runs/grade_120_record.rst``
+   * - 23
+     - The margin forecast moved every path by the 0.347 ns of the period
+       step. Paths between AXI clock edges alone lose 0.694 ns, the scan
+       ports outside shift 0.174 ns and shift paths nothing, so ``scan_in``
+       was put at -0.126 ns where the forecast by class gives +0.047 ns.
+     - medium
+     - The forecast is made by path class, each class losing what its clock
+       edges lose, with the AXI-clocked paths read from the sign-off
+       reports of release 1.0.
+     - ``runs/grade_120_forecast.rst`` (``scripts/path_classes.py``) and
+       the before-and-after table of the grade's run of record, see
+       ``runs/grade_120_record.rst``
+   * - 24
+     - The plan listed scan shift among the at-speed runs at 8.333 ns.
+       Shift runs on scan_clk, which is 50 ns in every grade and is timed
+       at that period only.
+     - medium
+     - MBIST runs with core_clk at 8.333 ns and scan shift with scan_clk at
+       50 ns, each at the slow and the fast corner.
+     - ``make atspeed-120mhz`` on the grade's final netlists; run of record,
+       see ``runs/grade_120_record.rst``
+   * - 25
+     - The grid is kept while the average currents, and with them the
+       static drop, rise with the clock by a factor of 1.042. The plan gave
+       no drop figure for the grade.
+     - low
+     - The grid of release 1.0 is kept, and the drop of each level at
+       120 MHz is given (integration notes, Power).
+     - sign-off's IR check of ``mce_slice_120mhz`` and ``mce_top_120mhz``
+       and the IR-drop split of ``make checks-120mhz``; run of record, see
+       ``runs/grade_120_record.rst``

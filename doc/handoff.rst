@@ -8,11 +8,12 @@ written from the final routed database of each level and from that level's
 sign-off run, whose exported netlists and extracted parasitics are the ones
 that sign-off timed.
 
-``make views`` writes the views of both releases, each into its own folder.
-Its part for release 1.1, ``views-eco1``, also runs ``handoff-checks`` on
-them, and those of release 1.0 are checked by ``make handoff-checks``. The
-files have the same names in both folders, and the cells and modules keep
-the names ``mce_slice`` and ``mce_top`` in both releases.
+``make views`` writes the views of all three releases, each into its own
+folder. Its parts for release 1.1 (``views-eco1``) and release 1.2
+(``views-120mhz``) also run ``handoff-checks`` on them, and those of release
+1.0 are checked by ``make handoff-checks``. The files have the same names in
+every folder, and the cells and modules keep the names ``mce_slice`` and
+``mce_top`` in every release.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,11 @@ the names ``mce_slice`` and ``mce_top`` in both releases.
      - slice level and database
      - top level and database
      - sign-off runs
+   * - 1.2
+     - ``build/views_120mhz``
+     - ``mce_slice_120mhz``, ``build/mce_slice_120mhz``
+     - ``mce_top_120mhz``, ``build/mce_top_120mhz``
+     - ``build/signoff/mce_slice_120mhz``, ``build/signoff/mce_top_120mhz``
    * - 1.1
      - ``build/views_eco1``
      - ``mce_slice_eco1``, ``build/mce_slice_eco1``
@@ -43,6 +49,15 @@ written afresh for each release. The top's ECO database holds the slice
 abstract of release 1.0, so make stops the top ECO unless the release 1.1
 slice abstract is the same file byte for byte.
 
+The release 1.2 databases are new layouts of the release 1.1 RTL at a core
+period of 8.333 ns (Gauze-MCE specification, section Release 1.2). Every
+file of its folder is written from them and their sign-off runs. Their
+outlines, pin positions, pin orders and slice placement equal those of
+release 1.0, which ``make floorplan-120mhz`` checks on the final DEF of both
+levels and the slice abstract. Their port budgets equal those of release
+1.0 in ns, except those that follow the period (Gauze-MCE integration notes,
+section Port budgets).
+
 Every rule of ``views`` that reads a sign-off run first runs
 ``scripts/handoff_signoff_run.py``, which stops unless the run's verdict is
 PASS and the database (and, for the layouts, the GDS) has not changed since
@@ -52,7 +67,8 @@ runs as they stand and never start the flow, so they write every file again
 on each call. The build folders come from ``BUILD``, ``TOP_BUILD``,
 ``SLICE_BUILD``, ``TOP_SLICE_VIEWS``, ``HANDOFF_TOP_SIGNOFF``,
 ``HANDOFF_SLICE_SIGNOFF`` and ``HANDOFF_VIEWS``, which ``views-eco1`` sets
-to the release 1.1 folders.
+to the release 1.1 folders and ``views-120mhz`` to the release 1.2 folders,
+with ``MCE_CORE_PERIOD`` at 8.333.
 
 The views of record of release 1.0 were written by ``make signoff`` on
 commit 93dec7a, run in one piece from a clean checkout with an empty build
@@ -64,6 +80,10 @@ document come from that run unless a run is named with them. No run of
 record of release 1.1 is given here. Its views are written and checked by
 the same rules, and where its figures would differ (slacks, clock tree
 paths, instance counts of the top), the figure given is that of release 1.0.
+The views of release 1.2 are written and checked by the same rules as well.
+Every figure of this document that comes from a run is a release 1.0
+figure, and those of release 1.2 are given in
+``runs/grade_120_record.rst``.
 
 Files
 -----
@@ -71,7 +91,7 @@ Files
 .. list-table::
    :header-rows: 1
 
-   * - file in ``build/views_eco1`` and ``build/views``
+   * - file in ``build/views_120mhz``, ``build/views_eco1`` and ``build/views``
      - contents
      - make target
    * - ``mce_top_flat.v``
@@ -103,10 +123,14 @@ Files
      - ``top-views``, ``slice-views``
    * - ``mce_top_MODE.sdc``, ``mce_slice_MODE.sdc``
      - constraints for func, shift and mbist
-     - ``views`` (copied)
+     - ``views`` (copied, see Constraints)
    * - ``mce_slice_interface.sdc``
      - slice port budgets and environment, read by the three slice modes
-     - ``views`` (copied)
+     - ``views`` (copied, see Constraints)
+   * - ``grade.tcl``
+     - the release's core period and the figures derived from it, read by
+       every SDC of the folder
+     - ``views`` (written, see Constraints)
    * - ``mce_top_pins.csv``, ``mce_slice_pins.csv``
      - pin orders with side, layer and offset
      - ``pin-orders``
@@ -124,6 +148,23 @@ The corners are those of the standard cell Liberty: slow at 1.08 V and
 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C (the SRAM's
 -55 C view at fast). ``handoff-checks`` runs ``handoff-placements`` and
 ``handoff-parent``. Their session files go to ``work`` in the views folder.
+
+Constraints
+-----------
+
+The SDC files are the sign-off constraints of each level and mode, in which
+every ``source`` of another project file is changed to read the copy in the
+same folder as the SDC. The folder can therefore be moved whole, and a
+parent that sources ``mce_top_mbist.sdc`` reads ``mce_top_func.sdc`` and
+``grade.tcl`` beside it. The copy fails when any line still sources a file
+under ``constraints/``.
+
+``grade.tcl`` is ``constraints/grade.tcl`` preceded by a line that sets
+``MCE_CORE_PERIOD`` to the period of the folder's release: 8.68 in
+``build/views`` and ``build/views_eco1``, 8.333 in ``build/views_120mhz``.
+Each folder's SDC therefore times its own release whatever the environment
+holds. The AXI period, the scan pin budget, the reset bound and the slice's
+port budgets are derived in that file.
 
 Netlists
 --------
@@ -612,6 +653,9 @@ Since commit 93dec7a the ``vout_*`` budgets are 2.2 ns maximum and -0.05 ns
 minimum, in the slice's interface constraints and in its sign-off
 configuration, and slice run 10 is signed off against them.
 
+For release 1.2 ``views-120mhz`` runs the check at 8.333 ns against the
+same budgets, which ``constraints/grade.tcl`` keeps in ns.
+
 On slice run 10 and top run 6 the check passes in func, shift and mbist at
 slow, typical and fast. Every judged pin of the four slices holds its
 budget. The smallest margin lies on the minimum of ``vout_data`` at
@@ -651,7 +695,7 @@ Every rule of ``views``, ``handoff-parent`` and ``handoff-placements`` was
 run once with ``BUILD`` set to an empty folder and stopped on its first
 missing input. The scripts were run once on an input made to fail. These
 runs were made while slice run 9 and top run 5 were current and were not
-repeated on the run of record, nor on the release 1.1 views.
+repeated on the run of record, nor on the views of releases 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1

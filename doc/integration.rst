@@ -17,6 +17,15 @@ section Register map). The other change of release 1.1 lies inside the
 phase estimate and is not seen at the ports (Gauze-MCE specification,
 section Zero correlation and bypass).
 
+Release 1.2, the 120 MHz grade of release 1.1, is delivered in
+``build/views_120mhz``. It is a new layout with the outline, pin positions,
+pin order and slice placement of release 1.0, so it takes the same place in
+the chip floorplan, and the power grid and blockages are those of release
+1.0 as well. Its clocks are faster (section Clocks), and the port budgets
+keep their values in ns. Its RTL is that of release 1.1, so its ID register
+reads the release 1.1 value, and software cannot tell the two releases
+apart.
+
 Neighbours
 ----------
 
@@ -35,9 +44,9 @@ Scan converter
    disable, a reset or an MBIST run, and gaps in the output are legal.
 
 AXI4-Lite master
-   Runs on ``axi_clk_out``, which the block forwards at 57.6 MHz, with 7.8 ns
-   budgets each way at the pin. ``axi_clk_out`` keeps running through both
-   resets.
+   Runs on ``axi_clk_out``, which the block forwards at 57.6 MHz (60 MHz in
+   release 1.2), with 7.8 ns budgets each way at the pin. ``axi_clk_out``
+   keeps running through both resets.
 
 Clocks
 ------
@@ -50,23 +59,28 @@ creates ``axi_clk_out`` again as a generated clock on the block's pin.
 
    * - clock
      - block pin
-     - definition
+     - releases 1.0 and 1.1
+     - release 1.2
      - modes
    * - core_clk
      - ``clk``
      - 8.68 ns (115.2 MHz), three times the beamformer's sample clock
+     - 8.333 ns (120 MHz)
      - func, mbist
    * - axi_clk_out
      - ``axi_clk_out`` (output)
      - generated from ``clk`` with edges 1, 2 and 5: 17.36 ns, high for
        4.34 ns after every second core_clk rising edge
+     - the same edges: 16.666 ns, high for 4.1665 ns
      - func, mbist
    * - scan_clk
      - ``scan_clk``
      - 50 ns (20 MHz)
+     - 50 ns (20 MHz)
      - shift
 
-In SDC, with the block instantiated as ``u_mce``::
+In SDC, with the block instantiated as ``u_mce`` (period 8.333 for release
+1.2)::
 
     create_clock -name core_clk -period 8.68 [get_ports CHIP_CLOCK_PORT]
     create_generated_clock -name axi_clk_out -source [get_pins u_mce/clk] \
@@ -132,17 +146,18 @@ them at any time.
      - clears
      - leaves running
    * - ``core_rst_n``
-     - 4 core_clk cycles (34.72 ns)
+     - 4 core_clk cycles (34.72 ns, 33.33 ns in release 1.2)
      - stream logic, slices, MBIST controller, tile counter, core error bits
      - divider, ``axi_clk_out``, register file
    * - ``axi_aresetn``
-     - 4 ``axi_clk_out`` cycles (69.44 ns)
+     - 4 ``axi_clk_out`` cycles (69.44 ns, 66.66 ns in release 1.2)
      - register file, stream enable, AXI handshakes
      - core logic, ``axi_clk_out``
 
-Each reset pin is bounded by one core_clk period (8.68 ns) from the pin to
-its synchronizer, with no hold check. In test mode every reset is taken from
-its pin, so the tester holds both inactive through shift. The specification
+Each reset pin is bounded by one core_clk period (8.68 ns, 8.333 ns in
+release 1.2) from the pin to its synchronizer, with no hold check. In test
+mode every reset is taken from its pin, so the tester holds both inactive
+through shift. The specification
 (Gauze-MCE specification, section Resets) gives the behaviour in full.
 
 Port budgets
@@ -152,7 +167,9 @@ The block's port budgets are the delays of its sign-off constraints. Those
 on core_clk and scan_clk count from the mean clock arrival at the block's
 registers (table above), and those of the AXI4-Lite ports from
 ``axi_clk_out`` at its pin. Every minimum is 0. The whole table, one row per
-bit and mode, is ``mce_top_budgets.csv``.
+bit and mode, is ``mce_top_budgets.csv``. Release 1.2 keeps every budget in
+ns, except the two that follow the core period, those of the scan pins
+outside shift (half a period) and of the resets (one period).
 
 .. list-table:: maximum delays outside the block, ns
    :header-rows: 1
@@ -170,7 +187,7 @@ bit and mode, is ``mce_top_budgets.csv``.
      - 7.8 each way, ``axi_clk_out``
      - 20 each way, scan_clk
    * - ``scan_in``, ``scan_out``
-     - 4.34 each way, core_clk
+     - 4.34 each way, core_clk (4.1665 in release 1.2)
      - 20 each way, scan_clk
    * - ``scan_en``
      - held at 0
@@ -182,8 +199,11 @@ bit and mode, is ``mce_top_budgets.csv``.
      - held at 0
      - held at 1
    * - ``core_rst_n``, ``axi_aresetn``
-     - 8.68 from the pin, no hold
-     - 8.68 from the pin, no hold
+     - 8.68 from the pin, no hold (8.333 in release 1.2)
+     - 8.68 from the pin, no hold (8.333 in release 1.2)
+
+The two AXI4-Lite budgets of 7.8 ns take 15.6 ns of the axi_clk_out period
+together, which leaves 1.76 ns at 17.36 ns and 1.07 ns at 16.666 ns.
 
 On top run 6 the top's Liberty view reproduces the top's sign-off port
 slacks in a parent within 0.35 ns at every corner, the view being the
@@ -207,6 +227,12 @@ sources of the top's sign-off configuration, generated from the final DEF by
 ``scripts/power_sources.py``. The chip's own drop up to the strap ends is not
 part of these figures. Slice run 10 and top run 6 give 0.099% for the slice
 and 0.248% for the top, 0.347% in all.
+
+Release 1.2 has the same straps and feed points. Its grid is kept, while its
+currents rise with the clock by a factor of 1.042, which would put release
+1.0's figures at about 0.103% and 0.258%. Its own drop, from its sign-off
+runs and the IR-drop split of ``make checks-120mhz``, and its power are
+given in ``runs/grade_120_record.rst``.
 
 TopMetal2 at the boundary
 -------------------------
@@ -304,6 +330,15 @@ every corner. The smallest margin is 0.012 ns, on the minimum of
 hand-off views document gives the check and its figures (Gauze-MCE hand-off
 views, section Slice budgets at the four placements).
 
+The slice of release 1.2 has the same budgets in ns (2.0 ns on ``vin_*``,
+2.2 ns and -0.05 ns on ``vout_*``, 4.0 ns on the spine pins and on the scan
+pins outside shift, 25 ns in shift). ``constraints/grade.tcl`` derives them
+and holds them apart from the period, and ``make views-120mhz`` runs
+``handoff-placements`` on the release 1.2 layouts at 8.333 ns. The slice
+placements and the outline of both levels equal those of release 1.0, which
+``make floorplan-120mhz`` checks on the final DEF of each level and the
+slice abstract (Own sign-off checks, section Floorplan equality).
+
 Test
 ----
 
@@ -323,7 +358,9 @@ of release 1.0. No run of record of release 1.1 is given here. Its
 layouts keep the outline and the placement of release 1.0, but its slacks,
 drop, power and wire length come from its own sign-off runs
 (``mce_slice_eco1`` and ``mce_top_eco1``) and may differ from the figures
-below.
+below. None of the figures below applies to release 1.2, whose figures are
+given in ``runs/grade_120_record.rst``, and whose clock arrivals differ from
+those in section Clocks.
 
 .. list-table::
    :header-rows: 1

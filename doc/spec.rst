@@ -2,12 +2,14 @@ Gauze-MCE specification
 =======================
 
 Gauze-MCE is the motion-compensated compounding engine of a cardiac
-volumetric ultrasound ASIC, in IHP SG13G2 at 115.2 MHz. It sits between the
-delay-and-sum beamformer and the scan converter. Each diverging-wave emission
-arrives as a partial volume of 16-bit I/Q voxels. The engine aligns every
-emission in phase with the previous, already corrected one and sums 16
-emissions into one compounded volume. The ports and registers are specified
-in the interface document (Gauze-MCE interface).
+volumetric ultrasound ASIC, in IHP SG13G2. Releases 1.0 and 1.1 run at
+115.2 MHz, and release 1.2 is a 120 MHz speed grade of release 1.1. The
+engine sits between the delay-and-sum beamformer and the scan converter.
+Each diverging-wave emission arrives as a partial volume of 16-bit I/Q
+voxels. The engine aligns every emission in phase with the previous,
+already corrected one and sums 16 emissions into one compounded volume. The
+ports and registers are specified in the interface document (Gauze-MCE
+interface).
 
 Function and rates
 ------------------
@@ -18,6 +20,19 @@ half of each lane. A tile is 2,048 voxels (512 beats) and is sent 16 times,
 once per emission, before the next tile starts. At one beat per cycle a tile
 takes 8,192 cycles, which is the required throughput. The engine never stalls
 and never drops a voxel of a well-formed stream.
+
+.. list-table:: rates at one beat per cycle, 256 tiles a volume
+   :header-rows: 1
+
+   * - core clock
+     - tile time
+     - volumes a second
+   * - 115.2 MHz (releases 1.0 and 1.1)
+     - 71.1 us
+     - 54.9
+   * - 120 MHz (release 1.2)
+     - 68.3 us
+     - 57.2
 
 Lane ``n`` carries its own scan line. Depth advances by one with every beat,
 so the 512 voxels of one lane in one emission are consecutive depths of that
@@ -322,6 +337,34 @@ last emission of a gap-free stream. The top owns at most 8 cycles of it and
 the slice at most 52. The stage-by-stage table of the slice is kept with its
 RTL in the section below and measured by the testbench.
 
+The limits are counted in cycles, and the RTL is the same at both clocks, so
+every grade has the same latency in cycles and a shorter one in time at
+120 MHz.
+
+.. list-table:: latency on a gap-free stream
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - at 8.68 ns
+     - at 8.333 ns
+   * - slice
+     - 46
+     - 399.3 ns
+     - 383.3 ns
+   * - slice limit
+     - 52
+     - 451.4 ns
+     - 433.3 ns
+   * - block (slice and the top's four registers)
+     - 50
+     - 434.0 ns
+     - 416.7 ns
+   * - block limit
+     - 60
+     - 520.8 ns
+     - 500.0 ns
+
 .. include:: latency.rst
 
 Kernel buffer depth
@@ -363,7 +406,7 @@ MBIST
 -----
 
 One controller, ``mce_mbist``, sits in the middle of the spine and tests all
-12 macros in parallel at 115.2 MHz with March C-::
+12 macros in parallel on core_clk with March C-::
 
     up w0;  up (r0, w1);  up (r1, w0);  down (r0, w1);  down (r1, w0);  up r0
 
@@ -400,26 +443,32 @@ Clocks
 
    * - clock
      - source
-     - period
+     - period, releases 1.0 and 1.1
+     - period, release 1.2
      - domain
    * - core_clk
      - port ``clk``
      - 8.68 ns (115.2 MHz)
+     - 8.333 ns (120 MHz)
      - everything but the register file
    * - axi_clk
      - clock gate in the top that passes every second core_clk pulse
      - 17.36 ns
+     - 16.666 ns
      - the AXI4-Lite register file
    * - axi_clk_out
      - axi_clk forwarded on port ``axi_clk_out``
      - 17.36 ns
+     - 16.666 ns
      - the AXI4-Lite master outside
    * - scan_clk
      - port ``scan_clk``
      - 50 ns (20 MHz)
+     - 50 ns (20 MHz)
      - every flop, in shift mode
 
-The core clock is three times the beamformer's 38.4 MHz sample clock. A clock
+At 115.2 MHz the core clock is three times the beamformer's 38.4 MHz sample
+clock. A clock
 mux at the root selects ``scan_clk`` when ``test_mode`` is high. axi_clk is a
 gated branch of core_clk, so the paths between the register file and the core
 are ordinary timed paths. The gate's enable is a divider flop that toggles on
@@ -558,6 +607,9 @@ rail is shared as 1.5% for the slice, fed where the top's TopMetal2 straps
 cross its TopMetal1, and 1.5% for the top, fed at the ends of its TopMetal2
 straps.
 
+Release 1.2 keeps the grid of release 1.0. Its average currents, and with
+them the static drop, rise with the clock by 120/115.2, a factor of 1.042.
+
 Sizes and margins
 -----------------
 
@@ -574,6 +626,11 @@ of 52.1%, with 467,110 um2 of cells, the slice measures 2,109.6 x 850.5 um
 2.14), as slice runs 9 and 10 and top runs 4 to 6 built them. Release 1.1
 keeps the outline, the pins and the placement of every release 1.0 cell.
 
+Release 1.2 keeps this outline at both levels. Its slice core is fixed at
+222 rows, the height of release 1.0, and the floorplan reports the rows that
+52% would ask for on its netlist, so the utilization of release 1.2 is a
+result of its layout and not a choice.
+
 Releases
 --------
 
@@ -583,9 +640,11 @@ interface, section Register map). Formats, latency, throughput, ports, the
 scaling shift and the first-emission bypass are unchanged, and the kernels
 that reach the CORDIC in release 1.1 are a subset of those of release 1.0.
 
-The RTL, flow and constraints of release 1.0 are frozen, and ``make
-signoff`` still builds its layouts from them. Release 1.1 is made by
-engineering change orders on those routed databases, in the same make run.
+The RTL of release 1.0 is frozen, and ``make signoff`` still builds its
+layouts from it. Its flow and constraints have taken the changes of release
+1.2 only in forms that leave release 1.0 as it was (section Release 1.2).
+Release 1.1 is made by engineering change orders on those routed databases,
+in the same make run, and release 1.2 is laid out in that run as well.
 Its RTL, model and testbench changes are kept as patches in ``eco/eco1``,
 which make applies to a copy of the checkout.
 
@@ -622,3 +681,66 @@ read decode has a free input for bit 1.
 Each release 1.1 level is signed off with the limits of its release 1.0
 level and a frozen table whose start is that level's release 1.0 final
 database. The slice keeps its base layers and the top keeps its placement.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 is the function of release 1.1 at a core clock of 120 MHz. Its
+RTL is the release 1.1 RTL that ``make eco1-source`` writes, with no further
+patch, so its latency, register map and ID value are those of release 1.1.
+It is laid out anew by release 1.0's rules and stage scripts, in release
+1.0's outline and with its pin positions, pin order and macro placement, so
+it fits the same chip floorplan. Its make rules differ from release 1.0's
+only in the core period, the build folders and the sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 1.2
+     - build folder
+   * - slice
+     - ``mce_slice_120mhz``
+     - ``build/mce_slice_120mhz``
+   * - top
+     - ``mce_top_120mhz``
+     - ``build/mce_top_120mhz``
+
+The core period is the one input by which the releases' constraints differ.
+``constraints/grade.tcl`` takes it from ``MCE_CORE_PERIOD`` (8.68 or 8.333)
+and derives every figure that follows from it, and every mode's SDC of both
+levels sources it. Release 1.0's effective constraints were written with
+``write_sdc`` in every mode before and after this change and are equal. The
+slice floorplan keeps the height that release 1.0 derived (section Sizes and
+margins). Two repair stages follow routing, one for slew and antenna
+faults in the slice and one for setup at sign-off's scaled capacitance in
+the top. Each copies its input when there is nothing to mend (Own sign-off
+checks, section Repair stages after routing).
+
+.. list-table:: targets of release 1.2 against releases 1.0 and 1.1
+   :header-rows: 1
+
+   * - target
+     - releases 1.0 and 1.1
+     - release 1.2
+   * - core_clk period
+     - 8.68 ns
+     - 8.333 ns
+   * - axi_clk and axi_clk_out period
+     - 17.36 ns
+     - 16.666 ns
+   * - scan pins outside shift, half a core period each way
+     - 4.34 ns
+     - 4.1665 ns
+   * - reset pins, one core period from the pin
+     - 8.68 ns
+     - 8.333 ns
+
+These targets stand at both clocks: clock uncertainty of 0.26 ns for setup
+and 0.05 ns for hold, 5% derates, slice utilization between 50% and 54%
+against 52%, channels of at most 40 um, a static drop of 1.5% a level, chains
+of at most 1,000 flops, latency of at most 60 cycles (52 in the slice),
+8,192 cycles a tile and MBIST within 8,000 cycles. Every port delay keeps
+its value in ns (Gauze-MCE integration notes, section Port budgets), as do
+the slice's port budgets and the 50 ns scan_clk. The slacks, utilization,
+drop and power of release 1.2 are given in ``runs/grade_120_record.rst``.

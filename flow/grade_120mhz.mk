@@ -129,10 +129,10 @@ $(G120_ATSPEED)/sdf/mce_top_%.sdf: $(G120_ATSPEED_TOP)/parasitics/%.spef $(G120_
 	  2>&1 | tee $(G120_ATSPEED)/sdf/sdf_$*.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $@ && test -s $(G120_ATSPEED)/sdf/arrival_$*.txt
 
-atspeed-120mhz-mbist-%: $(G120_ATSPEED)/sdf/mce_top_%.sdf eco1-source
+$(filter atspeed-120mhz-mbist-%,$(G120_ATSPEED_TARGETS)): atspeed-120mhz-mbist-%: $(G120_ATSPEED)/sdf/mce_top_%.sdf eco1-source
 	$(call G120_ATSPEED_SIM,$*) mbist --out $(G120_ATSPEED)/mbist_$* 2>&1 | tee $(G120_ATSPEED)/mbist_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-atspeed-120mhz-shift-%: $(G120_ATSPEED)/sdf/mce_top_%.sdf
+$(filter atspeed-120mhz-shift-%,$(G120_ATSPEED_TARGETS)): atspeed-120mhz-shift-%: $(G120_ATSPEED)/sdf/mce_top_%.sdf
 	$(call G120_ATSPEED_SIM,$*) shift --out $(G120_ATSPEED)/shift_$* 2>&1 | tee $(G120_ATSPEED)/shift_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0

@@ -9,6 +9,63 @@ import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 LINE = re.compile(r"^(\w+)\s+(\w+)\s+(setup|hold)\s+wns\s+(-?\d+\.\d+)\s+tns\s+(-?\d+\.\d+)\s+violators\s+(\d+)$")
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def mode_constraints(mode):
+    path = ROOT / "constraints" / "mce_top" / f"{mode}.sdc"
+    text = path.read_text()
+    for name in re.findall(r"^source constraints/mce_top/(\w+)\.sdc$", text, re.M):
+        text += mode_constraints(name)
+    return text
+
+
+def fingerprint(text):
+    clocks = sorted(re.findall(r"^\s*create_(?:generated_)?clock\b.*?-name (\S+)", text, re.M))
+    return clocks, len(re.findall(r"^\s*set_case_analysis\b", text, re.M))
+
+
+def effective_constraints(top, mode, corner, period):
+    """The top's constraints of one mode and corner as its sign-off session resolved and wrote them, with their units."""
+    folder = pathlib.Path(top) / "timing" / mode / CORNERS[corner]
+    sdc = folder / "effective.sdc"
+    script = folder / "sta.tcl"
+    missing = [str(path) for path in (sdc, script) if not path.is_file()]
+    if missing:
+        raise ValueError(f"missing {', '.join(missing)}")
+
+    text = sdc.read_text()
+    head = text.splitlines()[:4]
+    if "# Created by write_sdc" not in head or "current_design mce_top" not in text.splitlines():
+        raise ValueError(f"{sdc} is no write_sdc output of mce_top")
+
+    # the session that wrote it
+    session = script.read_text()
+    variables = dict(re.findall(r'"(SIGNOFF_\w+)" "([^"]*)"', session))
+    sources = re.search(r"^set ::so::sdc \[list (.*)\]$", session, re.M)
+    sources = re.findall(r'"([^"]+)"', sources.group(1)) if sources else []
+    if (variables.get("SIGNOFF_MODE"), variables.get("SIGNOFF_CORNER")) != (mode, CORNERS[corner]) or \
+            len(sources) != 1 or not sources[0].endswith(f"constraints/mce_top/{mode}.sdc"):
+        raise ValueError(f"{script} times {variables.get('SIGNOFF_MODE')} {variables.get('SIGNOFF_CORNER')} from {sources}, "
+                         f"not {mode} {CORNERS[corner]}")
+    # write_sdc gives values in the session's command units and names none of them
+    written = session.find("constraints effective.sdc")
+    units = re.findall(r"^\s*set_cmd_units ((?:-\w+ \w+ ?)+)$", session[:written], re.M) if written >= 0 else []
+    if not units:
+        raise ValueError(f"{script}: no set_cmd_units ahead of write_sdc")
+
+    # Clock names and the count of case settings tell the modes apart. The mode files set one object a command.
+    if fingerprint(text) != fingerprint(mode_constraints(mode)):
+        raise ValueError(f"{sdc} holds clocks and case settings {fingerprint(text)}, "
+                         f"constraints/mce_top/{mode}.sdc {fingerprint(mode_constraints(mode))}")
+
+    # The core period, and the reset pins' bound of one core period in every mode, must be the grade's.
+    joined = text.replace("\\\n", " ")
+    found = re.findall(r"^create_clock -name core_clk -period ([\d.]+)", joined, re.M) + \
+        re.findall(r"^set_max_delay .*\s(-?[\d.]+)$", joined, re.M)
+    if not found or any(abs(float(value) - float(period)) > 1e-6 for value in found):
+        raise ValueError(f"{sdc} was written at core period {sorted(set(found))} ns, not {period} ns")
+    return sdc, units[-1].strip()
 
 
 def main():
@@ -22,6 +79,8 @@ def main():
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
+    parser.add_argument("--trace", default="",
+                        help="endpoints (pins, separated by spaces) whose worst setup and hold paths are written in full")
     parser.add_argument("--estimate", action="store_true",
                         help="no parasitics and ideal clocks, for databases before routing; never a sign-off result")
     args = parser.parse_args()
@@ -30,6 +89,11 @@ def main():
     slice_netlist = pathlib.Path(args.slice_netlist or f"{args.slice}/layout/final.v")
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    # The grade's period comes from the environment only (constraints/grade.tcl), never from this script.
+    period = os.environ.get("MCE_CORE_PERIOD")
+    if not period:
+        sys.exit("flat_timing: MCE_CORE_PERIOD is not set (8.68 for releases 1.0 and 1.1, 8.333 for the 120 MHz grade)")
+    print(f"flat_timing: MCE_CORE_PERIOD {period} ns")
 
     problems = []
     rows = []
@@ -51,7 +115,21 @@ def main():
             environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out),
                                FLAT_TOP_NETLIST=str(top_netlist), FLAT_SLICE_NETLIST=str(slice_netlist),
                                FLAT_TOP_SPEF=str(top_spef), FLAT_SLICE_SPEF=str(slice_spef),
-                               FLAT_ESTIMATE="1" if args.estimate else "0")
+                               FLAT_ESTIMATE="1" if args.estimate else "0", FLAT_TRACE=args.trace,
+                               FLAT_EFFECTIVE_SDC="", FLAT_EFFECTIVE_UNITS="")
+
+            # The top's sign-off resolved every port budget against the mean clock arrival at its own registers.
+            # The flat design holds the slice registers and SRAM clock pins too, so the mode's SDC would pick
+            # another reference pin here. The session therefore reads the constraints that sign-off wrote.
+            # An estimate run has no sign-off to follow and keeps the mode's SDC.
+            if not args.estimate:
+                try:
+                    sdc, units = effective_constraints(args.top, mode, corner, period)
+                except (ValueError, OSError) as error:
+                    problems.append(f"{name}: {error}")
+                    continue
+                environment.update(FLAT_EFFECTIVE_SDC=str(sdc), FLAT_EFFECTIVE_UNITS=units)
+                print(f"flat_timing: {name} constraints {sdc}")
             command = ["sta", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                        str(pathlib.Path(__file__).with_name("flat_timing.tcl"))]
             with open(out / f"{name}.log", "w") as log:
@@ -62,7 +140,10 @@ def main():
                     problems.append(f"{name}: sta timed out after {args.timeout} s")
                     continue
             if not summary.is_file():
-                problems.append(f"{name}: sta stopped with status {status} before its summary, see {out}/{name}.log")
+                errors = [text.strip() for text in (out / f"{name}.log").read_text(errors="replace").splitlines()
+                          if text.startswith("Error")]
+                reason = f" ({errors[0]})" if errors else ""
+                problems.append(f"{name}: sta stopped with status {status} before its summary{reason}, see {out}/{name}.log")
                 continue
 
             checks = set()

@@ -8,19 +8,25 @@ proc need {path} {
   return $path
 }
 
-# libraries of one corner
-set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Libraries of one corner, the files the sign-off sessions of both levels read: the standard cells from the ORFS
+# platform (FLOW_HOME, /opt/orfs/flow unless the environment names another, as in the Makefile) and the SRAM from the
+# kit. The kit's own sg13g2_stdcell views are a later revision (0.1.4 against the platform's 0.1.3) that no sign-off
+# session reads: their input pins carry real rise and fall capacitance ranges where the platform's have one value,
+# and the timer takes the top of a range for late paths and the bottom for early ones, which put about 0.29 ns more
+# on a 36-stage slice path and 0.03 ns more skew (runs/grade_120_trace.rst).
+set flow_home [expr {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne "" ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set stdcell_lib $flow_home/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 switch $corner {
-  slow {
-    read_liberty [need $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-    read_liberty [need $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
-  }
-  fast {
-    read_liberty [need $stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-    read_liberty [need $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
-  }
+  slow { set libraries [list $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] }
+  fast { set libraries [list $stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib] }
   default { error "flat_timing: unknown corner $corner" }
+}
+foreach library $libraries {
+  puts "flat_timing: liberty [need $library]"
+  read_liberty $library
 }
 
 # both levels, linked flat
@@ -36,15 +42,15 @@ foreach slice $slice_names {
 }
 
 # parasitics of each level, the slice's once for every copy
-if {$estimate} {
-  puts "flat_timing: no parasitics read and ideal clocks (estimate run, not valid for sign-off)"
-} else {
+proc read_parasitics {} {
   read_spef [need $::env(FLAT_TOP_SPEF)]
-  foreach slice $slice_names {
+  foreach slice $::slice_names {
     read_spef -path $slice [need $::env(FLAT_SLICE_SPEF)]
   }
+}
 
-  # every loaded net annotated; unused ports and macro outputs drive nothing and have no parasitics
+# every loaded net annotated; unused ports and macro outputs drive nothing and have no parasitics
+proc check_parasitics {} {
   sta::with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated} $text -> unannotated partial]} {
     error "flat_timing: no annotation report"
@@ -75,21 +81,104 @@ if {$estimate} {
   puts "flat_timing: every loaded driver annotated, $unannotated drivers without loads"
 }
 
-# The tree is built, so the SDC's port budgets count from the mean arrival at every register, slices included.
-# An estimate run keeps the clocks ideal, because it serves databases from before the tree.
-set ::clock_tree_built [expr {!$estimate}]
-read_sdc [need constraints/mce_top/$mode.sdc]
-if {!$estimate} {
-  set_propagated_clock [all_clocks]
+if {$estimate} {
+  puts "flat_timing: no parasitics read and ideal clocks (estimate run, not valid for sign-off)"
+} else {
+  read_parasitics
+  check_parasitics
 }
 
-# results
+set ::clock_tree_built [expr {!$estimate}]
+set effective [expr {[info exists ::env(FLAT_EFFECTIVE_SDC)] && $::env(FLAT_EFFECTIVE_SDC) ne ""}]
+if {$effective} {
+  # The top's sign-off constraints, with every port budget counted from the reference pin that sign-off chose among
+  # the top's own registers. write_sdc names no units, so the file is read in the units it was written in, and the
+  # session's own are restored for the reports. Any warning, such as an object missing from the flat design, stops
+  # the session, because the constraint would otherwise be dropped without a trace.
+  set sdc [need $::env(FLAT_EFFECTIVE_SDC)]
+  set units {}
+  foreach unit {time capacitance resistance} {
+    lappend units -$unit [sta::unit_scale_abbreviation $unit][sta::unit_suffix $unit]
+  }
+  set_cmd_units {*}$::env(FLAT_EFFECTIVE_UNITS)
+  sta::redirect_string_begin
+  set status [catch { read_sdc $sdc } message]
+  set text [sta::redirect_string_end]
+  set_cmd_units {*}$units
+  puts -nonewline $text
+  if {$status} { error "flat_timing: $sdc: $message" }
+  set warnings [regexp -all -line {^Warning} $text]
+  if {$warnings} { error "flat_timing: $warnings warnings reading $sdc" }
+
+  set file [open $sdc]
+  set references {}
+  foreach {match pin} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]*)\}\]} [read $file]] { dict set references $pin 1 }
+  close $file
+  puts "flat_timing: constraints $sdc, units $::env(FLAT_EFFECTIVE_UNITS), port budgets from [join [dict keys $references] {, }]"
+} else {
+  # The mode's SDC, read from the project's root with the variables that the sign-off sessions give it. Once the tree
+  # is built, its port budgets count from the mean arrival at every register of the flat design, slice registers and
+  # SRAM clock pins included. An estimate run keeps the clocks ideal, because it serves databases from before the
+  # tree. The period comes from MCE_CORE_PERIOD through constraints/grade.tcl.
+  set root [file dirname [file dirname [file normalize [info script]]]]
+  set sdc [need $root/constraints/mce_top/$mode.sdc]
+  foreach {variable value} [list SIGNOFF_CORNER [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner] \
+                              SIGNOFF_ROLE $corner SIGNOFF_MODE $mode] {
+    set ::$variable $value
+    set ::env($variable) $value
+  }
+  set here [pwd]
+  cd $root
+  read_sdc $sdc
+  cd $here
+}
+if {!$estimate} {
+  foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+}
+
+# The analysis the sign-off sessions of both levels run, set here rather than left to the timer's defaults:
+# on-chip variation, so that the SDC's early and late derates split launch and capture, with clock reconvergence
+# pessimism removed at the last common pin of the two clock paths; recovery and removal checks; and gated clock checks.
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_crpr_enabled 1
+sta::set_crpr_mode same_pin
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+if {[sta::crpr_enabled] != 1 || [sta::crpr_mode] ne "same_pin"} { error "flat_timing: clock reconvergence pessimism removal is off" }
+
+# The mode SDC's arrival queries leave each net's reduced model in place, which later loads and drivers do not reach,
+# so the parasitics are read once more, as the sign-off sessions do, and checked again.
+# The effective constraints run no query, and they keep the first read. Read again with -path and no timing in
+# between, the slice's SPEF adds to the networks already held, which doubled the slices' wire capacitance in sta 3.1.0.
+if {!$estimate && !$effective} {
+  read_parasitics
+  check_parasitics
+}
+set periods [lmap clock [all_clocks] {
+  expr {[$clock is_generated] ? [get_full_name $clock] : [format "%s %.3f ns" [get_full_name $clock] [get_property $clock period]]}
+}]
+puts "flat_timing: [llength [all_clocks]] clocks, [join $periods {, }]"
+
+# results, with the clock paths expanded stage by stage as in the sign-off reports
 file mkdir $out
 set name ${mode}_$corner
-report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 \
-  > $out/${name}_setup.rpt
-report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 \
-  > $out/${name}_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} \
+  -digits 4 > $out/${name}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} \
+  -digits 4 > $out/${name}_hold.rpt
+# FLAT_TRACE: endpoints, separated by spaces, whose worst setup and hold paths are written in full
+if {[info exists ::env(FLAT_TRACE)] && [string trim $::env(FLAT_TRACE)] ne ""} {
+  set trace $out/${name}_trace.rpt
+  close [open $trace w]
+  foreach endpoint $::env(FLAT_TRACE) {
+    set pin [get_pins -quiet $endpoint]
+    if {$pin eq ""} { error "flat_timing: no pin $endpoint to trace" }
+    foreach side {max min} {
+      report_checks -path_delay $side -to $pin -format full_clock_expanded -fields {slew cap input_pins fanout} \
+        -digits 4 >> $trace
+    }
+  }
+}
 
 set failed {}
 set summary [open $out/$name.txt w]

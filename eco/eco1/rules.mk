@@ -212,10 +212,10 @@ $(ECO1_ATSPEED)/sdf/mce_top_%.sdf: $(ECO1_ATSPEED_SIGNOFF_TOP)/parasitics/%.spef
 	  2>&1 | tee $(ECO1_ATSPEED)/sdf/sdf_$*.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $@ && test -s $(ECO1_ATSPEED)/sdf/arrival_$*.txt
 
-atspeed-eco1-mbist-%: $(ECO1_ATSPEED)/sdf/mce_top_%.sdf $(ECO1_STAMP)
+$(filter atspeed-eco1-mbist-%,$(ECO1_ATSPEED_TARGETS)): atspeed-eco1-mbist-%: $(ECO1_ATSPEED)/sdf/mce_top_%.sdf $(ECO1_STAMP)
 	$(call ECO1_ATSPEED_SIM,$*) mbist --out $(ECO1_ATSPEED)/mbist_$* 2>&1 | tee $(ECO1_ATSPEED)/mbist_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-atspeed-eco1-shift-%: $(ECO1_ATSPEED)/sdf/mce_top_%.sdf
+$(filter atspeed-eco1-shift-%,$(ECO1_ATSPEED_TARGETS)): atspeed-eco1-shift-%: $(ECO1_ATSPEED)/sdf/mce_top_%.sdf
 	$(call ECO1_ATSPEED_SIM,$*) shift --out $(ECO1_ATSPEED)/shift_$* 2>&1 | tee $(ECO1_ATSPEED)/shift_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0

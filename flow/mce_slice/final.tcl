@@ -1,6 +1,6 @@
 source flow/mce_slice/libraries.tcl
 
-read_db $build/eco.odb
+read_db $build/eco_slew.odb
 source $platform/setRC.tcl
 
 # Plain fill only, because the kit's decap cells break M1.b beside routed wires.

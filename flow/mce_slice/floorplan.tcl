@@ -45,9 +45,11 @@ report_cells $block "buffers removed"
 # add the rest. Slice run 6 ended at 464,156 um2 of cells for 408,492 um2 of buffer-free logic with scan, 13.6% over
 # it, and at 49.3% on a core sized with 25%, so
 #   core height = (3 x 150,650 um2 + (logic + scan) x 1.13) / 0.52 / 2,100 um
-# With 374,000 um2 of logic and 37,000 um2 of scan, that is 222 rows or 839 um.
+# With 374,000 um2 of logic and 37,000 um2 of scan, that is 222 rows or 839 um. The chip floorplan holds that outline
+# for every speed grade, so the core stays at 222 rows and the height that the netlist would ask for is reported.
 # The core starts one row above the die's south edge, so that the rails and straps that end on the core edge stay
 # inside the die, while the macros sit flush with the die edge.
+set core_rows 222
 set utilization 0.52
 set growth 1.13
 set gap 14.4
@@ -81,9 +83,10 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {ceil((3 * $macro_width + 2 * $gap + 2 * $edge) / $site_width) * $site_width}]
 set core_area [expr {($macro_area + ($logic_area + $scan_area) * $growth) / $utilization}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-puts [format "outline: macros %.0f um2, logic %.0f um2, scan %.0f um2, core %.2f x %.2f um" \
-  $macro_area $logic_area $scan_area $core_width $core_height]
+set core_height [expr {double($core_rows) * $row_height}]
+puts [format "outline: macros %.0f um2, logic %.0f um2, scan %.0f um2, core %.2f x %.2f um, %d rows for 52%%" \
+  $macro_area $logic_area $scan_area $core_width $core_height \
+  [expr {int(ceil($core_area / $core_width / $row_height))}]]
 
 set die_width [expr {$core_width + 2 * $side_margin}]
 set die_height [expr {$south_margin + $core_height + $north_margin}]

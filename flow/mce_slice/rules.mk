@@ -70,7 +70,23 @@ $(SLICE_BUILD)/route.odb: $(SLICE_BUILD)/grt.odb $(SLICE_FLOW)/detail_route.tcl
 $(SLICE_BUILD)/eco.odb: $(SLICE_BUILD)/route.odb $(SLICE_FLOW)/hold_eco.tcl
 	$(SLICE_OPENROAD_ROUTE) $(SLICE_FLOW)/hold_eco.tcl 2>&1 | tee $(SLICE_BUILD)/logs/hold_eco.log; test $${PIPESTATUS[0]} -eq 0
 
-$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/final.tcl
+# drivers over their slew limit and gates over their antenna ratio after the ECO, mended; otherwise a copy of eco.odb
+$(SLICE_BUILD)/eco_slew.odb: $(SLICE_BUILD)/eco.odb $(SLICE_FLOW)/slew_eco.tcl
+	rm -f $(SLICE_BUILD)/reports/slew_eco_eco.txt $(SLICE_BUILD)/reports/slew_eco_eco_slew.txt
+	SLEW_ECO_STEP=check SLEW_ECO_DB=eco $(SLICE_OPENROAD) $(SLICE_FLOW)/slew_eco.tcl 2>&1 \
+	  | tee $(SLICE_BUILD)/logs/slew_eco_check.log; test $${PIPESTATUS[0]} -eq 0
+	test -f $(SLICE_BUILD)/reports/slew_eco_eco.txt
+	if [ ! -s $(SLICE_BUILD)/reports/slew_eco_eco.txt ]; then cp $(SLICE_BUILD)/eco.odb $@; exit 0; fi; \
+	SLEW_ECO_STEP=fix SLEW_ECO_DB=eco $(SLICE_OPENROAD_ROUTE) $(SLICE_FLOW)/slew_eco.tcl 2>&1 \
+	  | tee $(SLICE_BUILD)/logs/slew_eco_fix.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	SLEW_ECO_STEP=check SLEW_ECO_DB=eco_slew $(SLICE_OPENROAD) $(SLICE_FLOW)/slew_eco.tcl 2>&1 \
+	  | tee $(SLICE_BUILD)/logs/slew_eco_verify.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	test -f $(SLICE_BUILD)/reports/slew_eco_eco_slew.txt || exit 1; \
+	if [ -s $(SLICE_BUILD)/reports/slew_eco_eco_slew.txt ]; then \
+	  echo "slew_eco: faults left"; cat $(SLICE_BUILD)/reports/slew_eco_eco_slew.txt; rm -f $@; exit 1; \
+	fi
+
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/eco_slew.odb $(SLICE_FLOW)/final.tcl
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/final.tcl 2>&1 | tee $(SLICE_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
 
 # every path whole, because the kit's .lyt finds LEF files relative to the DEF

@@ -104,8 +104,29 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb $(TOP_FLOW)/antenna_eco.tcl
 	ROUTE_THREADS=$(LAYOUT_THREADS) $(TOP_SESSION) $(TOP_FLOW)/antenna_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/antenna_eco.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# setup in every mode at the slow corner with sign-off's scaled capacitance, repaired only where it misses;
+# otherwise a copy of eco.odb
+TOP_TIMING_ECO = for mode in func shift mbist; do \
+	  TIMING_ECO_STEP=check TIMING_ECO_DB=$(1) TIMING_ECO_MODE=$$mode $(TOP_SESSION) $(TOP_FLOW)/timing_eco.tcl 2>&1 \
+	    | tee $(TOP_BUILD)/logs/timing_eco_check_$(1)_$$mode.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  test -s $(TOP_BUILD)/reports/timing_eco_$(1)_$$mode.txt || exit 1; \
+	done
+$(TOP_BUILD)/eco_timing.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/timing_eco.tcl
+	rm -f $(TOP_BUILD)/reports/timing_eco_eco*_*.txt
+	$(call TOP_TIMING_ECO,eco)
+	if ! awk '$$2 < 0 { miss = 1 } END { exit !miss }' $(TOP_BUILD)/reports/timing_eco_eco_*.txt; then \
+	  cp $(TOP_BUILD)/eco.def $(TOP_BUILD)/eco_timing.def; cp $(TOP_BUILD)/eco.odb $@; exit 0; \
+	fi; \
+	TIMING_ECO_STEP=fix TIMING_ECO_DB=eco TIMING_ECO_MODE=flow ROUTE_THREADS=$(LAYOUT_THREADS) \
+	  $(TOP_SESSION) $(TOP_FLOW)/timing_eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/timing_eco_fix.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	$(call TOP_TIMING_ECO,eco_timing); \
+	if awk '$$2 < 0 { miss = 1 } END { exit !miss }' $(TOP_BUILD)/reports/timing_eco_eco_timing_*.txt; then \
+	  echo "timing_eco: setup still missed"; cat $(TOP_BUILD)/reports/timing_eco_eco_timing_*.txt; rm -f $@; exit 1; \
+	fi
+
 # extracted timing one corner a session, as sign-off times it
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/final_report.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_timing.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/final_report.tcl
 	$(TOP_SESSION) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
 	for corner in slow fast; do \
 	  TOP_REPORT_CORNER=$$corner $(TOP_SESSION) $(TOP_FLOW)/final_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/final_report_$$corner.log; \
