@@ -31,7 +31,10 @@ include flow/grade_120mhz.mk
 # Every level from its sources to GDS: release 1.0, the release 1.1 ECO levels on its final databases and the 120 MHz
 # grade; the sign-off command on each, the project's own checks on releases 1.0, 1.1 and the grade, and the hand-off
 # views. Hours, so outside CI. Independent levels run side by side, and sign-off runs beside the next level's layout.
-# Every step runs even after a failure, and the target fails if any did.
+# Each level is signed off with the release bars, so that one run gives both verdicts; make release repeats them on
+# the layouts left. Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_BARS ?=
+signoff: export SIGNOFF_BARS = --release
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source slice-120mhz || exit 1; \

@@ -61,7 +61,7 @@ Top ports
      - out
      - 1
      - south, west part
-     - forwarded clock, 57.6 MHz
+     - forwarded clock, 57.6 MHz (60 MHz in release 1.2)
    * - scan_clk, scan_en, test_mode
      - in
      - 1 each
@@ -213,8 +213,10 @@ Register map
      - 16
 
 ID is the only register that differs between releases 1.0 and 1.1, so that
-software can tell them apart. Every other register, port and timing of this
-document holds for both.
+software can tell them apart. Release 1.2, the 120 MHz grade of release 1.1,
+reads the same ID as 1.1, because its function is the same. Every other
+register and port of this document holds for all three, and the timing for
+all three except the clock periods (Gauze-MCE integration notes).
 
 CONTROL and ERROR are cleared by an AXI reset. STATUS, TILE_COUNT and the
 MBIST registers show core-domain state: during a core reset they read

@@ -11,7 +11,8 @@ behavioral model of ``RM_IHPSG13_2P_512x32_c2_bm_bist``, which also checks the
 rules of the macro datasheet at its pins.
 
 Each run is selected with ``+test=NAME``. ``+period_ns`` sets the core clock
-period (sign-off appends 8.68), and ``+cases=DIR`` reads the cases from
+period (sign-off appends the first clock's period of the design file, 8.68 or,
+for the 120 MHz grade, 8.333, whose design files also name it in each run), and ``+cases=DIR`` reads the cases from
 another folder. A run ends with the line ``BENCH PASS``, or with ``BENCH FAIL``
 after at most ten ``BENCH ERROR`` lines. A violation in the macro model stops
 the run with ``$error``. Every run has a watchdog of a fixed number of core

@@ -31,10 +31,10 @@ top-120mhz-place: eco1-source
 
 # sign-off; the top's levels check reads the grade's slice run
 slice-120mhz-signoff: slice-120mhz
-	signoff run signoff/mce_slice_120mhz.toml -j $(THREADS) --out $(BUILD)/signoff/mce_slice_120mhz
+	signoff run signoff/mce_slice_120mhz.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_slice_120mhz
 
 top-120mhz-signoff: top-120mhz
-	signoff run signoff/mce_top_120mhz.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top_120mhz
+	signoff run signoff/mce_top_120mhz.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_top_120mhz
 
 slice-120mhz-release: slice-120mhz
 	signoff run signoff/mce_slice_120mhz.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_slice_120mhz_release

@@ -135,13 +135,13 @@ top-eco1-picture: $(TOP_ECO1_BUILD)/final.odb
 
 # sign-off of the ECO levels
 slice-eco1-signoff: $(SLICE_ECO1_BUILD)/final.gds $(SLICE_ECO1_VIEWS) $(SLICE_ECO1_BUILD)/synth/1_synth.v
-	signoff run signoff/mce_slice_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/mce_slice_eco1
+	signoff run signoff/mce_slice_eco1.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_slice_eco1
 
 slice-eco1-release: $(SLICE_ECO1_BUILD)/final.gds $(SLICE_ECO1_VIEWS) $(SLICE_ECO1_BUILD)/synth/1_synth.v
 	signoff run signoff/mce_slice_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_slice_eco1_release
 
 top-eco1-signoff: $(TOP_ECO1_BUILD)/final.gds $(TOP_ECO1_BUILD)/synth/1_synth.v
-	signoff run signoff/mce_top_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top_eco1
+	signoff run signoff/mce_top_eco1.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_top_eco1
 
 top-eco1-release: $(TOP_ECO1_BUILD)/final.gds $(TOP_ECO1_BUILD)/synth/1_synth.v
 	signoff run signoff/mce_top_eco1.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_top_eco1_release

@@ -104,7 +104,7 @@ slice-route-reports: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/final_reports.tcl $(
 	convert $(SLICE_BUILD)/images/final.png -colors 64 PNG8:$(SLICE_BUILD)/images/final_small.png
 
 slice-signoff: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)
-	signoff run signoff/mce_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mce_slice
+	signoff run signoff/mce_slice.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_slice
 
 slice-release: $(SLICE_BUILD)/final.gds $(SLICE_VIEWS)
 	signoff run signoff/mce_slice.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_slice_release

@@ -159,7 +159,7 @@ top-final-picture: $(TOP_BUILD)/final.odb
 
 
 top-signoff: $(TOP_BUILD)/final.gds
-	signoff run signoff/mce_top.toml -j $(THREADS) --out $(BUILD)/signoff/mce_top
+	signoff run signoff/mce_top.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_top
 
 top-release: $(TOP_BUILD)/final.gds
 	signoff run signoff/mce_top.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_top_release
