@@ -212,7 +212,7 @@ covers it. A row whose cover is marked open has no test in place yet.
        cycles and the slice 46 of its 52, and the slice's rotator path is
        forecast to keep +0.013 ns at 8.333 ns, yet a path that missed could
        not be given a pipeline stage.
-     - high
+     - medium
      - An RTL patch may add a pipeline stage if the locked testbench passes
        it unchanged and the latency stays within 60 cycles (52 in the
        slice). The grade needed no RTL change.
@@ -225,7 +225,7 @@ covers it. A row whose cover is marked open has no test in place yet.
        step. Paths between AXI clock edges alone lose 0.694 ns, the scan
        ports outside shift 0.174 ns and shift paths nothing, so ``scan_in``
        was put at -0.126 ns where the forecast by class gives +0.047 ns.
-     - medium
+     - low
      - The forecast is made by path class, each class losing what its clock
        edges lose, with the AXI-clocked paths read from the sign-off
        reports of release 1.0.
@@ -236,7 +236,7 @@ covers it. A row whose cover is marked open has no test in place yet.
      - The plan listed scan shift among the at-speed runs at 8.333 ns.
        Shift runs on scan_clk, which is 50 ns in every grade and is timed
        at that period only.
-     - medium
+     - low
      - MBIST runs with core_clk at 8.333 ns and scan shift with scan_clk at
        50 ns, each at the slow and the fast corner.
      - ``make atspeed-120mhz`` on the grade's final netlists; run of record,

@@ -236,6 +236,51 @@ that the run did not measure the figure.
      - 0
      - 143,524
      - eco_1_release_1_1.rst
+   * - mce_slice_120mhz 1
+     - first grade slice at 8.333 ns; slack met; a buf_1 370 um from an SRAM address pin broke slew and antenna, and the core grew a row; FAIL
+     - +0.306 (sign-off)
+     - 0
+     - +0.029 (fast)
+     - 0
+     - 0
+     - about 475,200
+     - grade_120_closure.rst
+   * - mce_top_120mhz 1
+     - first grade top on slice run 1's views; shift-mode reset bound missed at sign-off's scaled capacitance; FAIL
+     - -0.145 (shift, sign-off)
+     - -0.145
+     - +0.064 (shift, fast)
+     - 142
+     - 0
+     - about 144,000
+     - grade_120_closure.rst
+   * - mce_top_120mhz 1, timing ECO trial
+     - new setup ECO stage on run 1's routed top; 4 cells resized, routed clean
+     - +0.100 (shift, stage check)
+     - 0
+     - -
+     - -
+     - 0
+     - -
+     - grade_120_closure.rst
+   * - mce_slice_120mhz 2
+     - outline held at 222 rows, slew and antenna ECO stage (one buffer upsized); SIGNOFF PASS
+     - +0.279 (sign-off)
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 477,448
+     - grade_120_closure.rst
+   * - mce_top_120mhz 2
+     - on slice run 2's views; timing ECO stage found no miss; SIGNOFF PASS
+     - +0.174 (func, sign-off)
+     - 0
+     - +0.058 (fast)
+     - 231
+     - 0
+     - 144,248
+     - grade_120_closure.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:

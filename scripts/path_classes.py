@@ -153,6 +153,8 @@ def main():
     parser.add_argument("--corners", default="slow,fast", help="corner roles, matched to the timing folders")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
     args = parser.parse_args()
+    args.folder = args.folder.resolve()
+    args.out = args.out.resolve()
 
     period = os.environ.get("MCE_CORE_PERIOD", "")
     try:
