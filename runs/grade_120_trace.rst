@@ -39,7 +39,7 @@ sign-off session's ``sta.tcl``, ``sta.log``, ``effective.sdc``,
 ``setup.rpt``, ``hold.rpt`` and ``sta.tsv``. Nothing was written to those
 folders.
 
-Everything generated is in ``/var/cache/gauze-mce/build/h_trace120``. Every
+Everything generated is in ``build/h_trace120``. Every
 session ran with at most 4 threads in total. All except the failing-input
 runs used ``MCE_CORE_PERIOD=8.68``.
 
@@ -57,7 +57,7 @@ runs used ``MCE_CORE_PERIOD=8.68``.
       --top SIGNOFF/mce_top --slice SIGNOFF/mce_slice \
       --top-netlist SIGNOFF/mce_top/layout/final.v \
       --slice-netlist SIGNOFF/mce_slice/layout/final.v \
-      --out /var/cache/gauze-mce/build/h_trace120/after_1.0 --threads 2 \
+      --out build/h_trace120/after_1.0 --threads 2 \
       --trace 'u_slice0/u_rotator.reference[7]$_SDFF_PN1_/D'
 
   Release 1.1 used ``mce_top_eco1`` and ``mce_slice_eco1``. The two
@@ -311,7 +311,7 @@ The port budgets
 ----------------
 
 The top's SDCs count every core_clk port budget from ``at_mean_arrival
-core_clk``. The sign-off command's helper picks the register clock pin
+core_clk``. The sign-off command's SDC library (``sdc.tcl``) picks the register clock pin
 nearest the mean clock arrival and gives it as ``-reference_pin`` to every
 ``set_input_delay`` and ``set_output_delay``. In the top's sign-off
 (``openroad``, the slices as abstract views) it skips block masters, so the
@@ -405,7 +405,7 @@ Rerun with the effective SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both releases were run with the call shown under "What was run", with
-``--out`` in ``/var/cache/gauze-mce/build/h_flat2/after_1.0`` and
+``--out`` in ``build/h_flat2/after_1.0`` and
 ``after_1.1`` and ``--trace`` on the SCD pin above, 2 threads each, side
 by side. Both passed. The table gives the worst slack in ns. "before" is
 the check with the platform's Liberty and the mode's SDC (the "after"
@@ -470,7 +470,7 @@ layouts, with logs in the build folder. All four failed with exit status 1.
     FAIL func_slow: .../bad_top/timing/func/slow_1p08V_125C/effective.sdc holds clocks and case settings
       (['axi_clk', 'axi_clk_out', 'core_clk'], 3), constraints/mce_top/func.sdc (['axi_clk', 'axi_clk_out', 'core_clk'], 2)
     FAIL mbist_slow: .../bad_top/timing/mbist/slow_1p08V_125C/sta.tcl times func slow_1p08V_125C from
-      ['/var/cache/gauze-mce/record11/main/constraints/mce_top/func.sdc'], not mbist slow_1p08V_125C
+      ['.../constraints/mce_top/func.sdc'], not mbist slow_1p08V_125C
     FAIL func_fast: missing .../bad_top/timing/func/fast_1p32V_m40C/effective.sdc
 
   Its shift, slow cell still held the record's own file and gave
