@@ -281,6 +281,33 @@ that the run did not measure the figure.
      - 0
      - 144,248
      - grade_120_closure.rst
+   * - mce_slice_120mhz 3
+     - run of record of release 1.2 (commit 672f32e); slice run 2 byte for byte; SIGNOFF PASS with the release bars
+     - +0.279 (sign-off)
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 477,448
+     - grade_120_record.rst
+   * - mce_top_120mhz 3
+     - run of record of release 1.2; top run 2 byte for byte; SIGNOFF PASS with the release bars; strict antenna deck marks one slice gate (200.2)
+     - +0.174 (func, sign-off)
+     - 0
+     - +0.058 (shift, fast)
+     - 231
+     - 0
+     - 144,248
+     - grade_120_record.rst
+   * - releases 1.0 and 1.1 in the same run
+     - slice 12, top 8 (release 1.0 byte for byte) and both ECO levels; SIGNOFF PASS with the release bars
+     - as release 1.1
+     - 0
+     - as release 1.1
+     - -
+     - 0
+     - -
+     - grade_120_record.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -308,3 +335,11 @@ building anything:
      - release 1.1's bench cases, and their failure on the release 1.0 RTL
    * - eco_1_release_1_1.rst
      - release 1.1 by ECO: netlist change, routing, frozen figures, timing before and after, at-speed runs
+   * - grade_120_forecast.rst
+     - the 120 MHz grade's margin forecast by path class, from release 1.0's run of record
+   * - grade_120_trace.rst
+     - the flat check against sign-off: the Liberty files and the port budgets' reference, traced and corrected
+   * - grade_120_closure.rst
+     - the grade's closure runs, their causes and fixes
+   * - grade_120_record.rst
+     - the run of record of release 1.2: verdicts, slack before and after, path classes, own checks, gate level
