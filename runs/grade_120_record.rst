@@ -577,10 +577,18 @@ flow and sign-off use, reads 199.48 on Metal2 for that gate and passes it.
 The top's antenna ECO gives a diode to every gate within 10% of the limit for
 this reason, but the slice flow has no such margin, and adding it to the
 slice stages would change release 1.0's slice. Releases 1.0 and 1.1 pass the
-same check. The gate is 0.1% over, and it stands as a miss of the grade:
-its fix (a diode beside that input, by a slice stage that reads the kit's
-deck or keeps a margin only where release 1.0 needs none) needs a new slice,
-top and run of record.
+same check. The gate is 0.1% over, and it stands as a miss of the grade.
+
+A trial after the run of record showed the fix. The same deck on the
+grade's slice GDS alone gives the same 12 markers. In a scratch copy of the
+slice's hold ECO database, the slew and antenna stage was given that gate
+as a fault besides its own slew fault: it placed one diode beside the
+input, routed clean and listed nothing on its second extraction, and the
+streamed GDS passed the strict deck with no marker. The trial was not
+signed off. A stage that runs the strict deck on the slice's GDS and gives a
+diode to each marked gate would leave release 1.0's slice unchanged, since
+release 1.0's merged top passes that deck; it needs a new slice, top and run
+of record.
 
 What was not run or did not pass
 --------------------------------
