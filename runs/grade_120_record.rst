@@ -550,8 +550,8 @@ they existed; the run of record's are the same files (see above).
      - BENCH PASS, 551 s, 0 violations after reset
      - BENCH PASS, 553 s, 0 violations after reset
    * - ``mbist`` (three MBIST runs around two tiles)
-     - running when this record was written
-     - running when this record was written
+     - BENCH PASS, 9,038 s, MBIST 5,144 cycles, 0 violations after reset
+     - BENCH PASS, 8,806 s, MBIST 5,144 cycles, 0 violations after reset
    * - scan shift, 18 chains, 1,390 cycles at 50 ns
      - PASS, 1,345 s, 0 violations
      - PASS, 1,319 s, 0 violations

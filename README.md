@@ -79,7 +79,7 @@ by the kit's Liberty views.
 | slice utilization | 52% | 52.2% | 52.7% |
 | channel between slices | 40 um | 39.84 um, no logic | 39.84 um, no logic |
 | scan chains | 1,000 flops | slice 4 x 630 or 631, top 466 and 404; all 18 shifted | 18 chains of 10,954 flops, longest 631; all shifted |
-| MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | all pass at slow and fast, 0 timing-check violations | both `mbist_fault` runs and the shift of 18 chains pass at slow and fast, 0 violations after reset; the full `mbist` run at 8.333 ns was still running when this table was written (`runs/grade_120_record.rst`) |
+| MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | all pass at slow and fast, 0 timing-check violations | both `mbist_fault` runs, the shift of 18 chains and the full `mbist` run at 8.333 ns (three MBIST runs around two tiles, about 32,800 cycles) pass at slow and fast, 0 violations after reset (`runs/grade_120_record.rst`) |
 | TopMetal2 spacing (TM2.bR) | 5 um | 0 places | 0 places |
 | antenna, strict deck on the merged GDS | ratio 200 | no marker | 12 markers on one slice gate, ratio 200.2 (miss) |
 | static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 0.090%, top 0.260% |
