@@ -12,6 +12,9 @@ BUILD := build
 MCE_CORE_PERIOD := 8.68
 export MCE_CORE_PERIOD
 
+# stage settings that only the 120 MHz grade gives (flow/grade_120mhz.mk); unset, the stages run as in release 1.0
+export MCE_RC_SPREAD SLICE_ANTENNA_MARGIN MCE_VIEW_OCV
+
 # Thread count of every layout stage. The placers' and routers' results follow it, so it is fixed here and
 # the command line cannot change it; THREADS sets only the checks and the sign-off runs.
 override LAYOUT_THREADS := 8

@@ -1,7 +1,7 @@
 source flow/mce_slice/libraries.tcl
 
 read_db $build/place.odb
-source $platform/setRC.tcl
+set_flow_rc
 estimate_parasitics -placement
 
 # A warning while the SDC is read is a name that matched nothing. Any line from check_setup is an unconstrained

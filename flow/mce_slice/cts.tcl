@@ -1,7 +1,7 @@
 source flow/mce_slice/libraries.tcl
 
 read_db $build/place.odb
-source $platform/setRC.tcl
+set_flow_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set db [ord::get_db]

@@ -3,7 +3,7 @@ source flow/mce_slice/libraries.tcl
 read_db $build/grt.odb
 set ::clock_tree_built 1
 read_sdc constraints/mce_slice/flow.sdc
-source $platform/setRC.tcl
+set_flow_rc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 file mkdir $build/reports
@@ -11,8 +11,16 @@ detailed_route -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 40 -verbose 1
 
 # Diodes after routing cost another detailed route, so one round is allowed.
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 3
+set margin [antenna_margin]
+if {$margin > 0} {
+  set repair [llength [gates_near_antenna_limit $build/reports/route_antennas_margin.rpt $margin]]
+  set margin_option [list -ratio_margin $margin]
+} else {
+  set repair [check_antennas]
+  set margin_option {}
+}
+if {$repair} {
+  repair_antennas sg13g2_antennanp -iterations 3 {*}$margin_option
   detailed_route -output_drc $build/reports/route_drc.rpt \
     -droute_end_iter 40 -verbose 1
 }

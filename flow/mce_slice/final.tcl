@@ -1,12 +1,20 @@
 source flow/mce_slice/libraries.tcl
 
 read_db $build/eco_slew.odb
-source $platform/setRC.tcl
+set_flow_rc
 
 # Plain fill only, because the kit's decap cells break M1.b beside routed wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+
+# no gate left within the antenna margin, where one is set
+set margin [antenna_margin]
+if {$margin > 0} {
+  set near [gates_near_antenna_limit $build/reports/final_antennas_margin.rpt $margin]
+  if {[llength $near]} { error "final: gates within $margin% of their antenna limit: $near" }
+  puts "final: no gate within $margin% of its antenna limit"
+}
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $build/final.odb
@@ -19,7 +27,7 @@ write_spef $build/final.spef
 
 set ::clock_tree_built 1
 read_sdc constraints/mce_slice/flow.sdc
-read_spef $build/final.spef
+read_flow_spef $build/final.spef
 report_design_area
 foreach corner $corners {
   puts "final, $corner"

@@ -3,8 +3,8 @@ source flow/mce_slice/libraries.tcl
 read_db $build/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/mce_slice/func.sdc
-source $platform/setRC.tcl
-read_spef $build/final.spef
+set_flow_rc
+read_flow_spef $build/final.spef
 file mkdir $build/reports $build/images
 
 # routed timing, functional mode

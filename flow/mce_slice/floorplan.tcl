@@ -6,7 +6,7 @@ read_lef $sram_dir/lef/$sram.lef
 read_verilog $build/synth/1_synth.v
 link_design mce_slice
 read_sdc constraints/mce_slice/flow.sdc
-source $platform/setRC.tcl
+set_flow_rc
 
 set db [ord::get_db]
 set block [ord::get_db_block]

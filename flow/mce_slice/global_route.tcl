@@ -3,7 +3,7 @@ source flow/mce_slice/libraries.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/mce_slice/flow.sdc
-source $platform/setRC.tcl
+set_flow_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set db [ord::get_db]
 set block [ord::get_db_block]

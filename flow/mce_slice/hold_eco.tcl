@@ -3,8 +3,8 @@ source flow/mce_slice/libraries.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/mce_slice/flow.sdc
-source $platform/setRC.tcl
-read_spef $build/route.spef
+set_flow_rc
+read_flow_spef $build/route.spef
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]

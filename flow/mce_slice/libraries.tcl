@@ -1,6 +1,8 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+source flow/parasitics.tcl
+source flow/antennas.tcl
 set build [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/mce_slice"}]
 
 # Setup is signed off at the slow corner and hold at both. A view of the block is written with one corner loaded,

@@ -2,7 +2,7 @@ source flow/mce_slice/libraries.tcl
 
 read_db $build/pdn.odb
 read_sdc constraints/mce_slice/flow.sdc
-source $platform/setRC.tcl
+set_flow_rc
 # the platform's dont-use list; the RTL's own clock gates stay as instantiated
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

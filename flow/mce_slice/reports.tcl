@@ -2,7 +2,7 @@ source flow/mce_slice/libraries.tcl
 
 read_db $build/place.odb
 read_sdc constraints/mce_slice/func.sdc
-source $platform/setRC.tcl
+set_flow_rc
 estimate_parasitics -placement
 file mkdir $build/reports $build/images
 

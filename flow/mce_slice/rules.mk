@@ -43,7 +43,8 @@ $(SLICE_BUILD)/synth/1_synth.v: $(SLICE_RTL) $(SLICE_FLOW)/config.mk $(SLICE_SDC
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(SLICE_ORFS_REPORTS)/synth_stat.txt $(SLICE_BUILD)/synth/synth_stat.txt
 
-$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth/1_synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/libraries.tcl $(SLICE_SDC)
+$(SLICE_BUILD)/floorplan.odb: $(SLICE_BUILD)/synth/1_synth.v $(SLICE_FLOW)/floorplan.tcl $(SLICE_FLOW)/libraries.tcl \
+  flow/parasitics.tcl flow/antennas.tcl $(SLICE_SDC)
 	$(SLICE_OPENROAD) $(SLICE_FLOW)/floorplan.tcl 2>&1 | tee $(SLICE_BUILD)/logs/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 $(SLICE_BUILD)/scan.odb: $(SLICE_BUILD)/floorplan.odb $(SLICE_FLOW)/scan.tcl
@@ -132,7 +133,8 @@ slice-views: $(SLICE_VIEWS)
 
 # Each corner is written in its own session, because with several loaded the fast view takes the slow corner's
 # clock-to-output. The LEF comes with the slow view, with each pin's antenna gate and diffusion areas added.
-$(SLICE_BUILD)/views/mce_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl $(SLICE_SDC) scripts/lef_antenna.py
+$(SLICE_BUILD)/views/mce_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb $(SLICE_FLOW)/views.tcl flow/view_ocv.tcl $(SLICE_SDC) \
+  scripts/lef_antenna.py
 	mkdir -p $(SLICE_BUILD)/views $(SLICE_BUILD)/logs
 	SLICE_CORNERS=$* SLICE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE) $(SLICE_OPENROAD) $(SLICE_FLOW)/views.tcl 2>&1 \
 	  | tee $(SLICE_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0

@@ -3,7 +3,7 @@ source flow/mce_slice/libraries.tcl
 set step $::env(SLEW_ECO_STEP)
 set stage $::env(SLEW_ECO_DB)
 read_db $build/$stage.odb
-source $platform/setRC.tcl
+set_flow_rc
 set block [ord::get_db_block]
 set faults $build/reports/slew_eco_$stage.txt
 
@@ -21,17 +21,27 @@ if {$step eq "check"} {
       set pin [list $inst_name $pin_name]
     } elseif {[string match *VIOLATED* $line]} {
       if {$pin eq ""} { error "slew_eco: antenna violation before any pin in $report" }
-      if {"antenna $pin" ni $found} { lappend found "antenna $pin" }
+      set fault [list antenna [string map {\\ {}} [lindex $pin 0]] [lindex $pin 1]]
+      if {$fault ni $found} { lappend found $fault }
     }
   }
   close $file
+  set margin [antenna_margin]
+  if {$margin > 0} {
+    foreach gate [gates_near_antenna_limit $build/reports/slew_eco_antennas_margin_$stage.rpt $margin] {
+      lassign $gate inst_name pin_name ratio limit
+      puts "slew_eco: $inst_name/$pin_name at $ratio of $limit"
+      set fault [list antenna $inst_name $pin_name]
+      if {$fault ni $found} { lappend found $fault }
+    }
+  }
 
   define_process_corner -ext_model_index 0 rcx
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$stage.spef
   set ::clock_tree_built 1
   read_sdc constraints/mce_slice/flow.sdc
-  read_spef $build/$stage.spef
+  read_flow_spef $build/$stage.spef
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set slew 0
   foreach line [split $text \n] {
@@ -84,7 +94,9 @@ foreach fault $found {
     lappend resized $inst
   } elseif {[lindex $fault 0] eq "antenna"} {
     lassign [lrange $fault 1 2] inst_name pin_name
+    # the database keeps a register's bus index escaped, as the report does before it is read
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]] }
     if {$inst eq "NULL"} { error "slew_eco: no instance $inst_name" }
     set iterm [$inst findITerm $pin_name]
     set box [$inst getBBox]

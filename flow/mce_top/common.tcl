@@ -1,4 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source flow/parasitics.tcl
 set build $::env(TOP_BUILD)
 set views $::env(SLICE_VIEWS)
 # longest wire that electrical repair leaves unrepeated, in um
@@ -21,7 +22,7 @@ proc read_stage {stage {corners slow}} {
   global build
   read_views $corners
   read_db $build/$stage.odb
-  source $::platform/setRC.tcl
+  set_flow_rc
 }
 
 proc write_stage {stage} {

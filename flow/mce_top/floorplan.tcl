@@ -6,7 +6,7 @@ read_lef $views/mce_slice.lef
 read_views
 read_verilog $build/synth/1_synth.v
 link_design mce_top
-source $platform/setRC.tcl
+set_flow_rc
 read_sdc constraints/mce_top/func.sdc
 suppress_message PPL 70
 

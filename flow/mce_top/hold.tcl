@@ -2,7 +2,7 @@ source flow/mce_top/common.tcl
 set corner $::env(TOP_HOLD_CORNER)
 read_views $corner
 read_db $build/$::env(TOP_HOLD_FROM).odb
-source $platform/setRC.tcl
+set_flow_rc
 set ::clock_tree_built 1
 read_sdc constraints/mce_top/flow.sdc
 set_propagated_clock [all_clocks]

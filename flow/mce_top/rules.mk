@@ -35,7 +35,8 @@ $(TOP_BUILD)/synth/1_synth.v: $(TOP_FLOW)/config.mk $(wildcard $(TOP_RTL)/*.sv) 
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(TOP_BUILD)/orfs/reports/ihp-sg13g2/mce_top/base/synth_stat.txt $(TOP_BUILD)/synth/synth_stat.txt
 
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/common.tcl $(TOP_SDC)
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/common.tcl flow/parasitics.tcl \
+  $(TOP_SDC)
 	$(TOP_NEEDS_VIEWS)
 	$(TOP_SESSION) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 

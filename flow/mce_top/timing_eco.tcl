@@ -22,10 +22,13 @@ if {$step eq "check" && $mode eq "func"} {
   close $out
 }
 if {![file exists $spef]} { error "timing_eco: no $spef" }
+# The parasitics come ahead of the constraints, because the port budgets count from the register nearest the mean
+# clock arrival. Read afterwards, that register was chosen from arrivals without wires, and the check read the scan
+# inputs 0.071 ns kinder than sign-off (+0.4664 against +0.3953 ns on the grade's top run 4).
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/mce_top/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
 
 if {$step eq "check"} {
   set worst [sta::worst_slack -max]
