@@ -1,15 +1,28 @@
 # Release 1.2: the 120 MHz speed grade, the release 1.1 function implemented anew with core_clk at 8.333 ns.
 # The grade runs release 1.0's rules, stage scripts, floorplan, pin and macro placement and power grid in a make of its
-# own, whose only different inputs are the core period, the build folders and the release 1.1 sources that
-# eco1-source writes; no stage is copied.
+# own, whose only different inputs are the core period, the build folders, the release 1.1 sources that
+# eco1-source writes and the stage settings below; no stage is copied.
 G120_PERIOD := 8.333
+
+# Stage settings of the grade. Each is unset in releases 1.0 and 1.1, whose layouts stay as they were built.
+# Sign-off times the kit's nominal extraction with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast
+# one. The flow estimates, extracts and repairs against the same figures, where it used the nominal ones and left
+# wire-bound paths up to 0.43 ns kinder than sign-off.
+G120_RC_SPREAD := slow 1.12 fast 0.88
+# The kit's strict antenna deck reads some cumulative ratios up to 0.4% above OpenROAD's checker, and the grade's
+# first slice kept one gate at 200.2 against 200. The slice's antenna repair keeps the top's 10% margin.
+G120_ANTENNA_MARGIN := 10
+# write_timing_model leaves the 5% derates out of its setup and hold arcs, and the grade's first slice view was
+# 0.117 ns kinder than flat timing on scan_in. The grade's views of both levels carry them (flow/view_ocv.tcl).
+G120_VIEW_OCV := 1
 SLICE_G120_BUILD := $(BUILD)/mce_slice_120mhz
 TOP_G120_BUILD := $(BUILD)/mce_top_120mhz
 G120_CHECKS_BUILD := $(BUILD)/checks_120mhz
 G120_VIEWS := $(BUILD)/views_120mhz
 G120_VARIABLES = MCE_CORE_PERIOD=$(G120_PERIOD) SLICE_BUILD=$(SLICE_G120_BUILD) SLICE_DESIGN=designs/mce_slice_120mhz.json \
   TOP_BUILD=$(TOP_G120_BUILD) TOP_SLICE_VIEWS=$(SLICE_G120_BUILD)/views TOP_RTL=$(ECO1_SOURCE)/rtl \
-  TOP_SLICE_GDS=$(SLICE_G120_BUILD)/final.gds ECO1_SUBMAKE=1 G120_SUBMAKE=1
+  TOP_SLICE_GDS=$(SLICE_G120_BUILD)/final.gds ECO1_SUBMAKE=1 G120_SUBMAKE=1 MCE_RC_SPREAD='$(G120_RC_SPREAD)' \
+  SLICE_ANTENNA_MARGIN=$(G120_ANTENNA_MARGIN) MCE_VIEW_OCV=$(G120_VIEW_OCV)
 G120_MAKE = $(MAKE) --no-print-directory $(G120_VARIABLES)
 
 .PHONY: slice-120mhz top-120mhz slice-120mhz-place top-120mhz-place slice-120mhz-signoff top-120mhz-signoff \
@@ -84,7 +97,16 @@ checks-120mhz:
 	exit $$status
 
 # hand-off views of the grade, beside those of releases 1.0 and 1.1
-G120_VIEW_VARIABLES = $(G120_VARIABLES) HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_120mhz \
+# The grade's top views in a parent may be kinder than sign-off or flat timing by 5 ps, the rounding and transition
+# error left on the stream ports. Two classes keep a larger error (doc/handoff.rst, section Views in a parent). The
+# scan ports reach a slice, whose views take its clk pin's transition as zero where the top gives it 0.16 ns at slow,
+# so a slice's clock latency and its scan arcs are short by up to 0.10 ns. write_timing_model gives each output arc
+# one delay for the early and the late path, and the AXI4-Lite handshake outputs, whose two differ by up to 0.17 ns
+# at slow, take the late one.
+G120_VIEW_TOLERANCE := 0.005
+G120_VIEW_ALLOWANCES := scan:setup:flat:0.11 scan:hold:flat:0.09 s_axi_*:hold:signoff:0.18 s_axi_*:hold:flat:0.18
+G120_VIEW_VARIABLES = $(G120_VARIABLES) HANDOFF_TOLERANCE=$(G120_VIEW_TOLERANCE) \
+  HANDOFF_ALLOWANCES='$(G120_VIEW_ALLOWANCES)' HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_120mhz \
   HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_120mhz HANDOFF_VIEWS=$(G120_VIEWS)
 ifndef G120_SUBMAKE
 ifndef ECO1_SUBMAKE
@@ -102,7 +124,7 @@ views-120mhz:
 	cp $(SLICE_G120_BUILD)/final.gds $(G120_VIEWS)/mce_slice.gds
 	cp $(BUILD)/signoff/mce_top_120mhz/layout/final.v $(G120_VIEWS)/mce_top.v
 	cp $(BUILD)/signoff/mce_slice_120mhz/layout/final.v $(G120_VIEWS)/mce_slice.v
-	$(call HANDOFF_CONSTRAINTS,$(G120_VIEWS),$(G120_PERIOD))
+	$(call HANDOFF_CONSTRAINTS,$(G120_VIEWS),$(G120_PERIOD),$(BUILD)/signoff/mce_top_120mhz,$(BUILD)/signoff/mce_slice_120mhz)
 
 # at-speed runs on the grade's final netlist: MBIST with core_clk at 8.333 ns and the bench and cases of release 1.1,
 # scan shift at the 50 ns scan_clk; hours, so outside make signoff

@@ -7,8 +7,9 @@ import re
 import subprocess
 import sys
 
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 LINE = re.compile(r"^(\w+)\s+(\w+)\s+(setup|hold)\s+wns\s+(-?\d+\.\d+)\s+tns\s+(-?\d+\.\d+)\s+violators\s+(\d+)$")
+PORT_HEADER = ["port", "direction", "setup_ns", "hold_ns"]
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
@@ -68,6 +69,24 @@ def effective_constraints(top, mode, corner, period):
     return sdc, units[-1].strip()
 
 
+def port_table_problems(path):
+    """What is wrong with a port table that the session wrote, if anything."""
+    if not path.is_file():
+        return [f"{path}: missing"]
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != PORT_HEADER:
+        return [f"{path}: no header {' '.join(PORT_HEADER)}"]
+    problems = []
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        if len(words) != 4 or words[1] not in ("input", "output") or \
+                not all(value == "none" or re.fullmatch(r"-?\d+\.\d+", value) for value in words[2:]):
+            problems.append(f"{path}:{number}: unreadable line '{line}'")
+    if len(lines) < 2:
+        problems.append(f"{path}: no port")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="build/signoff/mce_top", help="sign-off folder of the top")
@@ -75,7 +94,7 @@ def main():
     parser.add_argument("--top-netlist", help="default: TOP/layout/final.v")
     parser.add_argument("--slice-netlist", help="default: SLICE/layout/final.v")
     parser.add_argument("--modes", default="func,shift,mbist")
-    parser.add_argument("--corners", default="slow,fast")
+    parser.add_argument("--corners", default="slow,fast", help="of slow, typ and fast")
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
@@ -111,7 +130,9 @@ def main():
         for mode in args.modes.split(","):
             name = f"{mode}_{corner}"
             summary = out / f"{name}.txt"
+            ports = out / f"{name}_ports.tsv"
             summary.unlink(missing_ok=True)
+            ports.unlink(missing_ok=True)
             environment = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out),
                                FLAT_TOP_NETLIST=str(top_netlist), FLAT_SLICE_NETLIST=str(slice_netlist),
                                FLAT_TOP_SPEF=str(top_spef), FLAT_SLICE_SPEF=str(slice_spef),
@@ -161,6 +182,7 @@ def main():
                 problems.append(f"{name}: summary lacks {', '.join(sorted({'setup', 'hold'} - checks))}")
             elif status != 0 and not any(row[3] < 0 for row in rows if row[:2] == (mode, corner)):
                 problems.append(f"{name}: sta stopped with status {status}, see {out}/{name}.log")
+            problems += port_table_problems(ports)
 
     print(f"{'mode':6} {'corner':6} {'check':5} {'wns ns':>8} {'tns ns':>10} {'endpoints':>9}")
     for mode, corner, check, worst, total, count in rows:

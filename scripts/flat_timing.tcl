@@ -22,6 +22,8 @@ switch $corner {
                              $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] }
   fast { set libraries [list $stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                              $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib] }
+  typ  { set libraries [list $stdcell_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib] }
   default { error "flat_timing: unknown corner $corner" }
 }
 foreach library $libraries {
@@ -122,8 +124,10 @@ if {$effective} {
   # tree. The period comes from MCE_CORE_PERIOD through constraints/grade.tcl.
   set root [file dirname [file dirname [file normalize [info script]]]]
   set sdc [need $root/constraints/mce_top/$mode.sdc]
-  foreach {variable value} [list SIGNOFF_CORNER [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner] \
-                              SIGNOFF_ROLE $corner SIGNOFF_MODE $mode] {
+  set signoff_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  set signoff_roles {slow slow typ typical fast fast}
+  foreach {variable value} [list SIGNOFF_CORNER [dict get $signoff_corners $corner] \
+                              SIGNOFF_ROLE [dict get $signoff_roles $corner] SIGNOFF_MODE $mode] {
     set ::$variable $value
     set ::env($variable) $value
   }
@@ -197,5 +201,35 @@ foreach {check side} {setup max hold min} {
   puts "flat_timing: $line"
 }
 close $summary
+
+# Worst setup and hold slack of the paths from each input and to each output of the top, none where no path is
+# timed. The query is the one that the parent check of the top's views runs, so that the two tables compare port by
+# port. It runs after the summary, so the figures above cannot depend on it.
+set table $out/${name}_ports.tsv
+set file [open $table.part w]
+puts $file "port\tdirection\tsetup_ns\thold_ns"
+set listed 0
+foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
+  set object [get_ports $port]
+  set direction [get_property $object direction]
+  if {$direction ni {input output}} continue
+  set slacks {}
+  foreach side {max min} {
+    set ends [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $object -path_delay $side \
+      -group_path_count 1 -endpoint_path_count 1]
+    set worst none
+    foreach end $ends {
+      set slack [get_property $end slack]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+      if {$worst eq "none" || $slack < $worst} { set worst $slack }
+    }
+    lappend slacks [expr {$worst eq "none" ? "none" : [format %.4f $worst]}]
+  }
+  puts $file "$port\t$direction\t[join $slacks \t]"
+  incr listed
+}
+close $file
+file rename -force $table.part $table
+puts "flat_timing: $listed ports in $table"
 
 if {[llength $failed]} { error "flat_timing: $mode $corner fails: [join $failed {, }]" }

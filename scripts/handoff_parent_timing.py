@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Time the top's LEF and Liberty in a parent and compare its port slacks with the top's sign-off."""
+"""Time the top's LEF and Liberty in a parent and compare its port slacks with the top's sign-off and flat timing."""
 import argparse
 import csv
 import hashlib
@@ -10,10 +10,14 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+# the parent and the reference time the functional constraints only
+MODE = "func"
 CLOCK_PORTS = ("clk", "scan_clk", "axi_clk_out")
 # The top bounds the reset pins with set_max_delay -ignore_clock_latency. The view's setup arc already holds the clock
 # latency at the synchronizer, which a parent cannot take out again, so these are recorded and not compared.
 RESET_PORTS = ("core_rst_n", "axi_aresetn")
+CLASSES = ("in_*", "out_*", "scan", "s_axi_*", "reset", "other")
+INFINITE = float("inf")
 SESSION_SECONDS = 1800
 
 
@@ -173,31 +177,178 @@ def signoff_libraries(signoff, corner_name):
     return re.findall(r'"([^"]+)"', found.group(1))
 
 
-def compare(corner, reference, parent, tolerance, rows):
+def port_class(port):
+    if port in RESET_PORTS:
+        return "reset"
+    if port.startswith(("scan_in", "scan_out")):
+        return "scan"
+    for prefix in ("in_", "out_", "s_axi_"):
+        if port.startswith(prefix):
+            return prefix + "*"
+    return "other"
+
+
+def port_order(port):
+    found = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+    return (found.group(1), int(found.group(2))) if found else (port, -1)
+
+
+def port_ranges(ports):
+    """Port names with consecutive bits of a bus joined, as in s_axi_wdata[31:3]."""
+    groups = []
+    for port in sorted(ports, key=port_order):
+        base, bit = port_order(port)
+        if groups and bit >= 0 and groups[-1][0] == base and groups[-1][2] == bit - 1:
+            groups[-1][2] = bit
+        else:
+            groups.append([base, bit, bit])
+    return [base if low < 0 else f"{base}[{low}]" if low == high else f"{base}[{high}:{low}]"
+            for base, low, high in groups]
+
+
+def read_flat(folders, corner):
+    """The flat check's port table of func at one corner, and its worst slacks, from the one folder that holds it."""
+    name = f"{MODE}_{corner}"
+    found = [folder for folder in folders if os.path.isfile(os.path.join(folder, f"{name}_ports.tsv"))]
+    if len(found) != 1:
+        raise CheckError(f"{name}_ports.tsv is in {len(found)} of the flat folders {', '.join(folders)}, not in one")
+    folder = found[0]
+    table = os.path.join(folder, f"{name}_ports.tsv")
+    ports = {}
+    with open(table) as text:
+        lines = text.read().splitlines()
+    if not lines or lines[0].split("\t") != ["port", "direction", "setup_ns", "hold_ns"]:
+        raise CheckError(f"{table} has no port table header")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        if len(words) != 4 or words[0] in ports:
+            raise CheckError(f"{table}:{number}: cannot read '{line}'")
+        ports[words[0]] = (words[1], *(None if value == "none" else float(value) for value in words[2:]))
+    if not ports:
+        raise CheckError(f"{table} lists no port")
+
+    worst = {}
+    with open(need(os.path.join(folder, f"{name}.txt"))) as text:
+        for line in text:
+            words = line.split()
+            if len(words) >= 5 and words[:2] == [MODE, corner] and words[3] == "wns":
+                worst[{"setup": "max", "hold": "min"}[words[2]]] = float(words[4])
+    if set(worst) != {"max", "min"}:
+        raise CheckError(f"{folder}/{name}.txt holds no setup and hold wns")
+    return {"ports": ports, "worst": worst, "folder": folder}
+
+
+def check_flat_source(flat, signoff, corner):
+    """The flat run must have read the effective constraints of this sign-off run."""
+    log = need(os.path.join(flat["folder"], f"{MODE}_{corner}.log"))
+    with open(log) as text:
+        named = re.findall(r"^flat_timing: constraints (\S+), units", text.read(), re.M)
+    expected = os.path.join(signoff, "timing", MODE, CORNERS[corner], "effective.sdc")
+    if len(named) != 1 or not os.path.isfile(named[0]) or not os.path.samefile(named[0], expected):
+        raise CheckError(f"{log} times the constraints {named or 'of no sign-off'}, not {expected}")
+
+
+def parse_allowance(text):
+    """CLASS:CHECK:SIDE:NS, a larger tolerance for one port class, check and side."""
+    parts = text.split(":")
+    if len(parts) != 4 or parts[0] not in CLASSES or parts[1] not in ("setup", "hold") \
+            or parts[2] not in ("signoff", "flat"):
+        raise argparse.ArgumentTypeError(f"{text}: expected CLASS:setup|hold:signoff|flat:NS with CLASS one of "
+                                         f"{', '.join(CLASSES)}")
+    try:
+        allowed = float(parts[3])
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text}: {parts[3]} is no number of ns")
+    return (parts[0], parts[1], parts[2]), allowed
+
+
+def compare(corner, reference, parent, flat, tolerance, rows, allowances=None):
+    """Port checks where the parent is kinder than the sign-off or the flat timing by more than the tolerance, or a
+    class's allowance, each with the amount, a missing table or path counting as the most."""
+    allowances = allowances or {}
     failures = []
-    for port in sorted(set(reference["ports"]) | set(parent["ports"])):
+    sides = {"sign-off": reference["ports"], "flat": flat["ports"]}
+    tables = {"parent": parent["ports"], **sides}
+    for port in sorted(set().union(*tables.values())):
         if port in CLOCK_PORTS:
             continue
-        if port not in reference["ports"] or port not in parent["ports"]:
-            failures.append(f"{corner}: {port} is a port of one side only")
+        absent = [side for side, ports in tables.items() if port not in ports]
+        if absent:
+            failures.append((INFINITE, f"{corner}: {port} is missing from the {' and '.join(absent)} table"))
             continue
-        direction = reference["ports"][port][0]
+        directions = {ports[port][0] for ports in tables.values()}
+        if len(directions) != 1:
+            failures.append((INFINITE, f"{corner}: {port} has the directions {', '.join(sorted(directions))}"))
+            continue
+        direction = directions.pop()
+        judged = port not in RESET_PORTS
         for index, check in ((1, "setup"), (2, "hold")):
-            ours, theirs = parent["ports"][port][index], reference["ports"][port][index]
-            if ours is None and theirs is None:
+            ours = parent["ports"][port][index]
+            theirs = {side: ports[port][index] for side, ports in sides.items()}
+            if ours is None and all(value is None for value in theirs.values()):
                 continue
-            if ours is None or theirs is None:
-                failures.append(f"{corner}: {port} {check} is timed on one side only "
-                                f"(sign-off {theirs}, parent {ours})")
-                rows.append([corner, port, direction, check, theirs, ours, "", "one side only"])
-                continue
-            difference = ours - theirs
-            judged = "recorded" if port in RESET_PORTS else "compared"
-            rows.append([corner, port, direction, check, f"{theirs:.4f}", f"{ours:.4f}", f"{difference:+.4f}", judged])
-            if judged == "compared" and abs(difference) > tolerance:
-                failures.append(f"{corner}: {port} {check} slack {ours:.4f} ns in the parent, {theirs:.4f} ns in the "
-                                f"sign-off, {difference:+.4f} ns apart")
+            row = {"corner": corner, "port": port, "direction": direction, "class": port_class(port), "check": check,
+                   "signoff_ns": theirs["sign-off"], "flat_ns": theirs["flat"], "parent_ns": ours}
+            for side, value in theirs.items():
+                key = "signoff" if side == "sign-off" else side
+                if value is None and ours is None:
+                    row[f"minus_{key}"], row[f"judged_{key}"] = None, "untimed"
+                elif ours is None:
+                    # no path in the parent is the kindest reading of all
+                    row[f"minus_{key}"], row[f"judged_{key}"] = None, "no parent path"
+                    if judged:
+                        failures.append((INFINITE, f"{corner}: {port} {check} has no path in the parent, {value:.4f} ns "
+                                                   f"in the {side}"))
+                elif value is None:
+                    row[f"minus_{key}"], row[f"judged_{key}"] = None, f"no {side} path"
+                else:
+                    difference = ours - value
+                    allowed = allowances.get((port_class(port), check, key), tolerance)
+                    row[f"minus_{key}"] = difference
+                    row[f"judged_{key}"] = "kinder" if difference > allowed else \
+                        "allowed" if difference > tolerance else \
+                        "pessimistic" if difference < -tolerance else "within"
+                    if judged and difference > allowed:
+                        failures.append((difference, f"{corner}: {port} {check} slack {ours:.4f} ns in the parent, "
+                                                     f"{value:.4f} ns in the {side}, {difference:+.4f} ns kinder"))
+                if not judged:
+                    row[f"judged_{key}"] = "recorded"
+            rows.append(row)
     return failures
+
+
+COLUMNS = ["corner", "port", "direction", "class", "check", "signoff_ns", "flat_ns", "parent_ns",
+           "parent_minus_signoff_ns", "parent_minus_flat_ns", "judged_signoff", "judged_flat"]
+
+
+def csv_row(row):
+    def number(value, sign=""):
+        return "" if value is None else f"{value:{sign}.4f}"
+    return [row["corner"], row["port"], row["direction"], row["class"], row["check"], number(row["signoff_ns"]),
+            number(row["flat_ns"]), number(row["parent_ns"]), number(row["minus_signoff"], "+"),
+            number(row["minus_flat"], "+"), row["judged_signoff"], row["judged_flat"]]
+
+
+def class_table(rows):
+    """Largest parent minus sign-off, parent minus flat and sign-off minus flat of each class, corner and check."""
+    table = []
+    for corner in dict.fromkeys(row["corner"] for row in rows):
+        for name in CLASSES:
+            for check in ("setup", "hold"):
+                group = [row for row in rows if (row["corner"], row["class"], row["check"]) == (corner, name, check)]
+                if not group:
+                    continue
+                line = [corner, name, check, str(len(group))]
+                for key in ("minus_signoff", "minus_flat"):
+                    timed = [row for row in group if row[key] is not None]
+                    worst = max(timed, key=lambda row: row[key], default=None)
+                    line += ["-", ""] if worst is None else [f"{worst[key]:+.4f}", worst["port"]]
+                both = [row["signoff_ns"] - row["flat_ns"] for row in group
+                        if row["signoff_ns"] is not None and row["flat_ns"] is not None]
+                line.append(f"{max(both):+.4f}" if both else "-")
+                line.append(str(sum(row["minus_signoff"] is None or row["minus_flat"] is None for row in group)))
+                table.append(line)
+    return table
 
 
 def main():
@@ -205,16 +356,28 @@ def main():
     parser.add_argument("--views", required=True, help="folder with mce_top.lef and mce_top_CORNER.lib")
     parser.add_argument("--signoff", required=True, help="the top's sign-off run")
     parser.add_argument("--odb", required=True, help="the top's final database, which the sign-off run must have read")
-    parser.add_argument("--sdc", default="constraints/mce_top/func.sdc")
+    parser.add_argument("--flat", required=True, action="append",
+                        help="output folder of the flat timing check with func_CORNER_ports.tsv; may be repeated, "
+                             "and each corner's table must be in exactly one folder")
+    parser.add_argument("--sdc", default=f"constraints/mce_top/{MODE}.sdc")
     parser.add_argument("--corners", default="slow,typ,fast")
-    parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference in ns")
+    parser.add_argument("--tolerance", type=float, required=True,
+                        help="largest slack by which the parent may be kinder than sign-off or flat timing, in ns")
+    parser.add_argument("--allow", type=parse_allowance, action="append", default=[],
+                        help="CLASS:CHECK:SIDE:NS, a larger tolerance for one port class, check (setup or hold) and "
+                             "side (signoff or flat); may be repeated")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
+    allowances = dict(args.allow)
+    for (name, check, side), allowed in allowances.items():
+        if allowed < args.tolerance:
+            parser.error(f"the allowance {allowed} ns for {name} {check} against {side} is below the tolerance")
 
     rows = []
     failures = []
     summary = []
+    untimed_ports = {}
     try:
         os.makedirs(args.out, exist_ok=True)
         report = need(os.path.join(args.signoff, "report.json"))
@@ -229,10 +392,18 @@ def main():
         lefs = [need(os.path.join(platform, "lef", "sg13g2_tech.lef")),
                 need(os.path.join(platform, "lef", "sg13g2_stdcell.lef")),
                 need(os.path.join(args.views, "mce_top.lef"))]
-
-        for corner in args.corners.split(","):
+        corners = args.corners.split(",")
+        for corner in corners:
             if corner not in CORNERS:
                 raise CheckError(f"unknown corner {corner}, expected one of {', '.join(CORNERS)}")
+
+        # every flat table first, so that a missing one stops the check before the sessions
+        flats = {}
+        for corner in corners:
+            flats[corner] = read_flat(args.flat, corner)
+            check_flat_source(flats[corner], args.signoff, corner)
+
+        for corner in corners:
             name = CORNERS[corner]
             liberty = need(os.path.join(args.views, f"mce_top_{corner}.lib"))
 
@@ -246,9 +417,9 @@ def main():
                 args.threads)
             # the session must reproduce the sign-off's own worst slacks
             for side, check in (("max", "setup"), ("min", "hold")):
-                figure = signoff["figures"].get(f"{check}_slack_func_{name}_ns")
+                figure = signoff["figures"].get(f"{check}_slack_{MODE}_{name}_ns")
                 if figure is None:
-                    raise CheckError(f"{report} has no {check} slack for func at {name}")
+                    raise CheckError(f"{report} has no {check} slack for {MODE} at {name}")
                 if abs(reference["worst"][side] - figure) > 0.0005:
                     raise CheckError(f"{corner}: the reference session's worst {check} slack "
                                      f"{reference['worst'][side]:.4f} ns is not the sign-off's {figure:.4f} ns")
@@ -269,33 +440,74 @@ def main():
             }, os.path.join(args.out, f"parent_{corner}.tsv"), os.path.join(args.out, f"parent_{corner}.log"),
                 args.threads)
 
+            flat = flats[corner]
+            tables = (parent["ports"], reference["ports"], flat["ports"])
+            untimed_ports[corner] = [port for port in parent["ports"] if port not in CLOCK_PORTS and
+                                     all(port in ports and ports[port][1:] == (None, None) for ports in tables)]
             start = len(rows)
-            failures += compare(corner, reference, parent, args.tolerance, rows)
-            differences = [float(row[6]) for row in rows[start:] if row[7] == "compared"]
-            if not differences:
-                raise CheckError(f"{corner}: no port is timed on both sides")
-            worst = max(differences, key=abs)
-            summary.append(f"{corner}: {len(differences)} port checks, sign-off worst setup "
-                           f"{reference['worst']['max']:.4f} hold {reference['worst']['min']:.4f} ns, parent worst "
-                           f"setup {parent['worst']['max']:.4f} hold {parent['worst']['min']:.4f} ns, "
-                           f"largest difference {worst:+.4f} ns, reference register "
-                           f"{reference['reference']['pin']} at {reference['reference']['min']:.4f} to "
-                           f"{reference['reference']['max']:.4f} ns")
+            failures += compare(corner, reference, parent, flat, args.tolerance, rows, allowances)
+            compared = [row for row in rows[start:] if row["judged_signoff"] != "recorded"
+                        and row["minus_signoff"] is not None and row["minus_flat"] is not None]
+            if not compared:
+                raise CheckError(f"{corner}: no port is timed in the parent, the sign-off and the flat timing")
+            summary.append(f"{corner}: {len(compared)} port checks timed on all three sides; worst setup and hold: "
+                           f"sign-off {reference['worst']['max']:.4f} {reference['worst']['min']:.4f} ns, "
+                           f"flat {flat['worst']['max']:.4f} {flat['worst']['min']:.4f} ns ({flat['folder']}), "
+                           f"parent {parent['worst']['max']:.4f} {parent['worst']['min']:.4f} ns; "
+                           f"reference register {reference['reference']['pin']} at "
+                           f"{reference['reference']['min']:.4f} to {reference['reference']['max']:.4f} ns")
     except (OSError, ValueError, KeyError, CheckError) as error:
         sys.exit(f"handoff_parent_timing: {error}")
 
     with open(os.path.join(args.out, "port_slacks.csv"), "w", newline="") as out:
         writer = csv.writer(out)
-        writer.writerow(["corner", "port", "direction", "check", "signoff_ns", "parent_ns", "difference_ns", "status"])
-        writer.writerows(rows)
+        writer.writerow(COLUMNS)
+        writer.writerows(csv_row(row) for row in rows)
+    table = class_table(rows)
+    with open(os.path.join(args.out, "class_differences.csv"), "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["corner", "class", "check", "port_checks", "parent_minus_signoff_ns", "signoff_port",
+                         "parent_minus_flat_ns", "flat_port", "signoff_minus_flat_ns", "one_sided"])
+        writer.writerows(table)
+
+    print(f"handoff_parent_timing: mode {MODE} ({args.sdc}) at {', '.join(corners)}; "
+          f"the parent fails where it is kinder than the sign-off or the flat timing by more than {args.tolerance} ns")
+    for (name, check, side), allowed in sorted(allowances.items()):
+        within = [row for row in rows if row["class"] == name and row["check"] == check
+                  and row[f"judged_{side}"] == "allowed"]
+        print(f"handoff_parent_timing: {name} {check} against {'sign-off' if side == 'signoff' else side} allowed up to "
+              f"{allowed} ns; {len(within)} port checks lie between the tolerance and the allowance")
+    print(f"handoff_parent_timing: clock ports {', '.join(CLOCK_PORTS)} carry no data budget and are not compared")
+    print(f"handoff_parent_timing: reset ports {', '.join(RESET_PORTS)} are recorded and not judged, because the top "
+          f"bounds them without clock latency and the view's arc holds it")
     for line in summary:
         print(f"handoff_parent_timing: {line}")
+    print("handoff_parent_timing: largest difference by port class, ns (positive: the first side is kinder)")
+    print(f"{'corner':6} {'class':8} {'check':5} {'checks':>6} {'parent-signoff':>14} {'port':16} "
+          f"{'parent-flat':>11} {'port':16} {'signoff-flat':>12} {'one-sided':>9}")
+    for corner, name, check, count, signoff_worst, signoff_port, flat_worst, flat_port, both, one_sided in table:
+        print(f"{corner:6} {name:8} {check:5} {count:>6} {signoff_worst:>14} {signoff_port:16} {flat_worst:>11} "
+              f"{flat_port:16} {both:>12} {one_sided:>9}")
+    pessimistic = [row for row in rows if "pessimistic" in (row["judged_signoff"], row["judged_flat"])]
+    one_sided = [row for row in rows if any(str(row[key]).startswith("no ") for key in ("judged_signoff", "judged_flat"))]
+    print(f"handoff_parent_timing: {len(pessimistic)} port checks more pessimistic in the parent than sign-off or flat "
+          f"timing by more than {args.tolerance} ns (reported, not failed)")
+    for corner, untimed in untimed_ports.items():
+        print(f"handoff_parent_timing: {corner}: {len(untimed)} ports without a path on any side: "
+              f"{', '.join(port_ranges(untimed))}")
+    for row in one_sided:
+        print(f"handoff_parent_timing: {row['corner']} {row['port']} {row['check']} one-sided: "
+              f"sign-off {row['judged_signoff']}, flat {row['judged_flat']}")
     if failures:
-        for line in failures[:40]:
+        shown = "" if len(failures) <= 40 else ", the first 40"
+        print(f"handoff_parent_timing: {len(failures)} failures, largest first{shown}")
+        for amount, line in sorted(failures, key=lambda failure: -failure[0])[:40]:
             print(f"handoff_parent_timing: {line}")
-        sys.exit(f"handoff_parent_timing: FAIL, {len(failures)} port checks outside {args.tolerance} ns "
-                 f"(all in {args.out}/port_slacks.csv)")
-    print(f"handoff_parent_timing: PASS, every port within {args.tolerance} ns of the sign-off")
+        sys.exit(f"handoff_parent_timing: FAIL, {len(failures)} comparisons kinder in the parent than "
+                 f"{args.tolerance} ns or missing a side (all in {args.out}/port_slacks.csv)")
+    print(f"handoff_parent_timing: PASS, no port kinder in the parent than {args.tolerance} ns "
+          f"{'or its class allowance ' if allowances else ''}against sign-off and "
+          f"flat timing")
 
 
 if __name__ == "__main__":

@@ -186,7 +186,7 @@ views-eco1:
 	cp $(SLICE_ECO1_BUILD)/final.gds $(ECO1_VIEWS)/mce_slice.gds
 	cp $(BUILD)/signoff/mce_top_eco1/layout/final.v $(ECO1_VIEWS)/mce_top.v
 	cp $(BUILD)/signoff/mce_slice_eco1/layout/final.v $(ECO1_VIEWS)/mce_slice.v
-	$(call HANDOFF_CONSTRAINTS,$(ECO1_VIEWS),$(MCE_CORE_PERIOD))
+	$(call HANDOFF_CONSTRAINTS,$(ECO1_VIEWS),$(MCE_CORE_PERIOD),$(BUILD)/signoff/mce_top_eco1,$(BUILD)/signoff/mce_slice_eco1)
 
 # at-speed runs on the release 1.1 final netlist, with the patched bench and cases; hours, so outside make signoff
 ECO1_ATSPEED := $(BUILD)/atspeed_eco1

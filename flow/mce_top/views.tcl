@@ -7,6 +7,35 @@ set spef $::env(TOP_VIEW_SPEF)
 if {![file exists $spef]} { error "missing parasitics $spef" }
 read_views $corner
 read_db $build/final.odb
+set view_dir [expr {[info exists ::env(TOP_VIEW_DIR)] ? $::env(TOP_VIEW_DIR) : "$build/views"}]
+file mkdir $view_dir
+
+# input transitions
+# The model's arcs are scalar and follow no transition at a port. Without one, the clk port's 0.25 ns under sign-off's
+# driver at slow was lost, and the clock latency behind it with it, which made the parent kinder than sign-off by up to
+# 0.18 ns on the inputs' hold and the outputs' setup. Each input therefore takes the transition that sign-off's driving
+# cell gives it, measured in a session of its own (TOP_VIEW_STEP=slews), because a driving cell, once set, would be
+# counted into every arc.
+set inputs {}
+foreach port [all_inputs] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm ne "NULL" && [$bterm getSigType] in {POWER GROUND}} continue
+  lappend inputs $port
+}
+set slews_file $view_dir/mce_top_$corner.slews
+if {[info exists ::env(TOP_VIEW_STEP)] && $::env(TOP_VIEW_STEP) eq "slews"} {
+  read_spef $spef
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+  set out [open $slews_file.part w]
+  foreach port $inputs {
+    puts $out [list [get_full_name $port] [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
+  close $out
+  file rename -force $slews_file.part $slews_file
+  puts "input transitions of [llength $inputs] inputs in $slews_file"
+  exit
+}
+if {![file exists $slews_file]} { error "no input transitions in $slews_file" }
 
 # extracted timing, with the parasitics that sign-off timed at this corner
 set top_abstract_view 1
@@ -18,16 +47,29 @@ set_propagated_clock [all_clocks]
 # through the AXI clock gate to the register file and to axi_clk_out.
 delete_generated_clock [get_clocks {axi_clk axi_clk_out}]
 read_spef $spef
+set count 0
+foreach line [split [string trim [exec cat $slews_file]] \n] {
+  lassign $line name rise fall
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} { error "unread line in $slews_file: $line" }
+  set_input_transition -rise $rise [get_ports $name]
+  set_input_transition -fall $fall [get_ports $name]
+  incr count
+}
+if {$count != [llength $inputs]} { error "$slews_file gives $count of [llength $inputs] inputs" }
+file delete $slews_file
 
 # abstract views
-set view_dir [expr {[info exists ::env(TOP_VIEW_DIR)] ? $::env(TOP_VIEW_DIR) : "$build/views"}]
-file mkdir $view_dir
 # Both are written under a temporary name and kept only once the view passes the checks below.
 set liberty $view_dir/mce_top_$corner.lib
 write_timing_model -library_name mce_top_$corner -cell_name mce_top $liberty.part
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/mce_top.lef.part
 }
+
+# check arcs with the derates, timed before the latencies below take the derates off
+# The top's views are hand-off only, so those of every release carry them.
+source flow/view_ocv.tcl
+set ocv_arcs [view_check_arcs clk core_clk]
 
 # clock insertion on clk
 # write_timing_model picks the earliest and latest clock pin by latency including the slices' own insertion delay,
@@ -107,6 +149,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 if {[llength $supplies] != 2} { error "expected one power and one ground port, found [llength $supplies] supply ports" }
 set text [regsub {(nom_voltage\s*:\s*[0-9.]+\s*;\n)} $text "\\1[join $supplies \n]\n"]
+set text [view_apply_derates $text $ocv_arcs]
 set out [open $liberty.part w]
 puts -nonewline $out $text
 close $out
