@@ -38,6 +38,17 @@ sta::set_gated_clk_checks_enabled 1
 read_parasitics $spef
 set_cmd_units -time ns -capacitance fF -resistance kohm
 
+# a session at the run of record's own period gives its worst slack only
+if {[info exists ::env(CLASSES_WORST_ONLY)] && $::env(CLASSES_WORST_ONLY) eq "1"} {
+  set table [open $out/classes.tsv w]
+  puts $table "worst\tmax\t[format %.6f [sta::worst_slack -max]]"
+  puts $table "worst\tmin\t[format %.6f [sta::worst_slack -min]]"
+  puts $table end
+  close $table
+  puts "path_classes: done"
+  exit
+}
+
 # pin kinds
 proc port_group {name} {
   set base [regsub {\[.*} $name {}]
