@@ -17,18 +17,18 @@ mce_slice,wire_length_um,1.14995e+06
 mce_slice_120mhz,bench_latency_cycles,50
 mce_slice_120mhz,bench_mbist_cycles,5144
 mce_slice_120mhz,bench_tile_cycles,8192
-mce_slice_120mhz,cell_area_um2,477448
+mce_slice_120mhz,cell_area_um2,480801
 mce_slice_120mhz,core_area_um2,1.76224e+06
 mce_slice_120mhz,die_area_um2,1.79421e+06
 mce_slice_120mhz,excepted_endpoints,0
 mce_slice_120mhz,exceptions,6
-mce_slice_120mhz,hold_slack_ns,0.083649
+mce_slice_120mhz,hold_slack_ns,0.065192
 mce_slice_120mhz,period_ns,8.333
-mce_slice_120mhz,power_mw,58.3246
-mce_slice_120mhz,setup_slack_ns,0.278969
+mce_slice_120mhz,power_mw,58.7445
+mce_slice_120mhz,setup_slack_ns,0.442445
 mce_slice_120mhz,synth_cells,32235
 mce_slice_120mhz,timed_endpoints,19127
-mce_slice_120mhz,wire_length_um,1.14968e+06
+mce_slice_120mhz,wire_length_um,1.16192e+06
 mce_slice_eco1,bench_latency_cycles,50
 mce_slice_eco1,bench_mbist_cycles,5144
 mce_slice_eco1,bench_tile_cycles,8192
@@ -63,19 +63,19 @@ mce_top,wire_length_um,1.03934e+06
 mce_top_120mhz,bench_latency_cycles,50
 mce_top_120mhz,bench_mbist_cycles,5144
 mce_top_120mhz,bench_tile_cycles,8192
-mce_top_120mhz,cell_area_um2,144248
+mce_top_120mhz,cell_area_um2,154970
 mce_top_120mhz,core_area_um2,8.8256e+06
 mce_top_120mhz,die_area_um2,8.86049e+06
 mce_top_120mhz,excepted_endpoints,1186
 mce_top_120mhz,exceptions,8
-mce_top_120mhz,hold_slack_ns,0.058266
+mce_top_120mhz,hold_slack_ns,0.057244
 mce_top_120mhz,max_delays_ns,8.333
 mce_top_120mhz,period_ns,8.333
-mce_top_120mhz,power_mw,246.729
-mce_top_120mhz,setup_slack_ns,0.174007
+mce_top_120mhz,power_mw,248.808
+mce_top_120mhz,setup_slack_ns,0.395316
 mce_top_120mhz,synth_cells,1663
 mce_top_120mhz,timed_endpoints,7970
-mce_top_120mhz,wire_length_um,1.03902e+06
+mce_top_120mhz,wire_length_um,1.03615e+06
 mce_top_eco1,bench_latency_cycles,50
 mce_top_eco1,bench_mbist_cycles,5144
 mce_top_eco1,bench_tile_cycles,8192
