@@ -82,7 +82,11 @@ Each of the three modes (func, shift, mbist) is timed at the slow corner
 -55 C view), one corner and one mode to an sta session. Setup and hold are
 both checked at both corners. Every session writes the worst slack, the
 total negative slack and the count of failing endpoints for setup and hold,
-and the ten worst paths of each path group.
+and the ten worst paths of each path group. After the summary it writes the
+worst setup and hold slack of the paths from each input and to each output
+of the top (``MODE_CORNER_ports.tsv``), which the parent check of the
+hand-off views compares with its own. The typical corner can be asked for
+(``--corners``), and the hand-off rules time func there.
 
 The check fails on any negative slack, on a missing netlist, SPEF, Liberty
 or SDC, on a loaded driver without parasitics or with only part of them, on a session that stops or runs
@@ -260,9 +264,13 @@ no class are reported as ``unclassified``. The table goes to
 ``path_classes.csv`` and ``path_classes.txt``, with the worst path of each
 class as a report beside them.
 
-Where the run was timed at the same period, each session's worst setup and
-hold slack must equal the run's own within 1 ps. The script exits non-zero
-on that, on a period that is not a number, on a missing ``sta.tcl``,
+Each session's worst setup and hold slack must equal the run's own within
+1 ps. Where the run was timed at another period than ``MCE_CORE_PERIOD``,
+read from its ``sta.tcl``, core_clk and reset bound, which must agree, a
+second session at the run's own period is compared. The constraints are
+read command by command, with ``write_sdc``'s continued lines joined, and
+an unknown command or option fails. The script exits non-zero on that, on
+a period that is not a number, on a missing ``sta.tcl``,
 Liberty file, database or SPEF, on a sign-off script that times other
 constraints, on a session that stops or runs past an hour, and on a table
 that it cannot read.
@@ -293,8 +301,8 @@ layout without faults passes through them unchanged.
      - checks
      - mends
    * - slice, ``flow/mce_slice/slew_eco.tcl``, after the hold ECO
-     - gates over their antenna ratio, and pins over their slew limit on a
-       fresh extraction
+     - gates over their antenna ratio (within 10% of it in release 1.2), and
+       pins over their slew limit on a fresh extraction
      - upsizes the driver of each such pin in place (a buffer or inverter to
        ``_8``, or ``_8`` to ``_16``) and places an ``sg13g2_antennanp``
        beside each such gate
@@ -302,6 +310,13 @@ layout without faults passes through them unchanged.
      - setup in func, shift and mbist at the slow corner, on a fresh
        extraction with the capacitance scaled by 1.12
      - ``repair_timing`` with a setup margin of 0.05 ns
+
+In release 1.2 the top stage reads the SPEF with the capacitance already
+scaled, as every stage of that grade does, and is only the last guard. It
+reads the SPEF ahead of the SDC, as sign-off does, because the port budgets
+count from the register nearest the mean clock arrival, and on run 4 of the
+grade's top its check equals sign-off's worst setup to the digit
+(``runs/grade_120_capacitance.rst``).
 
 The slice stage is needed because the hold ECO legalizes its buffers where
 the rows leave room, which can put a long-wire buffer far from the point
@@ -402,6 +417,25 @@ the layout checks of both levels and the floorplan equality, each even
 after another has failed. The flat timing reads the ``effective.sdc`` that
 the top's sign-off wrote at 8.333 ns. The hand-off checks of release 1.2
 run in ``make views``.
+
+The grade's stages take three settings that releases 1.0 and 1.1 leave
+unset, so that their layouts are built as before (``flow/grade_120mhz.mk``):
+sign-off's capacitance scale by corner in every estimate and extraction
+(``MCE_RC_SPREAD``), a 10% antenna margin in the slice (``SLICE_ANTENNA_MARGIN``)
+and derated check arcs in the slice views (``MCE_VIEW_OCV``). The slice's
+final stage fails on any gate within the margin of its antenna limit.
+
+Hand-off folders
+----------------
+
+``scripts/handoff_folder_check.py`` runs at the end of each release's
+``make views``. It fails on any file of the views folder that reads a file
+outside it: a ``source``, ``include`` or ``read_*`` of a file that is not
+beside it, an absolute path, a home or parent folder in an SDC or Tcl file,
+an include or memory file in Verilog, an include in Liberty, a link that
+leaves the folder, and a file whose type it does not know. It was seen to
+fail on the folders of commit 672f32e, whose SDC copies read the sign-off
+installation's ``sdc.tcl``.
 
 Equivalence with the RTL
 ------------------------

@@ -121,16 +121,13 @@ Files
      - timing models for slow, typ and fast, cells ``mce_top`` and
        ``mce_slice``
      - ``top-views``, ``slice-views``
-   * - ``mce_top_MODE.sdc``, ``mce_slice_MODE.sdc``
-     - constraints for func, shift and mbist
+   * - ``mce_top_MODE_CORNER.sdc``, ``mce_slice_MODE_CORNER.sdc``
+     - effective constraints of sign-off for func, shift and mbist at slow,
+       typ and fast, the files a parent reads
      - ``views`` (copied, see Constraints)
-   * - ``mce_slice_interface.sdc``
-     - slice port budgets and environment, read by the three slice modes
+   * - ``source/``
+     - the project's SDC of both levels and ``grade.tcl``, for reference
      - ``views`` (copied, see Constraints)
-   * - ``grade.tcl``
-     - the release's core period and the figures derived from it, read by
-       every SDC of the folder
-     - ``views`` (written, see Constraints)
    * - ``mce_top_pins.csv``, ``mce_slice_pins.csv``
      - pin orders with side, layer and offset
      - ``pin-orders``
@@ -152,19 +149,92 @@ The corners are those of the standard cell Liberty: slow at 1.08 V and
 Constraints
 -----------
 
-The SDC files are the sign-off constraints of each level and mode, in which
-every ``source`` of another project file is changed to read the copy in the
-same folder as the SDC. The folder can therefore be moved whole, and a
-parent that sources ``mce_top_mbist.sdc`` reads ``mce_top_func.sdc`` and
-``grade.tcl`` beside it. The copy fails when any line still sources a file
-under ``constraints/``.
+A parent reads the effective constraints, one file for each level, mode and
+corner, 18 in all (``mce_top_func_slow.sdc`` and so on). Each is the
+``effective.sdc`` that the level's sign-off run wrote with ``write_sdc`` in
+``timing/MODE/CORNER`` after reading the project's SDC of that mode. Every
+core_clk and scan_clk port delay in it stands with the reference pin that
+``at_mean_arrival`` chose in that session. In the run of record of commit
+672f32e the top's reference register in func differs at each corner in all
+three releases, while the slice's is the same at all three.
 
+``make views`` writes them through ``HANDOFF_CONSTRAINTS``, whose arguments
+are the views folder, the release's core period and the sign-off runs of the
+top and the slice. It stops on the first run or file that fails one of these
+checks:
+
+* the run timed exactly the three modes at the three corners;
+* ``effective.sdc`` begins as ``write_sdc`` output, with ``current_design``
+  naming the level;
+* the session's ``sta.tcl`` names the mode, the corner, the release's
+  period and the level's SDC of that mode;
+* ``sta.tcl`` sets the units once, with ``set_cmd_units``, before
+  ``write_sdc``.
+
+The copy is preceded by a comment that names the level, mode, corner, run and
+units, and by the session's ``set_cmd_units`` line, because ``write_sdc``
+writes loads in fF and no units command (Gauze-MCE integration notes,
+section Files read by the chip).
+
+``source`` holds the sign-off constraints of each level and mode and the
+slice's interface file, for reference. Every ``source`` of another project
+file is changed to read the copy beside it. The line that sources the
+sign-off installation's ``sdc.tcl``, which defines ``at_mean_arrival``, is
+replaced by a comment, so these files cannot be read as they stand.
 ``grade.tcl`` is ``constraints/grade.tcl`` preceded by a line that sets
 ``MCE_CORE_PERIOD`` to the period of the folder's release: 8.68 in
 ``build/views`` and ``build/views_eco1``, 8.333 in ``build/views_120mhz``.
-Each folder's SDC therefore times its own release whatever the environment
-holds. The AXI period, the scan pin budget, the reset bound and the slice's
-port budgets are derived in that file.
+The AXI period, the scan pin budget, the reset bound and the slice's port
+budgets are derived in that file.
+
+Folder check
+~~~~~~~~~~~~
+
+``HANDOFF_CONSTRAINTS`` ends with ``scripts/handoff_folder_check.py`` on the
+whole views folder, ``work`` included, and ``make handoff-folder`` runs it on
+``HANDOFF_VIEWS``. It lists every file and line that reads or names a file
+outside the folder:
+
+* ``source``, ``include`` or a ``read_*`` command in an SDC or Tcl file, with
+  any file but one beside it named as
+  ``[file join [file dirname [file normalize [info script]]] NAME]``, since a
+  bare name is found from the working directory;
+* an absolute path or a path through ``..`` anywhere in an SDC or Tcl file,
+  comments included;
+* ``include`` and ``$readmemh`` or ``$readmemb`` in Verilog, and
+  ``include_file`` in Liberty;
+* a link that leads out of the folder.
+
+It also fails on a file of unknown kind, a file that is not text, a missing
+folder and a folder without SDC. LEF, SPEF, GDS, CSV, TSV and log files are
+counted and not read.
+
+.. list-table:: the check and ``HANDOFF_CONSTRAINTS`` on the run of record of commit 672f32e
+   :header-rows: 1
+
+   * - input
+     - result
+   * - ``views_120mhz`` of the run, as ``make views`` wrote it
+     - fails on ``source /opt/signoff/sdc.tcl`` in line 14 of
+       ``mce_slice_interface.sdc`` and line 4 of ``mce_top_func.sdc`` and
+       ``mce_top_shift.sdc`` (the same in ``views`` and ``views_eco1``)
+   * - each of the run's three views folders, its constraints written again
+       from the run's sign-off folders
+     - passes, 29 SDC and Tcl, 5 Verilog, 6 Liberty and 53 data files each
+   * - a folder with one case of each rule and a file of unknown kind
+     - fails, 11 lines in 4 files and the unknown file
+   * - the slice's sign-off run given as the top's
+     - stops, ``effective.sdc`` is no ``write_sdc`` output of ``mce_top``
+   * - the release 1.1 runs with the period 8.333
+     - stops, ``sta.tcl`` does not time the slice at 8.333 ns
+   * - a copy of the slice's run with func and shift swapped
+     - stops, ``sta.tcl`` does not time func
+   * - the same copy with ``set_cmd_units`` taken out of one ``sta.tcl``
+     - stops, no single units command before ``write_sdc``
+   * - no slice run given
+     - make stops before the recipe runs
+   * - a slice run without timing
+     - stops, the run timed 0 modes and corners
 
 Netlists
 --------
@@ -226,6 +296,25 @@ corner and each slice timed by its own Liberty view of the same corner. A
 session with several corners gives the fast view the slow corner's
 clock-to-output delay, and a driving cell would be counted into every input
 arc, so the session holds one corner and sets no driver.
+
+``write_timing_model`` leaves the session's 5% derates out of its setup and
+hold arcs. A parent derates a view's delay arcs as cell delays, so a
+clock-to-output path through a view comes out as in flat timing, but a check
+arc holds the block's data path and capture clock without their derates.
+On the grade's first slice this made the setup arc of ``scan_in[1]`` 0.077 ns
+kinder at slow, and the slice's ``rst_n`` arc 0.43 ns. Every top view, and
+the slice views of release 1.2, therefore have their check arcs timed once
+more in the view session (``flow/view_ocv.tcl``). Each input is launched at
+the clock's edge at its pin and captured by the propagated clock, without
+uncertainty and without the exceptions from the inputs, which the model also
+leaves out. It is timed with and without the derates, and the difference is
+added to the model's value. The values without derates must equal the
+model's within 0.02 ps, every constraint value of the view must be matched,
+and no difference may be negative, or the session stops. The slice views of
+release 1.2 are also written with sign-off's capacitance scale (1.12 at
+slow, 0.88 at fast), read through ``read_flow_spef``. The slice views of
+releases 1.0 and 1.1 are those that their tops were built on and are kept as
+written.
 
 ``write_timing_model`` relates an arc only to a clock on an input port, so
 the session removes ``axi_clk`` and ``axi_clk_out`` and times core_clk
@@ -371,17 +460,50 @@ way round. The AXI4-Lite budgets count from ``axi_clk_out`` at its pin, as in
 the top.
 
 The worst setup and hold slack of the paths from each input and to each
-output are compared. The clock ports carry no data budget and are left out.
-A port that is timed on one side only fails, as does any difference larger
-than the tolerance.
+output are compared with sign-off's and with the flat check's of the same
+release, mode and corner (the flat check's port tables, and func at typ,
+which ``handoff-parent`` times itself). The clock ports carry no data budget
+and are left out. The sign of each difference is judged. A port fails where
+the parent is kinder than sign-off or flat timing by more than the
+tolerance, or than its class's allowance. A parent that is more pessimistic
+is reported and passes. A port missing from one table, or timed by flat
+timing or sign-off and not by the parent, fails.
 
-The tolerance is 0.35 ns at every corner. The view's setup and hold arcs
-hold the block's internal data and clock delays without derates, whereas
-sign-off lengthens the data path by 5% and shortens the capture clock by 5%
-(and the other way round for hold). With about 3.0 ns of clock latency at
-slow and up to 1 ns of data path behind the stream pins, this gives up to
-0.3 ns, always in the parent's favour at the inputs. A view of the wrong
-corner or database differs by over 1 ns.
+The tolerance is 5 ps. It is what remains once the views carry the derates
+and the top views the input transitions (section Timing models). The
+stream ports then equal sign-off and flat timing within 4.5 ps at every
+corner, which is the rounding and interpolation of the scalar arcs. Two
+errors remain, and each has an allowance of its own:
+
+* The slice views take the slice pins' transition as zero. The top gives the
+  slice clock pins 0.16 ns at slow, so a slice's clock latency is short in
+  its view, and the scan ports, whose paths reach a slice, are kinder than
+  flat timing by up to 0.104 ns on setup and 0.081 ns on hold at slow.
+  Releases 1.0 and 1.1 keep the slice views that their tops were built on,
+  whose check arcs also lack the derates, and reach 0.176 ns and 0.202 ns.
+* ``write_timing_model`` gives each output arc one delay for the early and
+  the late path. The AXI4-Lite handshake outputs have two paths that differ
+  by up to 0.17 ns at slow, and the view takes the late one, which is kind on
+  hold.
+
+.. list-table:: tolerance and allowances, ns
+   :header-rows: 1
+
+   * - class, check, side
+     - release 1.0 and 1.1
+     - release 1.2
+   * - every port
+     - 0.005
+     - 0.005
+   * - scan, setup, flat timing
+     - 0.18
+     - 0.11
+   * - scan, hold, flat timing
+     - 0.21
+     - 0.09
+   * - ``s_axi_*``, hold, sign-off and flat timing
+     - 0.17
+     - 0.18
 
 ``core_rst_n`` and ``axi_aresetn`` are recorded and not compared. The top
 bounds them by ``set_max_delay -ignore_clock_latency``, while the view's
@@ -389,7 +511,7 @@ setup arc already holds the clock latency at the synchronizer, which a
 parent cannot take out again. Their parent slack reads larger by about that
 latency.
 
-.. list-table:: port slack, parent minus sign-off, ns, on slice run 10 and top run 6
+.. list-table:: largest port slack, parent minus sign-off / parent minus flat, ns, release 1.2 slice run 4 and top run 4
    :header-rows: 1
 
    * - ports
@@ -399,61 +521,55 @@ latency.
      - fast
    * - ``in_*`` (131)
      - setup
-     - +0.077 to +0.119
-     - +0.057 to +0.084
-     - +0.050 to +0.068
+     - +0.002 / +0.002
+     - +0.002 / +0.002
+     - +0.001 / +0.001
    * - ``in_*``
      - hold
-     - +0.272 to +0.309
-     - +0.164 to +0.191
-     - +0.103 to +0.121
+     - -0.002 / -0.002
+     - -0.002 / -0.002
+     - -0.001 / -0.001
    * - ``out_*`` (194)
      - setup
-     - +0.121 to +0.122
-     - +0.069 to +0.070
-     - +0.035 to +0.036
+     - -0.000 / -0.000
+     - +0.000 / +0.000
+     - +0.000 / +0.000
    * - ``out_*``
      - hold
-     - -0.109 to -0.108
-     - -0.060 to -0.059
-     - -0.031 to -0.030
-   * - ``s_axi_*`` inputs (21 timed)
-     - setup
-     - +0.044 to +0.251
-     - +0.025 to +0.145
-     - +0.015 to +0.089
-   * - ``s_axi_*`` inputs
-     - hold
-     - -0.009 to +0.059
-     - -0.003 to +0.037
-     - +0.000 to +0.025
-   * - ``s_axi_*`` outputs (39)
-     - setup
-     - -0.188
-     - -0.118 to -0.117
-     - -0.079 to -0.078
-   * - ``s_axi_*`` outputs
-     - hold
-     - -0.189 to +0.178
-     - -0.119 to +0.104
-     - -0.080 to +0.054
+     - +0.003 / +0.003
+     - +0.004 / +0.004
+     - +0.002 / +0.002
    * - ``scan_in``, ``scan_out`` (36)
-     - setup and hold
-     - -0.108 to +0.301
-     - -0.060 to +0.184
-     - -0.031 to +0.115
+     - setup
+     - +0.002 / +0.103
+     - +0.002 / +0.072
+     - +0.001 / +0.050
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - +0.003 / +0.079
+     - +0.004 / +0.059
+     - +0.003 / +0.042
+   * - ``s_axi_*`` (60)
+     - setup
+     - -0.182 / -0.182
+     - -0.116 / -0.116
+     - -0.077 / -0.077
+   * - ``s_axi_*``
+     - hold
+     - +0.171 / +0.171
+     - +0.092 / +0.092
+     - +0.034 / +0.034
    * - ``core_rst_n``, ``axi_aresetn`` (recorded)
      - setup
-     - +2.767, +2.891
-     - +1.782, +1.863
-     - +1.248, +1.303
+     - +2.690
+     - +1.726
+     - +1.199
 
-The largest compared difference is +0.309 ns (slow, ``in_data[71]`` hold),
-so all 842 port checks of each corner pass. At slow the worst slacks were
-0.221 ns setup and 0.351 ns hold in sign-off, against 0.294 and 0.411 ns in
-the parent, where they are port paths only. The reference register at slow
-is ``u_collector.out_data[167]``, with its clock arriving between 2.872 and
-3.176 ns.
+The figures are those of the parent check's run on slice run 4 and top
+run 4 (``runs/grade_120_view_trace.rst``), whose layouts the run of record
+of release 1.2 reproduces. The check was seen to fail on the views of
+release 1.1 of commit 672f32e at a tolerance of 5 ps (3,248 comparisons),
+and on a flat table with one port left out.
 
 Pin orders
 ----------

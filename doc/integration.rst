@@ -205,10 +205,97 @@ outside shift (half a period) and of the resets (one period).
 The two AXI4-Lite budgets of 7.8 ns take 15.6 ns of the axi_clk_out period
 together, which leaves 1.76 ns at 17.36 ns and 1.07 ns at 16.666 ns.
 
-On top run 6 the top's Liberty view reproduces the top's sign-off port
-slacks in a parent within 0.35 ns at every corner, the view being the
-optimistic one by up to 0.31 ns at the inputs (Gauze-MCE hand-off views,
-section Views in a parent).
+The top's Liberty views carry the 5% derates in their setup and hold arcs
+and are written at the input transitions that the sign-off constraints'
+driving cell gives, so a parent's port slacks equal the top's sign-off
+within 5 ps on the stream ports at every corner. Two port classes keep an
+error against flat timing of the whole block, in the parent's favour
+(Gauze-MCE hand-off views, section Views in a parent):
+
+.. list-table:: largest amount by which a parent is kinder than flat timing, ns, func
+   :header-rows: 1
+
+   * - ports, check
+     - release 1.0 and 1.1, slow / fast
+     - release 1.2, slow / fast
+   * - ``scan_in``, ``scan_out``, setup
+     - 0.176 / 0.060
+     - 0.103 / 0.050
+   * - ``scan_in``, ``scan_out``, hold
+     - 0.202 / 0.104
+     - 0.079 / 0.042
+   * - AXI4-Lite handshake outputs, hold
+     - 0.166 (1.0), 0.144 (1.1) / 0.050, 0.044
+     - 0.171 / 0.034
+   * - every other port
+     - 0.005
+     - 0.005
+
+The scan figures come from the slice's views, on which the scan paths end
+or start: release 1.0's and 1.1's slice views hold no derates in their check
+arcs, and no slice view holds the transition at its pins. The handshake
+outputs' figure is the spread of their early and late output paths, of
+which the view gives the late one. The figures of releases 1.0 and 1.1 are
+from their top views written again from the run of record of commit
+672f32e, those of release 1.2 from slice run 4 and top run 4, whose layouts
+the release's run of record reproduces.
+
+Files read by the chip
+----------------------
+
+The chip reads the block from the views folder of its release
+(``build/views``, ``build/views_eco1`` or ``build/views_120mhz``). No file of
+a folder reads a file outside it, so a folder can be moved whole and needs
+no file of the project or of the sign-off installation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - abstract
+     - ``mce_top.lef``
+   * - timing model by corner
+     - ``mce_top_slow.lib``, ``mce_top_typ.lib``, ``mce_top_fast.lib``
+   * - layout, the four slices merged
+     - ``mce_top.gds``
+   * - netlist
+     - ``mce_top_flat.v``, and ``mce_top_flat_pg.v`` with supplies for LVS
+       and power analysis, or ``mce_top.v`` with ``mce_slice.v``
+   * - constraints by mode and corner
+     - ``mce_top_MODE_CORNER.sdc``, modes func, shift and mbist, corners
+       slow, typ and fast
+   * - parasitics by corner
+     - ``mce_top_CORNER.spef``, and ``mce_slice_CORNER.spef`` for each slice
+       instance
+
+The constraints are the effective SDC of the top's sign-off, written by
+``write_sdc`` in the session of that mode and corner. Every value is
+resolved, and each core_clk and scan_clk port delay is set against the
+register clock pin nearest the mean clock arrival (``-reference_pin``). That
+pin is chosen on the timed layout and differs by corner, so each corner has
+a file of its own. It lies inside the block, so these files are read with the
+netlist and not with the Liberty view. The slice has files of the same kinds
+(``mce_slice_MODE_CORNER.sdc`` and so on) for timing a slice alone.
+
+``write_sdc`` gives every value in the units of the session, and the sign-off
+session sets ns, fF and kohm before writing. It adds no units command. The
+kit's Liberty is in ns, pF and kohm, so a timer that took the library's units
+would read the 20 fF output loads as 20 pF. Each file therefore begins with a
+comment that names the units and the command that sign-off used::
+
+    set_cmd_units -time ns -capacitance fF -resistance kohm
+
+``set_cmd_units`` is an OpenSTA command and stays in effect after the file,
+so a parent that goes on to read its own constraints sets its units again.
+Another timer must be given capacitance in fF in its own way.
+
+The subfolder ``source`` holds the project's SDC of both levels and
+``grade.tcl`` with the release's period, for reference only. The file that
+defines the reference pin search (``at_mean_arrival``) belongs to the
+sign-off installation and is not handed over, so its ``source`` line is a
+comment in these copies and they cannot be read as they stand. A parent
+reads the effective SDC.
 
 Power
 -----
