@@ -291,7 +291,7 @@ that the run did not measure the figure.
      - 477,448
      - grade_120_record.rst
    * - mce_top_120mhz 3
-     - run of record of release 1.2; top run 2 byte for byte; SIGNOFF PASS with the release bars; strict antenna deck marks one slice gate (200.2)
+     - run of record of release 1.2 (failed); top run 2 byte for byte; SIGNOFF PASS with the release bars; strict antenna deck marks one slice gate (200.2), so make ended with a failure
      - +0.174 (func, sign-off)
      - 0
      - +0.058 (shift, fast)
@@ -308,6 +308,24 @@ that the run did not measure the figure.
      - 0
      - -
      - grade_120_record.rst
+   * - mce_slice_120mhz 4
+     - sign-off's capacitance spread in every stage, a 10% antenna margin (12 diodes added after routing), views with derated check arcs; SIGNOFF PASS; strict deck passes on the slice GDS
+     - +0.442 (sign-off; flow +0.44)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 480,801
+     - grade_120_antenna_margin.rst
+   * - mce_top_120mhz 4
+     - on slice run 4's views, with the capacitance spread; timing ECO check reads +0.3953 ns with the SPEF read first, nothing to repair; SIGNOFF PASS
+     - +0.395 (func, sign-off)
+     - 0
+     - +0.057 (shift, fast)
+     - 212
+     - 0
+     - 154,970
+     - grade_120_capacitance.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -343,3 +361,13 @@ building anything:
      - the grade's closure runs, their causes and fixes
    * - grade_120_record.rst
      - the run of record of release 1.2: verdicts, slack before and after, path classes, own checks, gate level
+   * - grade_120_antenna_margin.rst
+     - the grade slice's 10% antenna margin, the gates it mended and the strict deck
+   * - grade_120_capacitance.rst
+     - sign-off's capacitance scale in the grade's flow, and the flow's worst setup against sign-off's
+   * - grade_120_view_trace.rst
+     - the views' error against flat timing traced, the derates and transitions added, the parent check's tolerance
+   * - grade_120_view_paths.rst
+     - paths through a slice in the top's sign-off against flat timing, before and after the views were corrected
+   * - grade_120_reset_trace.rst
+     - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage
