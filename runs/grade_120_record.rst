@@ -158,10 +158,12 @@ Flat, both levels' sign-off netlists and parasitics linked, timed by
      - +0.033
      - +0.058
 
-The flat worst at func, slow is a slice's reset recovery from the top's
-``slice_reset_n_q`` register (``u_slice3/u_kernel_buffer.open_count_q[1]``),
-+0.010 ns. The slice alone reads +0.357 ns on its input ports at that corner
-with its 4.0 ns budget.
+The flat worst at func, slow is ``scan_in[0]`` into the head of a slice's
+scan chain (``u_slice0/in_data_q[2]``, SCD), +0.010 ns. An earlier reading
+of this record named a slice's reset recovery from the top's
+``slice_reset_n_q`` register, which the same report lists at +1.0315 ns
+(``grade_120_reset_trace.rst``). The slice alone reads +0.357 ns on its
+input ports at that corner with its 4.0 ns budget.
 
 By path class
 -------------

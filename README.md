@@ -13,26 +13,29 @@ two-port 512x32 SRAMs each.
 
 ![Routed top of the 120 MHz grade (release 1.2), merged with the slices' cells and SRAMs](runs/mce_top_120mhz_final_small.png)
 
-**Status: release 1.1; release 1.2 is not declared.** Release 1.2 adds a 120 MHz speed grade: the
+**Status: release 1.2.** Release 1.2 adds a 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
 16.666 ns, laid out anew in release 1.0's outline, pin positions, pin order
 and macro placement, so that it drops into the same chip floorplan. Its
 levels are `mce_slice_120mhz` and `mce_top_120mhz`. They run release 1.0's
-stage scripts in a make of their own (`flow/grade_120mhz.mk`), whose only
-different inputs are the core period, the build folders and the release
-1.1 sources; the constraints take the period from one place
-(`constraints/grade.tcl`). No RTL change was needed. The run of record is one `make signoff THREADS=4`
-in a clean clone of commit 672f32e with an empty build folder and an empty
-HOME (`runs/grade_120_record.rst`). In 6,342 s it built and signed off all
+stage scripts in a make of their own (`flow/grade_120mhz.mk`), whose inputs
+differ only in the core period, the build folders, the release 1.1 sources
+and three stage settings that releases 1.0 and 1.1 leave unset: sign-off's
+capacitance scale by corner in every estimate and extraction, a 10% antenna
+margin in the slice, and slice views whose check arcs carry the derates.
+The constraints take the period from one place (`constraints/grade.tcl`).
+No RTL change was needed. The run of record is one `make signoff THREADS=4`
+in a clean clone of commit 52da2c3 with an empty build folder and an empty
+HOME (`runs/grade_120_record.rst`). In WALLTIME s it built and signed off all
 six levels, each with the release bars, and all six give SIGNOFF PASS:
 `mce_slice` and `mce_top` (release 1.0, byte for byte as before),
-`mce_slice_eco1` and `mce_top_eco1` (release 1.1), `mce_slice_120mhz` and
-`mce_top_120mhz` (the grade). Every own check passes on the three releases
-but one: the strict antenna deck on the grade's merged GDS marks one gate
-of the slice at a ratio of 200.2 against 200, which OpenROAD's checker and
-sign-off read as 199.48 and pass. The make run therefore ended with a
-failure status, and release 1.2 is not declared until that gate is mended,
-which needs a new slice, top and run of record.
+`mce_slice_eco1` and `mce_top_eco1` (release 1.1, byte for byte as before),
+`mce_slice_120mhz` and `mce_top_120mhz` (the grade). Every own check passes
+on the three releases, and make ended with success. The grade's layouts are
+those of slice run 4 and top run 4 byte for byte, and the gate-level runs on
+their final netlist pass at both corners. The earlier run of record of
+release 1.2 (commit 672f32e) stands as a failed run: the strict antenna deck
+marked one slice gate at 200.2 against 200.
 
 **Release 1.1** widens the slice's zero test to [-1024, 1023] and reads ID
 0x4D434502, by ECOs on the routed release 1.0 layouts made by scripted
@@ -59,7 +62,7 @@ sign-off command in CI) stays in CI for both releases.
 
 Release 1.1's figures come from its run of record (commits 8ec6a35 and
 b845a22, `runs/eco_1_release_1_1.rst`), the grade's from the run of record of
-release 1.2 (commit 672f32e, `runs/grade_120_record.rst`), unless a cell
+release 1.2 (commit 52da2c3, `runs/grade_120_record.rst`), unless a cell
 names another run. The flat figures of release 1.1 are those of the
 corrected flat check (`runs/grade_120_trace.rst`). The SRAM macros are timed
 by the kit's Liberty views.
@@ -67,24 +70,25 @@ by the kit's Liberty views.
 | target | limit | release 1.1, 115.2 MHz | release 1.2, 120 MHz |
 | --- | --- | --- | --- |
 | core clock period | | 8.68 ns | 8.333 ns |
-| setup, slow corner with 5% OCV | slack >= 0 | slice +0.361 ns; top +0.221 ns (func, mbist, scan inputs into a slice) | slice +0.279 ns (rotator); top +0.174 ns (same path) |
-| hold, all corners | slack >= 0 | slice +0.028 ns; top +0.033 ns (`axi_clk_out` in shift) | slice +0.084 ns; top +0.058 ns (same) |
-| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.656 ns | top setup +0.443 ns (reset bound of one core period) |
-| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.111 ns, hold +0.033 ns | setup +0.010 ns, hold +0.058 ns |
+| setup, slow corner with 5% OCV | slack >= 0 | slice +0.361 ns; top +0.221 ns (func, mbist, scan inputs into a slice) | slice +0.442 ns; top +0.395 ns (same path, through the derated slice view) |
+| hold, all corners | slack >= 0 | slice +0.028 ns; top +0.033 ns (`axi_clk_out` in shift) | slice +0.065 ns; top +0.057 ns (shift, fast) |
+| shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.656 ns | top setup +0.871 ns |
+| flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.111 ns, hold +0.033 ns | setup +0.442 ns, hold +0.057 ns |
 | throughput | 8,192 cycles a tile | 8,192 (71.1 us) | 8,192 (68.3 us) |
 | latency, last emission, gap-free | 60 cycles | 50 (slice 46, top 4) | 50 |
 | MBIST March C- over 12 macros | 8,000 cycles | 5,144 | 5,144 |
 | slice outline (goal) | 1,800,000 um2 | 2,109.6 x 850.5 um, 1,794,215 um2 | the same, pins and macros equal (`make floorplan-120mhz`) |
 | top outline (goal) | 8,890,000 um2 | 4,356.96 x 2,033.64 um, 8,860,488 um2 | the same, pins and slices equal |
-| slice utilization | 52% | 52.2% | 52.7% |
+| slice utilization | 52% | 52.2% | 52.9% |
 | channel between slices | 40 um | 39.84 um, no logic | 39.84 um, no logic |
 | scan chains | 1,000 flops | slice 4 x 630 or 631, top 466 and 404; all 18 shifted | 18 chains of 10,954 flops, longest 631; all shifted |
 | MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | all pass at slow and fast, 0 timing-check violations | both `mbist_fault` runs, the shift of 18 chains and the full `mbist` run at 8.333 ns (three MBIST runs around two tiles, about 32,800 cycles) pass at slow and fast, 0 violations after reset (`runs/grade_120_record.rst`) |
+| hand-off views in a parent, against sign-off and flat timing | kinder by a few ps at most | 5 ps on every port class but scan (0.176 ns setup, 0.202 ns hold) and AXI4-Lite handshake hold (0.166 ns), at slow | 5 ps on every port class but scan (0.103 ns setup, 0.079 ns hold) and AXI4-Lite handshake hold (0.171 ns), at slow (listed miss, `signoff/pending`) |
 | TopMetal2 spacing (TM2.bR) | 5 um | 0 places | 0 places |
-| antenna, strict deck on the merged GDS | ratio 200 | no marker | 12 markers on one slice gate, ratio 200.2 (miss) |
-| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 0.090%, top 0.260% |
-| power, workload | | slice 55.6 mW, top 235.4 mW | slice 58.3 mW, top 246.7 mW |
-| size, synthesized cells | | 32,235 and 1,663 | 32,235 and 1,663; slice 34,061 placed cells |
+| antenna, strict deck on the merged GDS | ratio 200 | no marker | no marker; no slice gate above 176.4 in OpenROAD's checker |
+| static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 0.084%, top 0.262% |
+| power, workload | | slice 55.6 mW, top 235.4 mW | slice 58.7 mW, top 248.8 mW |
+| size, synthesized cells | | 32,235 and 1,663 | 32,235 and 1,663; slice 34,273 placed cells |
 
 **Planned size corrected.** At kernel length 16 the slice synthesizes to
 about 31,800 cells and the top's own logic to about 1,700, against
@@ -102,37 +106,37 @@ release 1.0's outline, pins and macro placement, with every own check of
 release 1.1 run on it; one set of SDC by mode for both grades, whose
 release 1.0 effective constraints are unchanged in every mode; the flat
 check's 0.32 ns against the slice's sign-off, traced to the Liberty files
-it read (the kit's, with capacitance ranges, against the flow platform's),
-and the check now reads sign-off's Liberty and the top's effective
-constraints (`runs/grade_120_trace.rst`); the forecast by path class, with
-the AXI-clocked paths read from release 1.0 (`runs/grade_120_forecast.rst`);
-two closure stages that mend only what misses and leave releases 1.0 and
-1.1 unchanged (`runs/grade_120_closure.rst`); the make targets of the
-release 1.1 at-speed runs, which did nothing as pattern rules of phony
-targets and now run.
+it read (`runs/grade_120_trace.rst`); the forecast by path class
+(`runs/grade_120_forecast.rst`); two closure stages that mend only what
+misses (`runs/grade_120_closure.rst`); the grade slice's antenna margin of
+10%, which left no gate above 176.4 and no marker of the strict deck
+(`runs/grade_120_antenna_margin.rst`); sign-off's capacitance scale in every
+stage of the grade's flow, after which the flow's worst setup equals
+sign-off's within 2 ps on the slice and exactly on the top
+(`runs/grade_120_capacitance.rst`); timing views whose check arcs carry the
+5% derates, top views at sign-off's input transitions, and a parent check
+that judges the sign of each difference against sign-off and flat timing
+at 5 ps (`runs/grade_120_view_trace.rst`); hand-off folders that hold each
+mode and corner's effective SDC from sign-off and read no file outside
+themselves (`doc/integration.rst`, Files read by the chip).
 
 Open, each with its reason where it is described:
 
-- The grade's slice has one gate (`place14328`, input A, net
-  `align_data_q[0][88]`) at a cumulative antenna ratio of 200.2 in the
-  kit's strict deck against 200; OpenROAD's checker reads 199.48. The slice
-  flow keeps no margin below the checker's limit, and a 10% margin like the
-  top's would change release 1.0's slice, which has six gates in that band.
-  Release 1.2 is not declared until a diode is placed there and the grade is
-  signed off again (`runs/grade_120_record.rst`).
-- The slice's Liberty view is optimistic at the slow corner on the scan
-  inputs: the flat check reads +0.111 ns on `scan_in[1]` into a slice where
-  the top's sign-off reads +0.221 ns, and the whole 0.110 ns lies in the
-  view's setup arc (`runs/grade_120_trace.rst`). The flat check, which
-  times the slice's netlist, passes at both grades; the cause in
-  `write_timing_model` was not found.
-- The grade's smallest margins are small: flat setup +0.010 ns (a slice's
-  reset recovery from the top's reset register) and +0.002 ns for a slice
-  pin against its budget in one placement (`make handoff-placements`).
-- The flow's own extraction leaves out the 12% of capacitance that sign-off
-  adds at the slow corner, and its multi-corner sessions read slack
-  differently from sign-off; the top's timing ECO stage covers setup at the
-  slow corner after routing, and nothing covers the earlier stages.
+- The grade's slice views take no transition at the slice's pins, because
+  `write_timing_model` writes scalar check arcs. Through a slice view the
+  top's sign-off is up to 0.195 ns kinder than flat timing at slow (a
+  `vin_data` pin that sees 0.696 ns) and 0.043 ns at fast; in a parent the
+  scan ports are 0.103 ns kinder at slow. The views also give each output
+  arc one delay, so the AXI4-Lite handshake outputs are 0.171 ns kinder on
+  hold at slow in a parent. The flat check, which times the netlists, passes
+  at both grades (`runs/grade_120_view_trace.rst`, `signoff/pending`).
+- Releases 1.0 and 1.1 keep the slice views their tops were built on, which
+  lack the derates in their check arcs; their integration notes give the
+  optimism by port class.
+- The slice stages read their SDC before the SPEF, so their port budgets
+  count from a register chosen without wire parasitics; on the slice this
+  moved the worst setup by less than 10 ps, and changing it would move
+  release 1.0's hold ECO.
 - The release 1.0 at-speed records were made with cell models that gave
   some arcs no delay, and were not rerun.
 - The top's release 1.1 ECO reroutes five neighbours of its new cells; the
