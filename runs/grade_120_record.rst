@@ -2,6 +2,254 @@
 ============================
 
 Release 1.2 is the 120 MHz grade of release 1.1, signed off in the run of
+record of commit 52da2c3: one ``make signoff THREADS=4`` in a clean clone
+with an empty build folder and an empty HOME. It built and signed off all
+six levels (release 1.0, the release 1.1 ECO levels and the grade) with the
+release bars, ran the own checks on releases 1.0, 1.1 and the grade and
+wrote the hand-off views of all three. It ran 6,219 s (104 minutes), the
+checkout did not change while it ran, and make ended with success::
+
+    SIGNOFF PASS mce_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mce_slice_120mhz: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS mce_slice_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS mce_top_120mhz: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mce_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS mce_top_eco1: 32 passed; not applicable: rebuilt, faults
+    strict_antenna: PASS, no marker in build/mce_top_120mhz/final.gds
+    handoff_parent_timing: PASS, no port kinder in the parent than 0.005 ns or its class allowance against sign-off and flat timing
+    make exit 0
+
+The final DEF of releases 1.0 and 1.1, all four levels, equal those of the
+run of record of 672f32e byte for byte. The grade's final DEF and slice
+views equal those of slice run 4 and top run 4 (``grade_120_capacitance.rst``,
+``grade_120_antenna_margin.rst``), and its sign-off netlists and SPEF equal
+theirs but for the SPEF's date line, so the gate-level runs below, made on
+run 4's sign-off outputs, hold for this run. Every figure in this section is
+from this run unless it names another.
+
+What changed from 672f32e
+-------------------------
+
+The grade's stages take sign-off's capacitance scale (1.12 at slow, 0.88 at
+fast) in every estimate and extraction, the slice keeps a 10% antenna
+margin, and the slice views carry the 5% derates in their check arcs and
+sign-off's scale. The top's views of every release carry the derates and
+sign-off's input transitions, the parent check judges the sign of each
+difference against sign-off and flat timing at 5 ps, and every hand-off
+folder holds sign-off's effective SDC and reads no file outside itself. The
+timing ECO check reads the SPEF ahead of the SDC. The RTL and the
+constraints did not change.
+
+Slack before and after
+----------------------
+
+Sign-off of the grade at 672f32e against this run, by mode and corner, in
+ns. ``output_`` rows are the checks at output ports.
+
+Slice:
+
+============  =====  ======  =======  =======
+check         mode   corner  672f32e  52da2c3
+============  =====  ======  =======  =======
+hold          func   fast    +0.084   +0.065
+hold          func   slow    +0.297   +0.321
+hold          func   typ     +0.164   +0.163
+output_hold   func   fast    +0.097   +0.088
+output_hold   func   slow    +0.471   +0.373
+output_hold   func   typ     +0.233   +0.196
+output_setup  func   fast    +3.682   +3.676
+output_setup  func   slow    +3.022   +3.039
+output_setup  func   typ     +3.438   +3.450
+setup         func   fast    +3.360   +3.441
+setup         func   slow    +0.279   +0.442
+setup         func   typ     +2.972   +3.088
+hold          mbist  fast    +0.084   +0.065
+hold          mbist  slow    +0.297   +0.321
+hold          mbist  typ     +0.164   +0.163
+output_hold   mbist  fast    +0.097   +0.088
+output_hold   mbist  slow    +0.471   +0.373
+output_hold   mbist  typ     +0.233   +0.196
+output_setup  mbist  fast    +3.682   +3.676
+output_setup  mbist  slow    +3.022   +3.039
+output_setup  mbist  typ     +3.438   +3.450
+setup         mbist  fast    +3.360   +3.441
+setup         mbist  slow    +0.279   +0.442
+setup         mbist  typ     +2.972   +3.088
+hold          shift  fast    +0.084   +0.065
+hold          shift  slow    +0.297   +0.321
+hold          shift  typ     +0.164   +0.163
+output_hold   shift  fast    +0.097   +0.088
+output_hold   shift  slow    +0.471   +0.373
+output_hold   shift  typ     +0.233   +0.196
+output_setup  shift  fast    +24.349  +24.343
+output_setup  shift  slow    +23.689  +23.706
+output_setup  shift  typ     +24.105  +24.117
+setup         shift  fast    +22.162  +21.839
+setup         shift  slow    +18.212  +17.482
+setup         shift  typ     +20.695  +20.205
+============  =====  ======  =======  =======
+
+Top:
+
+============  =====  ======  =======  =======
+check         mode   corner  672f32e  52da2c3
+============  =====  ======  =======  =======
+hold          func   fast    +0.091   +0.083
+hold          func   slow    +0.318   +0.309
+hold          func   typ     +0.179   +0.173
+output_hold   func   fast    +0.168   +0.185
+output_hold   func   slow    +0.517   +0.573
+output_hold   func   typ     +0.293   +0.323
+output_setup  func   fast    +2.475   +2.678
+output_setup  func   slow    +0.273   +0.647
+output_setup  func   typ     +1.687   +1.946
+setup         func   fast    +2.413   +2.518
+setup         func   slow    +0.174   +0.395
+setup         func   typ     +1.612   +1.782
+hold          mbist  fast    +0.091   +0.083
+hold          mbist  slow    +0.318   +0.309
+hold          mbist  typ     +0.179   +0.173
+output_hold   mbist  fast    +0.168   +0.185
+output_hold   mbist  slow    +0.517   +0.573
+output_hold   mbist  typ     +0.293   +0.323
+output_setup  mbist  fast    +2.475   +2.678
+output_setup  mbist  slow    +0.273   +0.647
+output_setup  mbist  typ     +1.687   +1.946
+setup         mbist  fast    +2.413   +2.518
+setup         mbist  slow    +0.174   +0.395
+setup         mbist  typ     +1.612   +1.782
+hold          shift  fast    +0.091   +0.083
+hold          shift  slow    +0.318   +0.309
+hold          shift  typ     +0.179   +0.173
+output_hold   shift  fast    +0.058   +0.057
+output_hold   shift  slow    +0.150   +0.138
+output_hold   shift  typ     +0.109   +0.104
+output_setup  shift  fast    +4.615   +4.615
+output_setup  shift  slow    +4.502   +4.512
+output_setup  shift  typ     +4.539   +4.542
+setup         shift  fast    +5.407   +5.511
+setup         shift  slow    +0.443   +0.871
+setup         shift  typ     +3.662   +3.868
+============  =====  ======  =======  =======
+
+Flat, both levels, extracted (``make checks-120mhz``):
+
+======  ======  =====  =======  =======
+mode    corner  check  672f32e  52da2c3
+======  ======  =====  =======  =======
+func    slow    setup  +0.010   +0.442
+func    slow    hold   +0.297   +0.309
+func    fast    setup  +2.372   +2.551
+func    fast    hold   +0.084   +0.083
+shift   slow    setup  +0.443   +0.871
+shift   slow    hold   +0.150   +0.138
+shift   fast    setup  +4.615   +4.616
+shift   fast    hold   +0.058   +0.057
+mbist   slow    setup  +0.010   +0.442
+mbist   slow    hold   +0.297   +0.309
+mbist   fast    setup  +2.372   +2.551
+mbist   fast    hold   +0.084   +0.083
+======  ======  =====  =======  =======
+
+The slice's worst setup is now inside the slice
+(``u_ref/read_data[25]`` to ``u_corr.real_high_q[24]``, +0.442 ns), and so
+is the flat worst. The top's worst setup is still ``scan_in[0]`` into
+``u_slice0`` (+0.395 ns), now read through the derated slice view, which
+flat timing reads at +0.443 ns. The top's worst hold is ``axi_clk_out`` in
+shift at fast (+0.057 ns); the slice's is ``bist_addr[7]`` at fast
+(+0.065 ns). The top's timing ECO stage read +0.3953 ns in func and mbist
+and +0.8711 ns in shift and repaired nothing.
+
+Size, utilization and power
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 672f32e
+     - 52da2c3
+   * - slice placed cells
+     - 34,061
+     - 34,273
+   * - slice cell area
+     - 477,448 um2
+     - 480,801 um2
+   * - slice utilization
+     - 52.7%
+     - 52.9%
+   * - top placed cells (own logic)
+     - 9,880
+     - 9,892
+   * - top global route overflow before detailed routing
+     - 231
+     - 212
+   * - power, workload: slice, top with four slices
+     - 58.3 mW, 246.7 mW
+     - 58.7 mW, 248.8 mW
+   * - static IR drop: slice, top
+     - 0.090%, 0.260%
+     - 0.084%, 0.262%
+   * - antenna diodes in the slice
+     - 84
+     - 88
+
+Own checks
+----------
+
+Every own check passed on releases 1.0, 1.1 and the grade: flat timing, the
+scan shift of 18 chains, the four-state reset, the IR split, the strict
+antenna deck on each merged GDS (no marker), the layout checks, floorplan
+equality, the slice budgets at four placements (smallest margin 0.017 ns,
+func at fast), the parent check of each release's top views and the folder
+check of each hand-off folder. The strict antenna row of ``signoff/pending``
+goes with this run.
+
+Gate level
+----------
+
+On run 4's sign-off netlists and SPEF (equal to this run's), with
+back-annotated delays, at both corners (``make atspeed-120mhz`` with its
+inputs copied to ``build/atspeed_120mhz_r4``). Every run passed with no
+timing-check violation after the resets were released:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow
+     - fast
+   * - ``mbist_fault``, ``+sram_fault=7``
+     - PASS, 554 s
+     - PASS, 564 s
+   * - ``mbist_fault``, mask f7f
+     - PASS, 561 s
+     - PASS, 570 s
+   * - shift of 18 chains at scan_clk 50 ns
+     - PASS, 1,120 s
+     - PASS, 1,116 s
+   * - full ``mbist`` at 8.333 ns (MBIST 5,144 cycles)
+     - BENCH PASS, 7,836 s
+     - BENCH PASS, 7,529 s
+
+What is open
+------------
+
+The views are not held to a few ps everywhere. The slice views take no
+transition at the slice's pins, so through a slice view the top's sign-off
+is up to 0.195 ns kinder than flat timing at slow, and a parent of the top
+is 0.103 ns kinder on the scan ports; each output arc of a view has one
+delay, so the AXI4-Lite handshake outputs are 0.171 ns kinder on hold at
+slow. Both stand in ``signoff/pending`` (``grade_120_view_trace.rst``).
+
+Run of record of commit 672f32e (failed)
+----------------------------------------
+
+The first run of record of release 1.2 signed off all six levels but ended
+with a failure, because the strict antenna deck marked one slice gate. It is
+kept below as it was recorded.
+
+Release 1.2 is the 120 MHz grade of release 1.1, signed off in the run of
 record of commit 672f32e: one ``make signoff THREADS=4`` in a clean
 clone with an empty build folder and an empty HOME, which built and signed
 off all six levels (release 1.0, the release 1.1 ECO levels and the grade)
@@ -29,7 +277,7 @@ layouts equal those of the closure runs (slice run 2 and top run 2,
 closure runs' netlists hold for the run of record.
 
 Slack before and after
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's sign-off against the grade's, by mode and corner, in ns.
 ``output_`` rows are the checks at output ports.
@@ -166,7 +414,7 @@ of this record named a slice's reset recovery from the top's
 input ports at that corner with its 4.0 ns budget.
 
 By path class
--------------
+~~~~~~~~~~~~~
 
 ``scripts/path_classes.py`` on release 1.0's run of record and on the grade,
 with the loss that the forecast (``grade_120_forecast.rst``) applied to each
@@ -458,7 +706,7 @@ the AXI4-Lite inputs (+0.988 ns against +1.704 ns) and core_clk to axi_clk
 file, with margin left.
 
 Size, utilization and power
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +744,7 @@ The top's power rose by 4.8% against the 4.2% of the clock, and its drop by
 3%.
 
 Own checks on the grade
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make checks-120mhz`` and ``make strict-antenna-120mhz`` on the grade's
 layouts, and the hand-off checks of ``make views-120mhz``:
@@ -530,7 +778,7 @@ layouts, and the hand-off checks of ``make views-120mhz``:
      - PASS, largest difference +0.313 ns (slow) within 0.35 ns
 
 Gate level
-----------
+~~~~~~~~~~
 
 ``make atspeed-120mhz`` on the grade's final netlists with SDF from the
 sign-off parasitics, one corner a session, with the release 1.1 bench and
@@ -564,7 +812,7 @@ released, while the registers still held X, and none after; the checkers
 count only what follows the release.
 
 The strict antenna deck
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit's antenna deck, made stricter as the project's check makes it
 (``scripts/strict_antenna.py``), marks one gate of the grade's slice in the
@@ -593,7 +841,7 @@ release 1.0's merged top passes that deck; it needs a new slice, top and run
 of record.
 
 What was not run or did not pass
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The strict antenna check fails on the grade (above), so ``make signoff``
   ended with a failure status, and release 1.2 is not declared.

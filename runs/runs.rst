@@ -326,6 +326,15 @@ that the run did not measure the figure.
      - 0
      - 154,970
      - grade_120_capacitance.rst
+   * - mce_slice_120mhz 5, mce_top_120mhz 5
+     - run of record of release 1.2 (commit 52da2c3, 6,219 s); run 4 byte for byte; all six levels SIGNOFF PASS with the release bars, every own check passes, make ends with success
+     - slice +0.442, top +0.395
+     - 0
+     - slice +0.065, top +0.057
+     - 212
+     - 0
+     - 480,801 and 154,970
+     - grade_120_record.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:

@@ -26,7 +26,7 @@ margin in the slice, and slice views whose check arcs carry the derates.
 The constraints take the period from one place (`constraints/grade.tcl`).
 No RTL change was needed. The run of record is one `make signoff THREADS=4`
 in a clean clone of commit 52da2c3 with an empty build folder and an empty
-HOME (`runs/grade_120_record.rst`). In WALLTIME s it built and signed off all
+HOME (`runs/grade_120_record.rst`). In 6,219 s it built and signed off all
 six levels, each with the release bars, and all six give SIGNOFF PASS:
 `mce_slice` and `mce_top` (release 1.0, byte for byte as before),
 `mce_slice_eco1` and `mce_top_eco1` (release 1.1, byte for byte as before),
@@ -168,9 +168,8 @@ patched copy that `make eco1-source` writes), the lock, design and bench
 checks of both grade levels, the slice flow through placement with its
 floorplan and scan checks and `signoff run --early`, the slice views, and
 the top flow through placement with its own checks and early run. A clean
-clone of commit 672f32e with an empty HOME passed `.ci/run` in 2,594 s on 8
-threads, at lowered priority beside the run of record; release 1.1's clean
-clone had taken 1,160 s on an idle machine.
+clone of commit c7cb010 with an empty HOME passed `.ci/run` in 1,110 s on 8
+threads, at lowered priority beside the run of record of release 1.2.
 
 `make signoff` builds both levels of release 1.0 from their sources to GDS,
 applies the two ECOs of release 1.1 to their final databases, builds both
