@@ -79,7 +79,9 @@ new layout of the top. Both levels gave SIGNOFF PASS, and ``views`` and
 document come from that run unless a run is named with them. No run of
 record of release 1.1 is given here. Its views are written and checked by
 the same rules, and where its figures would differ (slacks, clock tree
-paths, instance counts of the top), the figure given is that of release 1.0.
+paths, instance counts of the top), the figure given is that of release 1.0. The views of record of release 1.2 were written
+by ``make signoff`` on commit 52da2c3, whose layouts equal the grade's slice
+run 4 and top run 4 byte for byte.
 The views of release 1.2 are written and checked by the same rules as well.
 Every figure of this document that comes from a run is a release 1.0
 figure, and those of release 1.2 are given in
