@@ -145,6 +145,26 @@ $(SLICE_BUILD)/views/mce_slice_%.lib: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb $(
 
 $(SLICE_BUILD)/views/mce_slice.lef: $(SLICE_BUILD)/views/mce_slice_slow.lib ;
 
+# Views in context, for the top's sign-off and hand-off: check arcs at the transition budget that the built top gives
+# each pin, one corner a session. The top's layout keeps reading the views above, which exist before it.
+SLICE_TRANSITION_BUDGET ?=
+SLICE_CONTEXT_VIEWS := $(SLICE_BUILD)/context/mce_slice.lef \
+  $(foreach corner,slow fast typ,$(SLICE_BUILD)/context/mce_slice_$(corner).lib)
+.PHONY: slice-context-views
+slice-context-views: $(SLICE_CONTEXT_VIEWS)
+
+$(SLICE_BUILD)/context/mce_slice_%.lib: $(SLICE_BUILD)/final.odb $(SLICE_FLOW)/views_context.tcl flow/view_ocv.tcl \
+  $(SLICE_SDC) $(SLICE_TRANSITION_BUDGET)
+	$(if $(SLICE_TRANSITION_BUDGET),,$(error views in context need SLICE_TRANSITION_BUDGET))
+	mkdir -p $(SLICE_BUILD)/context $(SLICE_BUILD)/logs
+	SLICE_BUILD=$(SLICE_BUILD) SLICE_CORNERS=$* SLICE_CONTEXT_DIR=$(SLICE_BUILD)/context \
+	  SLICE_TRANSITION_BUDGET=$(SLICE_TRANSITION_BUDGET) openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  $(SLICE_FLOW)/views_context.tcl 2>&1 | tee $(SLICE_BUILD)/logs/context_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(SLICE_BUILD)/context/mce_slice.lef: $(SLICE_BUILD)/views/mce_slice.lef
+	mkdir -p $(SLICE_BUILD)/context
+	cp $< $@
+
 slice-reports: $(SLICE_BUILD)/place.odb $(SLICE_FLOW)/reports.tcl
 	QT_QPA_PLATFORM=offscreen $(SLICE_OPENROAD) $(SLICE_FLOW)/reports.tcl 2>&1 | tee $(SLICE_BUILD)/logs/reports.log; \
 	  test $${PIPESTATUS[0]} -eq 0
