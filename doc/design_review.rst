@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 reviewers with no part in it, who worked concrete cases through it by reading
 and arithmetic. A second reading of the plan added cases 12 to 17, a review
 of the release 1.1 change added cases 18 to 21, and a review of the plan of
-the 120 MHz grade (release 1.2) added cases 22 to 25. Each row
+the 120 MHz grade (release 1.2) added cases 22 to 25, and a review of the
+plan of release 1.3, which hands the grade over again with timing views in
+context, added cases 26 to 30. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row whose cover is marked open has no test in place yet.
 
@@ -193,8 +195,9 @@ covers it. A row whose cover is marked open has no test in place yet.
      - high
      - The start is the release 1.0 final database that the same make run
        builds first, and the ECO scripts find every object by query on it.
-     - open: one ``make signoff`` from a clean checkout that passes all
-       four levels, not yet recorded
+     - the runs of record of releases 1.1 and 1.2, each one ``make
+       signoff`` from a clean checkout (``runs/eco_1_release_1_1.rst``,
+       ``runs/grade_120_record.rst``)
    * - 21
      - Document changes kept only as a patch beside the RTL would leave the
        documents describing release 1.0 for a release 1.1 layout, and those
@@ -251,3 +254,68 @@ covers it. A row whose cover is marked open has no test in place yet.
      - sign-off's IR check of ``mce_slice_120mhz`` and ``mce_top_120mhz``
        and the IR-drop split of ``make checks-120mhz``; run of record, see
        ``runs/grade_120_record.rst``
+   * - 26
+     - A min and max pair of top views that puts the setup arcs in one file
+       and the hold arcs in the other loses one kind of check. OpenSTA
+       builds a parent's graph from the library read first and takes only
+       matching arcs from the other, so a parent has no hold check at the
+       top's inputs, or no setup check if it reads them the other way, and a
+       parent that reads one file per corner loses one kind entirely.
+     - high
+     - Both files of a corner carry the same check arcs with the same
+       values and differ only in the output arcs' delay and transition
+       tables. A parent that reads one file takes the max view, and the
+       integration notes give by port what that leaves kind on hold.
+     - the parent check, which compares each pair structurally and fails a
+       port class that has a check in flat timing and none in the parent;
+       seen to fail on a pair whose min file lacks the hold arcs
+       (``runs/release_13_views.rst``)
+   * - 27
+     - Slice output arcs timed at one clk edge stay kind on hold. At the
+       largest clk edge the fast view's clock-to-output is too long for
+       hold at the top registers that slice outputs feed.
+     - high
+     - Output arcs take clk at its largest edge in the slow and typical
+       views and at its smallest in the fast view. An output of the top
+       with more than one internal path gets the early path in the top's
+       min view.
+     - the record's comparison of hold at the 207 top registers fed by a
+       slice output, sign-off against flat timing, at every corner, and the
+       parent check on the scan class (``runs/release_13_views.rst``)
+   * - 28
+     - Timing every slice instance at the worst edges of all four could
+       take a thin path below zero, while the release keeps the layout and
+       demands a pass.
+     - high
+     - The top's sign-off is run on the views in context in all three modes
+       before the rest is built on them, and every path whose flat slack
+       lies below the views' pessimism is listed. Had it missed, the arcs
+       would be timed at each instance's own pair of edges. It passed, and
+       no path was listed.
+     - the trial sign-off of the grade's top on the views in context and the
+       run of record, with the path-by-path comparison against flat timing
+       (``runs/release_13_views.rst``)
+   * - 29
+     - The clk pin's setup arcs are timed at its smallest edge, so taken
+       literally its ``max_transition`` would fail the slew check at the
+       other instances, and no ``max_transition`` can flag a parent that
+       drives a pin faster than the hold arcs assume.
+     - medium
+     - Every input pin, clk included, takes its largest budgeted edge as
+       ``max_transition``. The smallest is given in the integration notes
+       and held by the project's budget check, which reads every slice
+       pin's transition in the built top at each corner.
+     - ``make check-transitions-120mhz`` on the grade's top, and its failure
+       on a budget narrowed at one pin
+   * - 30
+     - The top's own views repeat the slice views' fault one level up.
+       Their scalar check arcs hold the transition that the constraints'
+       driving cell gives, so a chip that drives an input slower is timed
+       kind, and a slower clk edge makes the hold and output arcs kind.
+     - medium
+     - Every input of the top gets a transition budget by corner, the
+       largest edge from sign-off's driving cell and the smallest from the
+       kit's strongest buffer, carried as ``max_transition`` and used for
+       the check arcs as in the slice.
+     - the parent check and the budget tables of the integration notes
+       (section Transition budgets)

@@ -15,6 +15,9 @@ G120_ANTENNA_MARGIN := 10
 # write_timing_model leaves the 5% derates out of its setup and hold arcs, and the grade's first slice view was
 # 0.117 ns kinder than flat timing on scan_in. The grade's views of both levels carry them (flow/view_ocv.tcl).
 G120_VIEW_OCV := 1
+# The smallest and largest transition at each slice pin in the built top, by corner, at which the slice views in
+# context time their arcs (scripts/slice_transitions.py writes it with make transition-budget-120mhz).
+G120_TRANSITION_BUDGET := constraints/mce_slice/transitions_120mhz.csv
 SLICE_G120_BUILD := $(BUILD)/mce_slice_120mhz
 TOP_G120_BUILD := $(BUILD)/mce_top_120mhz
 G120_CHECKS_BUILD := $(BUILD)/checks_120mhz
@@ -22,9 +25,10 @@ G120_VIEWS := $(BUILD)/views_120mhz
 G120_VARIABLES = MCE_CORE_PERIOD=$(G120_PERIOD) SLICE_BUILD=$(SLICE_G120_BUILD) SLICE_DESIGN=designs/mce_slice_120mhz.json \
   TOP_BUILD=$(TOP_G120_BUILD) TOP_SLICE_VIEWS=$(SLICE_G120_BUILD)/views TOP_RTL=$(ECO1_SOURCE)/rtl \
   TOP_SLICE_GDS=$(SLICE_G120_BUILD)/final.gds ECO1_SUBMAKE=1 G120_SUBMAKE=1 MCE_RC_SPREAD='$(G120_RC_SPREAD)' \
-  SLICE_ANTENNA_MARGIN=$(G120_ANTENNA_MARGIN) MCE_VIEW_OCV=$(G120_VIEW_OCV)
+  SLICE_ANTENNA_MARGIN=$(G120_ANTENNA_MARGIN) MCE_VIEW_OCV=$(G120_VIEW_OCV) SLICE_TRANSITION_BUDGET=$(G120_TRANSITION_BUDGET)
 G120_MAKE = $(MAKE) --no-print-directory $(G120_VARIABLES)
 
+.PHONY: slice-120mhz-context transition-budget-120mhz check-transitions-120mhz
 .PHONY: slice-120mhz top-120mhz slice-120mhz-place top-120mhz-place slice-120mhz-signoff top-120mhz-signoff \
   slice-120mhz-release top-120mhz-release release-120mhz slice-120mhz-final-checks top-120mhz-final-checks \
   checks-120mhz strict-antenna-120mhz floorplan-120mhz views-120mhz picture-120mhz
@@ -42,17 +46,30 @@ top-120mhz: eco1-source
 top-120mhz-place: eco1-source
 	$(G120_MAKE) top-stitch
 
+# the slice views in context, which the top's sign-off and hand-off read
+slice-120mhz-context: eco1-source
+	$(G120_MAKE) slice-context-views
+
+# the slice pins' transitions in the top's sign-off, written as the budget or checked against it
+transition-budget-120mhz:
+	MCE_CORE_PERIOD=$(G120_PERIOD) python3 scripts/slice_transitions.py --top-signoff $(BUILD)/signoff/mce_top_120mhz \
+	  --out $(G120_CHECKS_BUILD)/transitions_budget --threads $(THREADS) --write $(G120_TRANSITION_BUDGET)
+
+check-transitions-120mhz:
+	MCE_CORE_PERIOD=$(G120_PERIOD) python3 scripts/slice_transitions.py --top-signoff $(BUILD)/signoff/mce_top_120mhz \
+	  --out $(G120_CHECKS_BUILD)/transitions --threads $(THREADS) --budget $(G120_TRANSITION_BUDGET)
+
 # sign-off; the top's levels check reads the grade's slice run
 slice-120mhz-signoff: slice-120mhz
 	signoff run signoff/mce_slice_120mhz.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_slice_120mhz
 
-top-120mhz-signoff: top-120mhz
+top-120mhz-signoff: top-120mhz slice-120mhz-context
 	signoff run signoff/mce_top_120mhz.toml $(SIGNOFF_BARS) -j $(THREADS) --out $(BUILD)/signoff/mce_top_120mhz
 
 slice-120mhz-release: slice-120mhz
 	signoff run signoff/mce_slice_120mhz.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_slice_120mhz_release
 
-top-120mhz-release: top-120mhz
+top-120mhz-release: top-120mhz slice-120mhz-context
 	signoff run signoff/mce_top_120mhz.toml --release -j $(THREADS) --out $(BUILD)/signoff/mce_top_120mhz_release
 
 release-120mhz:
@@ -97,29 +114,32 @@ checks-120mhz:
 	exit $$status
 
 # hand-off views of the grade, beside those of releases 1.0 and 1.1
-# The grade's top views in a parent may be kinder than sign-off or flat timing by 5 ps, the rounding and transition
-# error left on the stream ports. Two classes keep a larger error (doc/handoff.rst, section Views in a parent). The
-# scan ports reach a slice, whose views take its clk pin's transition as zero where the top gives it 0.16 ns at slow,
-# so a slice's clock latency and its scan arcs are short by up to 0.10 ns. write_timing_model gives each output arc
-# one delay for the early and the late path, and the AXI4-Lite handshake outputs, whose two differ by up to 0.17 ns
-# at slow, take the late one.
+# The grade's top views come as a max and a min view at each corner. In a parent, every port class may be kinder than
+# sign-off or flat timing by 5 ps, the rounding and transition error left on the stream ports, and no class has an
+# allowance (doc/handoff.rst, section Views in a parent). The min view gives the AXI4-Lite handshake outputs their
+# early delay, and the slice views in context give the slice pins, which the scan ports reach, their transitions.
 G120_VIEW_TOLERANCE := 0.005
-G120_VIEW_ALLOWANCES := scan:setup:flat:0.11 scan:hold:flat:0.09 s_axi_*:hold:signoff:0.18 s_axi_*:hold:flat:0.18
+G120_VIEW_ALLOWANCES :=
 G120_VIEW_VARIABLES = $(G120_VARIABLES) HANDOFF_TOLERANCE=$(G120_VIEW_TOLERANCE) \
   HANDOFF_ALLOWANCES='$(G120_VIEW_ALLOWANCES)' HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_120mhz \
-  HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_120mhz HANDOFF_VIEWS=$(G120_VIEWS)
+  HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_120mhz HANDOFF_VIEWS=$(G120_VIEWS) HANDOFF_VIEW_PAIR=1 \
+  TOP_VIEW_PAIR=1 TOP_SLICE_VIEWS=$(SLICE_G120_BUILD)/context
 ifndef G120_SUBMAKE
 ifndef ECO1_SUBMAKE
 views: views-120mhz
 endif
 endif
-views-120mhz:
+views-120mhz: slice-120mhz-context
+	$(MAKE) --no-print-directory check-transitions-120mhz
 	$(MAKE) --no-print-directory top-views flat-netlists corner-parasitics pin-orders port-budgets handoff-checks \
 	  $(G120_VIEW_VARIABLES)
 	python3 scripts/handoff_signoff_run.py $(BUILD)/signoff/mce_top_120mhz $(TOP_G120_BUILD)/final.odb $(TOP_G120_BUILD)/final.gds
 	python3 scripts/handoff_signoff_run.py $(BUILD)/signoff/mce_slice_120mhz $(SLICE_G120_BUILD)/final.odb $(SLICE_G120_BUILD)/final.gds
-	cp $(TOP_G120_BUILD)/views/mce_top.lef $(TOP_G120_BUILD)/views/mce_top_*.lib $(G120_VIEWS)/
-	cp $(SLICE_G120_BUILD)/views/mce_slice.lef $(SLICE_G120_BUILD)/views/mce_slice_*.lib $(G120_VIEWS)/
+	cp $(TOP_G120_BUILD)/views/mce_top.lef $(TOP_G120_BUILD)/views/mce_top_*_max.lib $(TOP_G120_BUILD)/views/mce_top_*_min.lib \
+	  $(TOP_G120_BUILD)/views/mce_top_*_transitions.tsv $(G120_VIEWS)/
+	cp $(SLICE_G120_BUILD)/context/mce_slice.lef $(SLICE_G120_BUILD)/context/mce_slice_*.lib $(G120_VIEWS)/
+	cp $(G120_TRANSITION_BUDGET) $(G120_VIEWS)/mce_slice_transitions.csv
+	cp $(G120_VIEWS)/work/parent/class_pessimism.csv $(G120_VIEWS)/mce_top_parent_pessimism.csv
 	cp $(TOP_G120_BUILD)/final.gds $(G120_VIEWS)/mce_top.gds
 	cp $(SLICE_G120_BUILD)/final.gds $(G120_VIEWS)/mce_slice.gds
 	cp $(BUILD)/signoff/mce_top_120mhz/layout/final.v $(G120_VIEWS)/mce_top.v

@@ -16,7 +16,12 @@ HANDOFF_TOLERANCE = 0.005
 HANDOFF_ALLOWANCES = scan:setup:flat:0.18 scan:hold:flat:0.21 s_axi_*:hold:signoff:0.17 s_axi_*:hold:flat:0.17
 HANDOFF_KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-TOP_VIEWS = $(TOP_BUILD)/views/mce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_BUILD)/views/mce_top_$(corner).lib)
+# With TOP_VIEW_PAIR at 1, each corner has a late and an early view and the input transition budgets they were
+# timed at, in place of the single view.
+TOP_VIEW_CORNER_FILES = $(if $(filter 1,$(TOP_VIEW_PAIR)),max.lib min.lib transitions.tsv,lib)
+TOP_VIEWS = $(TOP_BUILD)/views/mce_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(foreach file,$(TOP_VIEW_CORNER_FILES),\
+  $(TOP_BUILD)/views/mce_top_$(corner)$(if $(filter lib,$(file)),.,_)$(file)))
+TOP_VIEW_SLOW = $(TOP_BUILD)/views/mce_top_slow$(if $(filter 1,$(TOP_VIEW_PAIR)),_max).lib
 # effective SDC of both levels by mode and corner from sign-off, and the project's SDC in source/ for reference
 # arguments: views folder, core period, sign-off runs of the top and the slice
 # write_sdc gives values in the session's units (loads in fF) and writes no units command, so every copy starts with
@@ -84,20 +89,30 @@ handoff-checks: handoff-placements handoff-parent
 handoff-inputs: ;
 
 # top abstract, one corner a session, timed with the parasitics that sign-off timed; the LEF comes with the slow view
+define TOP_VIEW_SESSIONS
+$(call HANDOFF_NEEDS,$(TOP_BUILD)/final.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$*).spef \
+  $(TOP_SLICE_VIEWS)/mce_slice_$*.lib)
+$(HANDOFF_SIGNOFF_TOP)
+mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
+TOP_VIEW_STEP=slews TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$*).spef \
+  TOP_VIEW_PAIR=$(TOP_VIEW_PAIR) $(HANDOFF_SESSION) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views_slews_$*.log; \
+  test $${PIPESTATUS[0]} -eq 0
+TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$*).spef TOP_VIEW_PAIR=$(TOP_VIEW_PAIR) \
+  $(HANDOFF_SESSION) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+endef
+
 $(TOP_BUILD)/views/mce_top_%.lib: handoff-inputs
-	$(call HANDOFF_NEEDS,$(TOP_BUILD)/final.odb $(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$*).spef \
-	  $(TOP_SLICE_VIEWS)/mce_slice_$*.lib)
-	$(HANDOFF_SIGNOFF_TOP)
-	mkdir -p $(TOP_BUILD)/views $(TOP_BUILD)/logs
-	TOP_VIEW_STEP=slews TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$*).spef \
-	  $(HANDOFF_SESSION) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views_slews_$*.log; test $${PIPESTATUS[0]} -eq 0
-	TOP_VIEW_CORNER=$* TOP_VIEW_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(HANDOFF_CORNER_$*).spef \
-	  $(HANDOFF_SESSION) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_BUILD)/logs/views_$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(TOP_VIEW_SESSIONS)
+
+# one session pair writes all three files of a corner
+$(TOP_BUILD)/views/mce_top_%_max.lib $(TOP_BUILD)/views/mce_top_%_min.lib $(TOP_BUILD)/views/mce_top_%_transitions.tsv: \
+  handoff-inputs
+	$(TOP_VIEW_SESSIONS)
 
 # each pin's antenna gate and diffusion areas, added to the abstract that the slow view's session writes afresh
 TOP_LEF_POSTPROCESS = python3 scripts/lef_antenna.py $@ --def $(TOP_BUILD)/final.def \
   --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --cell-lef $(TOP_SLICE_VIEWS)/mce_slice.lef
-$(TOP_BUILD)/views/mce_top.lef: $(TOP_BUILD)/views/mce_top_slow.lib
+$(TOP_BUILD)/views/mce_top.lef: $(TOP_VIEW_SLOW)
 	$(TOP_LEF_POSTPROCESS)
 
 # flat netlists of the block, as the sign-off runs exported them
@@ -170,13 +185,15 @@ handoff-placements: $(HANDOFF_VIEWS)/mce_slice_budgets.csv
 	  --csv $(HANDOFF_VIEWS)/mce_slice_placements.csv --threads $(THREADS)
 
 # the top's LEF and Liberty in a parent, against the top's sign-off
-# The flat check's own folder gives func at slow and fast; typ is timed here.
+# The flat check's own folder gives func at slow and fast; typ is timed here. With HANDOFF_VIEW_PAIR=1, the parent
+# reads each corner's max and min view in place of the single one.
 HANDOFF_FLAT = $(patsubst $(BUILD)/views%,$(BUILD)/checks%,$(HANDOFF_VIEWS))/flat
 handoff-parent: $(TOP_VIEWS)
 	python3 scripts/flat_timing.py --top $(HANDOFF_TOP_SIGNOFF) --slice $(HANDOFF_SLICE_SIGNOFF) --modes func \
 	  --corners typ --out $(HANDOFF_WORK)/flat --threads $(THREADS)
-	python3 scripts/handoff_parent_timing.py --views $(TOP_BUILD)/views --signoff $(HANDOFF_TOP_SIGNOFF) \
-	  --odb $(TOP_BUILD)/final.odb --corners $(call handoff_list,$(HANDOFF_CORNERS)) \
+	$(if $(filter-out 1,$(HANDOFF_VIEW_PAIR)),$(error HANDOFF_VIEW_PAIR is 1 or unset, not $(HANDOFF_VIEW_PAIR)))
+	python3 scripts/handoff_parent_timing.py --views $(TOP_BUILD)/views $(if $(HANDOFF_VIEW_PAIR),--pair) \
+	  --signoff $(HANDOFF_TOP_SIGNOFF) --odb $(TOP_BUILD)/final.odb --corners $(call handoff_list,$(HANDOFF_CORNERS)) \
 	  --flat $(HANDOFF_FLAT) --flat $(HANDOFF_WORK)/flat \
 	  --tolerance $(HANDOFF_TOLERANCE) $(foreach allowance,$(HANDOFF_ALLOWANCES),--allow '$(allowance)') \
 	  --out $(HANDOFF_WORK)/parent --threads $(THREADS)

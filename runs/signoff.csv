@@ -72,7 +72,7 @@ mce_top_120mhz,hold_slack_ns,0.057244
 mce_top_120mhz,max_delays_ns,8.333
 mce_top_120mhz,period_ns,8.333
 mce_top_120mhz,power_mw,248.808
-mce_top_120mhz,setup_slack_ns,0.395316
+mce_top_120mhz,setup_slack_ns,0.424636
 mce_top_120mhz,synth_cells,1663
 mce_top_120mhz,timed_endpoints,7970
 mce_top_120mhz,wire_length_um,1.03615e+06

@@ -19,6 +19,7 @@ RESET_PORTS = ("core_rst_n", "axi_aresetn")
 CLASSES = ("in_*", "out_*", "scan", "s_axi_*", "reset", "other")
 INFINITE = float("inf")
 SESSION_SECONDS = 1800
+PAIR_LINES = 20
 
 
 class CheckError(Exception):
@@ -52,6 +53,204 @@ def liberty_ports(path):
     if not ports:
         raise CheckError(f"{path} declares no port of mce_top")
     return ports
+
+
+LIBERTY_TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
+# check and clock latency arcs of a view, which a pair must give alike
+FIXED_TIMING_TYPES = re.compile(r"(setup|hold|recovery|removal|skew|non_seq|nochange)_\w+|min_pulse_width|minimum_period|"
+                                r"\w+_clock_tree_path")
+EARLY_TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
+# time_unit 1ns
+EARLY_MARGIN = 0.00002
+
+
+class LibertyGroup:
+    def __init__(self, kind, args, line):
+        self.kind, self.args, self.line = kind, args, line
+        self.attributes = {}
+        self.calls = []
+        self.groups = []
+
+    def attribute(self, name):
+        return self.attributes.get(name, (None, None))[0]
+
+
+def liberty_tokens(path):
+    with open(need(path)) as lib:
+        text = lib.read()
+    tokens = []
+    line = 1
+    position = 0
+    while position < len(text):
+        found = LIBERTY_TOKEN.match(text, position)
+        if found is None:
+            raise CheckError(f"{path}:{line}: cannot read '{text[position:position + 20]}'")
+        word = found.group(0)
+        if not word.isspace() and not word.startswith("/*") and word != "\\\n":
+            tokens.append((word, line))
+        line += word.count("\n")
+        position = found.end()
+    return tokens
+
+
+def unquote(word):
+    return word[1:-1] if word.startswith('"') else word
+
+
+def read_liberty(path):
+    """A Liberty file as nested groups. A simple attribute ends at its semicolon or at the end of its line, because
+    write_timing_model leaves the semicolon off the cell's area."""
+    tokens = liberty_tokens(path)
+    top = LibertyGroup("file", (), 0)
+    stack = [top]
+    index = 0
+
+    def fail(line, message):
+        raise CheckError(f"{path}:{line}: {message}")
+
+    while index < len(tokens):
+        word, line = tokens[index]
+        if word == "}":
+            if len(stack) == 1:
+                fail(line, "unmatched }")
+            stack.pop()
+            index += 1
+            continue
+        following = tokens[index + 1][0] if index + 1 < len(tokens) else None
+        if following == ":":
+            value = []
+            index += 2
+            while index < len(tokens) and tokens[index][1] == line and tokens[index][0] not in (";", "}"):
+                value.append(unquote(tokens[index][0]))
+                index += 1
+            if index < len(tokens) and tokens[index][0] == ";":
+                index += 1
+            if not value:
+                fail(line, f"attribute {word} has no value")
+            if word in stack[-1].attributes:
+                fail(line, f"attribute {word} is given twice")
+            stack[-1].attributes[word] = (" ".join(value), line)
+        elif following == "(":
+            args = []
+            index += 2
+            while index < len(tokens) and tokens[index][0] != ")":
+                if tokens[index][0] != ",":
+                    args.append(unquote(tokens[index][0]))
+                index += 1
+            if index >= len(tokens):
+                fail(line, f"{word}( is not closed")
+            index += 1
+            if index < len(tokens) and tokens[index][0] == "{":
+                group = LibertyGroup(word, tuple(args), line)
+                stack[-1].groups.append(group)
+                stack.append(group)
+                index += 1
+            else:
+                stack[-1].calls.append((word, tuple(args), line))
+                if index < len(tokens) and tokens[index][0] == ";":
+                    index += 1
+        else:
+            fail(line, f"cannot read '{word}'")
+    if len(stack) != 1:
+        fail(tokens[-1][1] if tokens else 0, f"group {stack[-1].kind} opened on line {stack[-1].line} is not closed")
+    if len(top.groups) != 1 or top.groups[0].kind != "library" or top.attributes or top.calls:
+        raise CheckError(f"{path} holds no single library group")
+    return top.groups[0]
+
+
+def timing_key(group):
+    return tuple(group.attribute(name) or "" for name in ("related_pin", "timing_type", "timing_sense", "when"))
+
+
+def group_label(group):
+    if group.kind == "timing":
+        related, timing_type, sense, when = timing_key(group)
+        words = [f"from {related}" if related else "", timing_type or "combinational", sense,
+                 f"when {when}" if when else ""]
+        return f"timing {' '.join(word for word in words if word)}"
+    return f"{group.kind}({', '.join(group.args)})" if group.args else group.kind
+
+
+def numbers(args):
+    try:
+        return [float(value) for arg in args for value in arg.replace(",", " ").split()]
+    except ValueError:
+        return None
+
+
+def compare_groups(late, early, where, early_arc, differences, spread):
+    """Every difference between two groups, except the values of an output arc's delay and transition tables, where
+    the early value must not exceed the late one by more than EARLY_MARGIN."""
+    for name in sorted(set(late.attributes) | set(early.attributes)):
+        values = [group.attributes.get(name, (None,))[0] for group in (late, early)]
+        if values[0] != values[1]:
+            first, second = (("absent" if value is None else value) for value in values)
+            differences.append(f"{where}: {name} is {first} in the max view and {second} in the min view")
+
+    calls = [{}, {}]
+    for side, group in enumerate((late, early)):
+        for name, args, line in group.calls:
+            calls[side].setdefault(name, []).append(args)
+    for name in sorted(set(calls[0]) | set(calls[1])):
+        lists = [side.get(name, []) for side in calls]
+        if len(lists[0]) != len(lists[1]):
+            differences.append(f"{where}: {name} is given {len(lists[0])} times in the max view and {len(lists[1])} in "
+                               f"the min view")
+            continue
+        for first, second in zip(*lists):
+            if first == second:
+                continue
+            parsed = numbers(first), numbers(second)
+            if early_arc and name == "values" and None not in parsed and len(parsed[0]) == len(parsed[1]):
+                excess = max(low - high for high, low in zip(*parsed))
+                spread.append(max(high - low for high, low in zip(*parsed)))
+                if excess > EARLY_MARGIN:
+                    differences.append(f"{where}: the min view exceeds the max view by {excess * 1000:.3f} ps")
+            elif None in parsed or parsed[0] != parsed[1]:
+                differences.append(f"{where}: {name}({', '.join(first)}) in the max view, "
+                                   f"{name}({', '.join(second)}) in the min view")
+
+    keyed = [{}, {}]
+    for side, group in enumerate((late, early)):
+        for child in group.groups:
+            key = (child.kind, timing_key(child) if child.kind == "timing" else child.args)
+            if key in keyed[side]:
+                differences.append(f"{where}: {group_label(child)} is given twice in the {('max', 'min')[side]} view")
+            keyed[side][key] = child
+    for key in list(keyed[0]) + [key for key in keyed[1] if key not in keyed[0]]:
+        present = [side.get(key) for side in keyed]
+        label = group_label(present[0] or present[1])
+        if None in present:
+            differences.append(f"{where}: {label} is in the {'max' if present[0] else 'min'} view only")
+            continue
+        child = present[0]
+        inner = label if late.kind in ("library", "cell") else f"{where} {label}"
+        if child.kind == "timing":
+            direction = late.attribute("direction")
+            arc = direction == "output" and not FIXED_TIMING_TYPES.fullmatch(child.attribute("timing_type") or "")
+            compare_groups(child, present[1], inner, arc, differences, spread)
+        else:
+            compare_groups(child, present[1], inner, early_arc and child.kind in EARLY_TABLES, differences, spread)
+
+
+def compare_pair(late_path, early_path, corner):
+    """Differences of a corner's max and min views other than their libraries' names and early output arcs, and
+    the largest amount by which an early arc value lies below its late one."""
+    libraries = read_liberty(late_path), read_liberty(early_path)
+    differences = []
+    for library, side, path in zip(libraries, ("max", "min"), (late_path, early_path)):
+        if library.args != (f"mce_top_{corner}_{side}",):
+            differences.append(f"{path} is the library {', '.join(library.args)}, not mce_top_{corner}_{side}")
+        cells = [group.args for group in library.groups if group.kind == "cell"]
+        if cells != [("mce_top",)]:
+            differences.append(f"{path} holds the cells {cells}, not mce_top alone")
+        if library.attribute("time_unit") != "1ns":
+            differences.append(f"{path} gives time in {library.attribute('time_unit')}, not 1ns")
+    late, early = libraries
+    late.args = early.args = ()
+    spread = []
+    compare_groups(late, early, "library", False, differences, spread)
+    return differences, max(spread, default=0.0)
 
 
 def write_parent(ports, path):
@@ -317,6 +516,75 @@ def compare(corner, reference, parent, flat, tolerance, rows, allowances=None):
     return failures
 
 
+def class_coverage(corner, parent, flat):
+    """Port classes with a setup or hold check in flat timing and none in the parent."""
+    failures = []
+    for name in CLASSES:
+        if name == "reset":
+            continue
+        for index, check in ((1, "setup"), (2, "hold")):
+            timed = [port for port, values in flat["ports"].items()
+                     if port not in CLOCK_PORTS and port_class(port) == name and values[index] is not None]
+            ours = [port for port, values in parent["ports"].items()
+                    if port not in CLOCK_PORTS and port_class(port) == name and values[index] is not None]
+            if timed and not ours:
+                failures.append((INFINITE, f"{corner}: class {name} has no {check} check in the parent, "
+                                           f"{len(timed)} ports in the flat timing"))
+    return failures
+
+
+def pessimism_cause(row, tolerance, pair):
+    """Where a pessimistic parent slack comes from: the slice views that the top's sign-off reads, when sign-off is
+    as far below flat timing, or the top's own view, when the parent is below sign-off."""
+    view_share = -row["minus_signoff"] if row["minus_signoff"] is not None else None
+    slice_share = row["flat_ns"] - row["signoff_ns"] if None not in (row["flat_ns"], row["signoff_ns"]) else None
+    if row["direction"] == "input":
+        view = "top view check arcs"
+    elif row["check"] == "hold" and pair:
+        view = "min view early output arcs"
+    else:
+        view = "top view output arcs"
+    causes = sorted(((share, cause) for share, cause in ((view_share, view), (slice_share, "slice views in sign-off"))
+                     if share is not None), reverse=True)
+    if not causes:
+        return "one-sided"
+    if len(causes) == 2 and causes[1][0] > tolerance:
+        return f"{causes[0][1]} and {causes[1][1]}"
+    return causes[0][1]
+
+
+PESSIMISM_COLUMNS = ["corner", "class", "check", "pessimistic_checks", "largest_ns", "port", "against",
+                     "parent_minus_signoff_ns", "parent_minus_flat_ns", "signoff_minus_flat_ns", "cause"]
+
+
+def class_pessimism(rows, tolerance, pair):
+    """The largest amount by which the parent is more pessimistic than sign-off or flat timing, by corner, class and
+    check, with its port and cause; none where no port check is below either by more than the tolerance."""
+    table = []
+    for corner in dict.fromkeys(row["corner"] for row in rows):
+        for name in CLASSES:
+            for check in ("setup", "hold"):
+                group = [row for row in rows if (row["corner"], row["class"], row["check"]) == (corner, name, check)]
+                if not group:
+                    continue
+                found = []
+                for row in group:
+                    for key, side in (("minus_signoff", "signoff"), ("minus_flat", "flat")):
+                        if row[key] is not None and -row[key] > tolerance:
+                            found.append((-row[key], side, row))
+                count = len({id(row) for amount, side, row in found})
+                if not found:
+                    table.append([corner, name, check, "0", "-", "", "", "", "", "", "none"])
+                    continue
+                amount, side, row = max(found, key=lambda item: item[0])
+                both = None if None in (row["signoff_ns"], row["flat_ns"]) else row["signoff_ns"] - row["flat_ns"]
+                table.append([corner, name, check, str(count), f"{amount:.4f}", row["port"], side,
+                              *("" if value is None else f"{value:+.4f}"
+                                for value in (row["minus_signoff"], row["minus_flat"], both)),
+                              pessimism_cause(row, tolerance, pair)])
+    return table
+
+
 COLUMNS = ["corner", "port", "direction", "class", "check", "signoff_ns", "flat_ns", "parent_ns",
            "parent_minus_signoff_ns", "parent_minus_flat_ns", "judged_signoff", "judged_flat"]
 
@@ -353,7 +621,11 @@ def class_table(rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--views", required=True, help="folder with mce_top.lef and mce_top_CORNER.lib")
+    parser.add_argument("--views", required=True,
+                        help="folder with mce_top.lef and mce_top_CORNER.lib, or with --pair mce_top_CORNER_max.lib "
+                             "and mce_top_CORNER_min.lib")
+    parser.add_argument("--pair", action="store_true",
+                        help="read each corner's max view for late and its min view for early timing")
     parser.add_argument("--signoff", required=True, help="the top's sign-off run")
     parser.add_argument("--odb", required=True, help="the top's final database, which the sign-off run must have read")
     parser.add_argument("--flat", required=True, action="append",
@@ -378,6 +650,8 @@ def main():
     failures = []
     summary = []
     untimed_ports = {}
+    pair_differences = 0
+    class_failures = []
     try:
         os.makedirs(args.out, exist_ok=True)
         report = need(os.path.join(args.signoff, "report.json"))
@@ -403,10 +677,30 @@ def main():
             flats[corner] = read_flat(args.flat, corner)
             check_flat_source(flats[corner], args.signoff, corner)
 
+        # a pair must differ in its early output arcs alone, because OpenSTA fills what the min view lacks from the
+        # max view with no more than a warning
+        views = {}
+        for corner in corners:
+            if not args.pair:
+                views[corner] = [need(os.path.join(args.views, f"mce_top_{corner}.lib"))]
+                continue
+            views[corner] = [need(os.path.join(args.views, f"mce_top_{corner}_{side}.lib")) for side in ("max", "min")]
+            differences, margin = compare_pair(*views[corner], corner)
+            for line in differences[:PAIR_LINES]:
+                print(f"handoff_parent_timing: {corner}: {line}")
+            if len(differences) > PAIR_LINES:
+                print(f"handoff_parent_timing: {corner}: {len(differences) - PAIR_LINES} more differences")
+            if differences:
+                pair_differences += len(differences)
+            else:
+                summary.append(f"{corner}: the max and min views differ in their output arcs alone, the min view "
+                               f"earlier by up to {margin:.4f} ns")
+        if pair_differences:
+            raise CheckError(f"the max and min views differ in {pair_differences} places beyond their early output "
+                             f"arcs")
+
         for corner in corners:
             name = CORNERS[corner]
-            liberty = need(os.path.join(args.views, f"mce_top_{corner}.lib"))
-
             libraries = signoff_libraries(args.signoff, name)
             reference = run_session("reference", {
                 "HANDOFF_LIBS": " ".join(need(lib) for lib in libraries),
@@ -427,18 +721,29 @@ def main():
                 raise CheckError(f"{corner}: the reference session found no reference register for core_clk")
 
             netlist = os.path.join(args.out, "mce_chip.v")
-            write_parent(liberty_ports(liberty), netlist)
+            write_parent(liberty_ports(views[corner][0]), netlist)
             sdc = os.path.join(args.out, f"mce_chip_{corner}.sdc")
             write_parent_sdc(sdc, reference["reference"])
             cell_lib = os.path.join(platform, "lib", f"sg13g2_stdcell_{name}.lib")
+            libraries = {"HANDOFF_LIBS": " ".join([need(cell_lib), *views[corner]]), "HANDOFF_MAX_LIBS": "",
+                         "HANDOFF_MIN_LIBS": ""}
+            if args.pair:
+                libraries = {"HANDOFF_LIBS": need(cell_lib), "HANDOFF_MAX_LIBS": views[corner][0],
+                             "HANDOFF_MIN_LIBS": views[corner][1]}
+            parent_log = os.path.join(args.out, f"parent_{corner}.log")
             parent = run_session("parent", {
                 "HANDOFF_LEFS": " ".join(lefs),
-                "HANDOFF_LIBS": " ".join([need(cell_lib), liberty]),
+                **libraries,
                 "HANDOFF_NETLIST": netlist,
                 "HANDOFF_DESIGN": "mce_chip",
                 "HANDOFF_SDC": sdc,
-            }, os.path.join(args.out, f"parent_{corner}.tsv"), os.path.join(args.out, f"parent_{corner}.log"),
-                args.threads)
+            }, os.path.join(args.out, f"parent_{corner}.tsv"), parent_log, args.threads)
+            if args.pair:
+                with open(parent_log) as log:
+                    unmatched = [line.strip() for line in log if "not found in cell" in line]
+                if unmatched:
+                    raise CheckError(f"{corner}: the parent session matched {len(unmatched)} ports or arcs of the max "
+                                     f"view in no part of the min view, first: {unmatched[0]}")
 
             flat = flats[corner]
             tables = (parent["ports"], reference["ports"], flat["ports"])
@@ -446,6 +751,7 @@ def main():
                                      all(port in ports and ports[port][1:] == (None, None) for ports in tables)]
             start = len(rows)
             failures += compare(corner, reference, parent, flat, args.tolerance, rows, allowances)
+            class_failures += class_coverage(corner, parent, flat)
             compared = [row for row in rows[start:] if row["judged_signoff"] != "recorded"
                         and row["minus_signoff"] is not None and row["minus_flat"] is not None]
             if not compared:
@@ -469,9 +775,16 @@ def main():
         writer.writerow(["corner", "class", "check", "port_checks", "parent_minus_signoff_ns", "signoff_port",
                          "parent_minus_flat_ns", "flat_port", "signoff_minus_flat_ns", "one_sided"])
         writer.writerows(table)
+    pessimism = class_pessimism(rows, args.tolerance, args.pair)
+    with open(os.path.join(args.out, "class_pessimism.csv"), "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(PESSIMISM_COLUMNS)
+        writer.writerows(pessimism)
 
     print(f"handoff_parent_timing: mode {MODE} ({args.sdc}) at {', '.join(corners)}; "
           f"the parent fails where it is kinder than the sign-off or the flat timing by more than {args.tolerance} ns")
+    print(f"handoff_parent_timing: views in {args.views}, "
+          f"{'a max and a min view' if args.pair else 'one view'} a corner")
     for (name, check, side), allowed in sorted(allowances.items()):
         within = [row for row in rows if row["class"] == name and row["check"] == check
                   and row[f"judged_{side}"] == "allowed"]
@@ -488,6 +801,13 @@ def main():
     for corner, name, check, count, signoff_worst, signoff_port, flat_worst, flat_port, both, one_sided in table:
         print(f"{corner:6} {name:8} {check:5} {count:>6} {signoff_worst:>14} {signoff_port:16} {flat_worst:>11} "
               f"{flat_port:16} {both:>12} {one_sided:>9}")
+    print(f"handoff_parent_timing: largest pessimism by port class, ns below sign-off or flat timing beyond "
+          f"{args.tolerance} ns")
+    print(f"{'corner':6} {'class':8} {'check':5} {'checks':>6} {'largest':>8} {'port':16} {'against':7} "
+          f"{'par-so':>7} {'par-flat':>8} {'so-flat':>7} cause")
+    for corner, name, check, count, largest, port, side, minus_signoff, minus_flat, both, cause in pessimism:
+        print(f"{corner:6} {name:8} {check:5} {count:>6} {largest:>8} {port:16} {side:7} {minus_signoff:>7} "
+              f"{minus_flat:>8} {both:>7} {cause}")
     pessimistic = [row for row in rows if "pessimistic" in (row["judged_signoff"], row["judged_flat"])]
     one_sided = [row for row in rows if any(str(row[key]).startswith("no ") for key in ("judged_signoff", "judged_flat"))]
     print(f"handoff_parent_timing: {len(pessimistic)} port checks more pessimistic in the parent than sign-off or flat "
@@ -498,13 +818,17 @@ def main():
     for row in one_sided:
         print(f"handoff_parent_timing: {row['corner']} {row['port']} {row['check']} one-sided: "
               f"sign-off {row['judged_signoff']}, flat {row['judged_flat']}")
+    for amount, line in class_failures:
+        print(f"handoff_parent_timing: {line}")
     if failures:
         shown = "" if len(failures) <= 40 else ", the first 40"
-        print(f"handoff_parent_timing: {len(failures)} failures, largest first{shown}")
+        print(f"handoff_parent_timing: {len(failures)} port failures, largest first{shown}")
         for amount, line in sorted(failures, key=lambda failure: -failure[0])[:40]:
             print(f"handoff_parent_timing: {line}")
+    if failures or class_failures:
         sys.exit(f"handoff_parent_timing: FAIL, {len(failures)} comparisons kinder in the parent than "
-                 f"{args.tolerance} ns or missing a side (all in {args.out}/port_slacks.csv)")
+                 f"{args.tolerance} ns or missing a side (all in {args.out}/port_slacks.csv), "
+                 f"{len(class_failures)} checks of a port class that flat timing has and the parent has not")
     print(f"handoff_parent_timing: PASS, no port kinder in the parent than {args.tolerance} ns "
           f"{'or its class allowance ' if allowances else ''}against sign-off and "
           f"flat timing")

@@ -13,9 +13,13 @@ if {$role eq "reference"} {
   set_propagated_clock [all_clocks]
 
 # the parent: mce_top as a block of its LEF and Liberty, no parasitics
+# The max view is read first, so that the graph is built from it. OpenSTA takes the min view's arcs where they match
+# and keeps the max view's arcs where they do not.
 } elseif {$role eq "parent"} {
   foreach lef $::env(HANDOFF_LEFS) { read_lef $lef }
   foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
+  foreach lib $::env(HANDOFF_MAX_LIBS) { read_liberty -max $lib }
+  foreach lib $::env(HANDOFF_MIN_LIBS) { read_liberty -min $lib }
   read_verilog $::env(HANDOFF_NETLIST)
   link_design $::env(HANDOFF_DESIGN)
   read_sdc $::env(HANDOFF_SDC)

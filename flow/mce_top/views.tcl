@@ -9,6 +9,10 @@ read_views $corner
 read_db $build/final.odb
 set view_dir [expr {[info exists ::env(TOP_VIEW_DIR)] ? $::env(TOP_VIEW_DIR) : "$build/views"}]
 file mkdir $view_dir
+set pair [expr {[info exists ::env(TOP_VIEW_PAIR)] ? $::env(TOP_VIEW_PAIR) : ""}]
+if {$pair ni {"" 0 1}} { error "TOP_VIEW_PAIR is '$pair', expected 1 for a min and max pair or unset" }
+set pair [expr {$pair eq "1"}]
+set kit_lib $platform/lib/sg13g2_stdcell_[dict get $corner_libs $corner].lib
 
 # input transitions
 # The model's arcs are scalar and follow no transition at a port. Without one, the clk port's 0.25 ns under sign-off's
@@ -23,6 +27,49 @@ foreach port [all_inputs] {
   lappend inputs $port
 }
 set slews_file $view_dir/mce_top_$corner.slews
+set budget_file $view_dir/mce_top_${corner}_transitions.tsv
+set budget_header [join {port rise_largest_ns fall_largest_ns rise_smallest_ns fall_smallest_ns} \t]
+if {$pair} { source flow/mce_top/view_pair.tcl }
+
+# transition budget of each input
+# The largest edge is sign-off's driver. The smallest is the kit's strongest buffer, itself driven at the fastest
+# input transition of its tables. At the lightest ports its fall is up to 1.3 ps slower than sign-off's buf_4 driven
+# at zero transition, so the smallest edge is the faster of the two.
+if {$pair && [info exists ::env(TOP_VIEW_STEP)] && $::env(TOP_VIEW_STEP) eq "slews"} {
+  read_spef $spef
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+  set largest [dict create]
+  foreach port $inputs {
+    dict set largest [get_full_name $port] [list [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
+  set fastest [pair_smallest_transition $kit_lib sg13g2_buf_16 X]
+  set_driving_cell -lib_cell sg13g2_buf_16 -pin X -input_transition_rise $fastest -input_transition_fall $fastest $inputs
+  set kept_edges 0
+  set kept_excess 0.0
+  set out [open $budget_file.part w]
+  puts $out $budget_header
+  foreach port $inputs {
+    set name [get_full_name $port]
+    lassign [dict get $largest $name] rise fall
+    set strong_rise [get_property $port slew_max_rise]
+    set strong_fall [get_property $port slew_max_fall]
+    foreach value [list $rise $fall $strong_rise $strong_fall] {
+      if {![string is double -strict $value]} { error "no transition measured at $name" }
+    }
+    set fast_rise [expr {$strong_rise < $rise ? $strong_rise : $rise}]
+    set fast_fall [expr {$strong_fall < $fall ? $strong_fall : $fall}]
+    if {$fast_rise != $strong_rise || $fast_fall != $strong_fall} {
+      incr kept_edges
+      set kept_excess [expr {max($kept_excess, $strong_rise - $rise, $strong_fall - $fall)}]
+    }
+    puts $out [join [list $name $rise $fall $fast_rise $fast_fall] \t]
+  }
+  close $out
+  file rename -force $budget_file.part $budget_file
+  puts [format "transition budgets of %d inputs in %s, smallest edges from sg13g2_buf_16 driven at %s ns,\
+    sign-off's driver faster at %d ports by up to %.6f ns" [llength $inputs] $budget_file $fastest $kept_edges $kept_excess]
+  exit
+}
 if {[info exists ::env(TOP_VIEW_STEP)] && $::env(TOP_VIEW_STEP) eq "slews"} {
   read_spef $spef
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
@@ -35,7 +82,9 @@ if {[info exists ::env(TOP_VIEW_STEP)] && $::env(TOP_VIEW_STEP) eq "slews"} {
   puts "input transitions of [llength $inputs] inputs in $slews_file"
   exit
 }
-if {![file exists $slews_file]} { error "no input transitions in $slews_file" }
+if {![file exists [expr {$pair ? $budget_file : $slews_file}]]} {
+  error "no input transitions in [expr {$pair ? $budget_file : $slews_file}]"
+}
 
 # extracted timing, with the parasitics that sign-off timed at this corner
 set top_abstract_view 1
@@ -47,21 +96,48 @@ set_propagated_clock [all_clocks]
 # through the AXI clock gate to the register file and to axi_clk_out.
 delete_generated_clock [get_clocks {axi_clk axi_clk_out}]
 read_spef $spef
-set count 0
-foreach line [split [string trim [exec cat $slews_file]] \n] {
-  lassign $line name rise fall
-  if {![string is double -strict $rise] || ![string is double -strict $fall]} { error "unread line in $slews_file: $line" }
-  set_input_transition -rise $rise [get_ports $name]
-  set_input_transition -fall $fall [get_ports $name]
-  incr count
+# The model times each setup arc at the data pin's largest edge and the clock's smallest, each hold arc the other way
+# round, and the clock-to-output and clock tree paths at the clock's edge of their own side.
+if {$pair} {
+  set lines [split [string trim [exec cat $budget_file]] \n]
+  if {[lindex $lines 0] ne $budget_header} { error "$budget_file does not start with the header $budget_header" }
+  set budgets [dict create]
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    lassign $fields name rise fall fast_rise fast_fall
+    if {[llength $fields] != 5} { error "unread line in $budget_file: $line" }
+    foreach value [lrange $fields 1 end] {
+      if {![string is double -strict $value]} { error "unread line in $budget_file: $line" }
+    }
+    if {$fast_rise > $rise || $fast_fall > $fall} {
+      error "$budget_file: the smallest edge of $name ($fast_rise rise, $fast_fall fall) exceeds the largest ($rise, $fall)"
+    }
+    set port [get_ports $name]
+    set_input_transition -rise -max $rise $port
+    set_input_transition -fall -max $fall $port
+    set_input_transition -rise -min $fast_rise $port
+    set_input_transition -fall -min $fast_fall $port
+    dict set budgets $name [list $rise $fall]
+  }
+  if {[dict size $budgets] != [llength $inputs]} { error "$budget_file gives [dict size $budgets] of [llength $inputs] inputs" }
+} else {
+  set count 0
+  foreach line [split [string trim [exec cat $slews_file]] \n] {
+    lassign $line name rise fall
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} { error "unread line in $slews_file: $line" }
+    set_input_transition -rise $rise [get_ports $name]
+    set_input_transition -fall $fall [get_ports $name]
+    incr count
+  }
+  if {$count != [llength $inputs]} { error "$slews_file gives $count of [llength $inputs] inputs" }
+  file delete $slews_file
 }
-if {$count != [llength $inputs]} { error "$slews_file gives $count of [llength $inputs] inputs" }
-file delete $slews_file
 
 # abstract views
 # Both are written under a temporary name and kept only once the view passes the checks below.
-set liberty $view_dir/mce_top_$corner.lib
-write_timing_model -library_name mce_top_$corner -cell_name mce_top $liberty.part
+set library [expr {$pair ? "mce_top_${corner}_max" : "mce_top_$corner"}]
+set liberty $view_dir/$library.lib
+write_timing_model -library_name $library -cell_name mce_top $liberty.part
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/mce_top.lef.part
 }
@@ -150,6 +226,23 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {[llength $supplies] != 2} { error "expected one power and one ground port, found [llength $supplies] supply ports" }
 set text [regsub {(nom_voltage\s*:\s*[0-9.]+\s*;\n)} $text "\\1[join $supplies \n]\n"]
 set text [view_apply_derates $text $ocv_arcs]
+
+# early view
+# write_timing_model writes the late clock-to-output only, so the early tables are computed here and the late ones
+# computed alike must give back the model's.
+if {$pair} {
+  set early_library mce_top_${corner}_min
+  set early_liberty $view_dir/$early_library.lib
+  set early_text [pair_replace_tables $text [pair_output_tables core_clk $kit_lib] min]
+  set text [pair_max_transitions $text $budgets]
+  set early_text [pair_max_transitions $early_text $budgets]
+  if {[regsub "^library \\($library\\)" $early_text "library ($early_library)" early_text] != 1} {
+    error "$liberty does not start with library $library"
+  }
+  set out [open $early_liberty.part w]
+  puts -nonewline $out $early_text
+  close $out
+}
 set out [open $liberty.part w]
 puts -nonewline $out $text
 close $out
@@ -192,6 +285,10 @@ foreach pattern {in_* out_* s_axi_*valid s_axi_*ready axi_clk_out} {
 puts "$liberty: cell mce_top, $ports signal ports, arcs to clk checked on $checked stream, handshake and clock ports,\
   clock tree paths from $spef"
 
+if {$pair} {
+  pair_compare $liberty.part $early_liberty.part
+  file rename -force $early_liberty.part $early_liberty
+}
 file rename -force $liberty.part $liberty
 if {$corner eq "slow"} {
   file rename -force $view_dir/mce_top.lef.part $view_dir/mce_top.lef
