@@ -121,8 +121,17 @@ Files
      - ``top-views``, ``slice-views``
    * - ``mce_top_CORNER.lib``, ``mce_slice_CORNER.lib``
      - timing models for slow, typ and fast, cells ``mce_top`` and
-       ``mce_slice``
-     - ``top-views``, ``slice-views``
+       ``mce_slice``; in ``build/views_120mhz`` the slice's are the views in
+       context and the top has the pair below instead
+     - ``top-views``, ``slice-views``, ``slice-120mhz-context``
+   * - ``mce_top_CORNER_max.lib``, ``mce_top_CORNER_min.lib``
+     - the grade's top views from release 1.3, late and early output arcs
+       (section Views in context)
+     - ``top-views``
+   * - ``mce_top_CORNER_transitions.tsv``, ``mce_slice_transitions.csv``
+     - transition budgets of every input pin from release 1.3, largest and
+       smallest edge by corner
+     - ``top-views``, ``views-120mhz`` (copied)
    * - ``mce_top_MODE_CORNER.sdc``, ``mce_slice_MODE_CORNER.sdc``
      - effective constraints of sign-off for func, shift and mbist at slow,
        typ and fast, the files a parent reads
@@ -142,6 +151,10 @@ Files
    * - ``mce_top_parent_slacks.csv``
      - port slacks of the top's views in a parent against the top's sign-off
      - ``handoff-parent``
+   * - ``mce_top_parent_pessimism.csv``
+     - the parent's largest pessimism by port class, corner and check, with
+       its cause, from release 1.3
+     - ``views-120mhz`` (copied from ``handoff-parent``)
 
 The corners are those of the standard cell Liberty: slow at 1.08 V and
 125 C, typical at 1.20 V and 25 C, fast at 1.32 V and -40 C (the SRAM's
@@ -318,6 +331,65 @@ slow, 0.88 at fast), read through ``read_flow_spef``. The slice views of
 releases 1.0 and 1.1 are those that their tops were built on and are kept as
 written.
 
+Views in context
+~~~~~~~~~~~~~~~~
+
+``write_timing_model`` times a scalar check arc at whatever transition the
+session sets at the pin, and releases 1.0 to 1.2 set none at the slice's
+pins, while the built top drives them with up to 0.696 ns at slow
+(``u_slice0/vin_data[26]``). From release 1.3 the grade's views are written
+at transition budgets (Gauze-MCE integration notes, section Transition
+budgets). Each pin is given its largest edge as ``-max`` and its smallest as
+``-min`` input transition, and OpenSTA then times a setup arc with the data
+pin at its largest edge and ``clk`` at its smallest, and a hold arc the other
+way round. A check was made on the slice with other settings. The setup
+arcs followed the data pin's ``-max`` and clk's ``-min``, the hold arcs
+clk's ``-max``, ``min_clock_tree_path`` clk's ``-min`` and
+``max_clock_tree_path`` clk's ``-max``. The derated arcs of
+``flow/view_ocv.tcl`` are timed at the same edges, and their values without
+derates must still equal the model's within 0.02 ps.
+
+The slice views in context are written by ``make slice-120mhz-context``
+(``flow/mce_slice/views_context.tcl``) from the slice's final database and
+its budget, which is measured in the built top. So that no layout depends
+on itself, the top's layout keeps reading the views of ``slice-views``,
+written before the top exists. The top's sign-off, its views, its port
+budgets and the parent check read the views in context. Each input pin
+takes its largest edge as ``max_transition``, and ``VDD`` and ``VSS`` are
+``pg_pin`` groups.
+
+A slice output arc timed at one clk edge for all four instances is kind on
+one side: at the largest edge on hold, at the smallest on setup. Each output
+arc of the slice views in context is therefore a table over clk's transition
+(index 1, the budget's smallest and largest edge) and the load (index 2),
+from two models written with clk at those edges. Every instance then takes
+the delay of its own edge. A third model at the middle edge lies within
+0.72 ps of the interpolation at slow and 0.005 ps at typ and fast, and the
+session stops above 1 ps.
+
+The top views of the grade are a max and a min view at each corner,
+``mce_top_CORNER_max.lib`` and ``mce_top_CORNER_min.lib``, written from one
+session (``flow/mce_top/views.tcl`` with ``flow/mce_top/view_pair.tcl``).
+Both carry the same pins, check arcs and clock tree paths with the same
+values and differ only in the delay and transition tables of their output
+arcs. The max view has the model's late tables, with clk at its largest
+edge. The min view has the early ones, with clk at its smallest edge, so an
+output with two internal paths, such as the AXI4-Lite handshake outputs,
+takes the earlier path there. ``write_timing_model`` writes the late tables
+only, so the session computes both sides the way the model does (the
+arrival at the port's extracted load, then sign-off's driver table along
+the load axis) without derates, and the late side must equal the model's
+within 0.02 ps. The session stops if the two files differ anywhere else or
+if an early value exceeds its late one. Two tables of ``axi_clk_out``, a
+fall from clk's rise and a rise from its fall, have no path, and the min
+view keeps the model's values for them.
+
+A parent reads a corner's pair as its maximum and minimum library, the max
+view first, because OpenSTA builds the graph from the library read first
+and takes only matching arcs from the other. A parent that reads one file
+per corner takes the max view, and is then kind on hold at the outputs by
+the spread of their early and late tables (section Views in a parent).
+
 ``write_timing_model`` relates an arc only to a clock on an input port, so
 the session removes ``axi_clk`` and ``axi_clk_out`` and times core_clk
 through the AXI clock gate. Every arc of the top view is therefore related to
@@ -398,9 +470,10 @@ Supply pins
 
 ``write_timing_model`` writes ``VDD`` and ``VSS`` as plain input pins, which
 a parent netlist without supply connections would leave undriven. The top
-view gives them as ``pg_pin`` groups, ``primary_power`` and
-``primary_ground``, with a ``voltage_map`` at the corner's voltage. The slice
-views still carry them as inputs, because the slice flow writes them.
+views and the grade's slice views in context give them as ``pg_pin``
+groups, ``primary_power`` and ``primary_ground``, with a ``voltage_map`` at
+the corner's voltage. The slice views that the slice flow writes for the
+top's layout still carry them as inputs.
 
 Antenna areas
 -------------

@@ -51,15 +51,19 @@ proc set_budget {names side} {
 file mkdir $view_dir
 set liberty $view_dir/mce_slice_$corner.lib
 
-# output arcs at the clk pin's smallest edge in the fast view
-# The model takes output arcs at the clock's max transition, which is its largest edge, as the slow and typical views
-# want. The fast view, which times hold, takes them from a model written with clk at its smallest edge alone.
-set outputs {}
-if {$corner eq "fast"} {
-  set_budget clk smallest
+# output arcs over clk's transition
+# One clk edge for every instance leaves an output arc kind on one side: at the largest edge on hold, at the smallest
+# on setup (7.8 ps at scan_out in a parent at fast). Each arc is therefore a table over clk's transition and the load,
+# from models written with clk at its smallest and at its largest edge, so that every instance takes the delay of its
+# own edge. A third model at the middle edge bounds the interpolation.
+set clk_range [dict get $budget clk]
+set clk_edges [list [lindex $clk_range 0] [lindex $clk_range 1] [expr {([lindex $clk_range 0] + [lindex $clk_range 1]) / 2.0}]]
+set output_models {}
+foreach edge $clk_edges {
+  set_input_transition $edge [get_ports clk]
   write_timing_model -library_name mce_slice_$corner -cell_name mce_slice $liberty.outputs
   set in [open $liberty.outputs]
-  set outputs [read $in]
+  lappend output_models [read $in]
   close $in
   file delete $liberty.outputs
 }
@@ -86,20 +90,49 @@ proc pin_groups {text} {
   return $groups
 }
 
-if {$outputs ne ""} {
-  set replaced 0
-  set output_groups [pin_groups $outputs]
-  foreach port [lsort -decreasing [lmap port [all_outputs] { get_full_name $port }]] {
-    set groups [pin_groups $text]
-    if {![dict exists $groups $port] || ![dict exists $output_groups $port]} { error "no pin $port in both models" }
-    set body [string range $outputs {*}[dict get $output_groups $port]]
-    set types [lsort -unique [lmap {match type} [regexp -all -inline {timing_type\s*:\s*(\w+)} $body] { set type }]]
-    if {$types ne "rising_edge"} { error "$port has the arcs $types in the output model, expected rising_edge" }
-    set text [string replace $text {*}[dict get $groups $port] $body]
-    incr replaced
+set table_pattern {(cell_rise|rise_transition|cell_fall|fall_transition)\(template_1\) \{\s*index_1\("([^"]*)"\);\s*values\("([^"]*)"\);\s*\}}
+set groups_by_edge [lmap model $output_models { pin_groups $model }]
+set replaced 0
+set worst_error 0.0
+foreach port [lsort -decreasing [lmap port [all_outputs] { get_full_name $port }]] {
+  set bodies {}
+  foreach model $output_models groups $groups_by_edge {
+    if {![dict exists $groups $port]} { error "no pin $port in an output model" }
+    lappend bodies [string range $model {*}[dict get $groups $port]]
   }
-  puts "output arcs of $replaced outputs at the smallest clk edge"
+  lassign $bodies small large middle
+  set types [lsort -unique [lmap {match type} [regexp -all -inline {timing_type\s*:\s*(\w+)} $small] { set type }]]
+  if {$types ne "rising_edge"} { error "$port has the arcs $types in the output model, expected rising_edge" }
+  set tables [lmap body $bodies { regexp -all -inline $table_pattern $body }]
+  if {[llength [lindex $tables 0]] != 16 || [llength [lindex $tables 1]] != 16 || [llength [lindex $tables 2]] != 16} {
+    error "$port has no four load tables in each output model"
+  }
+  set body $small
+  foreach {match kind loads values} [lindex $tables 0] {- - large_loads large_values} [lindex $tables 1] \
+      {- - middle_loads middle_values} [lindex $tables 2] {
+    if {$large_loads ne $loads || $middle_loads ne $loads} { error "$port $kind has other loads at another clk edge" }
+    set low [split $values ,]
+    set high [split $large_values ,]
+    foreach value_low $low value_high $high value_middle [split $middle_values ,] {
+      set worst_error [expr {max($worst_error, abs(($value_low + $value_high) / 2.0 - $value_middle))}]
+    }
+    set table "$kind\(template_2) \{\n          index_1(\"[format %.5f [lindex $clk_range 0]], [format %.5f [lindex $clk_range 1]]\");"
+    append table "\n          index_2(\"$loads\");\n          values(\"$values\", \\\n                 \"$large_values\");\n        \}"
+    set at [string first $match $body]
+    if {$at < 0} { error "$port: no $kind table to replace" }
+    set body [string replace $body $at [expr {$at + [string length $match] - 1}] $table]
+  }
+  set groups [pin_groups $text]
+  if {![dict exists $groups $port]} { error "no pin $port in the check model" }
+  set text [string replace $text {*}[dict get $groups $port] $body]
+  incr replaced
 }
+set template "  lu_table_template(template_2) \{\n    variable_1 : input_net_transition;\n    variable_2 : total_output_net_capacitance;\n  \}\n"
+if {![regexp -indices {\n  lu_table_template\(template_1\)} $text at]} { error "$liberty.part has no template_1" }
+set text [string replace $text [lindex $at 0] [lindex $at 0] "\n$template"]
+puts [format "output arcs of %d outputs over clk at %s ns, the middle edge within %.6f ns of the interpolation" \
+  $replaced [join [lrange $clk_edges 0 1] " and "] $worst_error]
+if {$worst_error > 0.001} { error "the output arcs are not linear in clk's transition within 1 ps ($worst_error ns)" }
 
 # derated check arcs, at the budget's edges as the model
 set ocv_arcs [view_check_arcs clk core_clk]
