@@ -425,6 +425,24 @@ sign-off's capacitance scale by corner in every estimate and extraction
 and derated check arcs in the slice views (``MCE_VIEW_OCV``). The slice's
 final stage fails on any gate within the margin of its antenna limit.
 
+Release 1.3
+-----------
+
+Release 1.3 adds two checks on the grade, both run by ``make views``
+through ``views-120mhz``. ``make check-transitions-120mhz``
+(``scripts/slice_transitions.py`` with ``scripts/slice_transitions.tcl``)
+reads the transition at every input pin of the four slices in the top's
+sign-off, in each mode and at each corner, from the sign-off run's own
+libraries, database, parasitics and effective constraints, and fails on any
+pin outside the slice's transition budget
+(``constraints/mce_slice/transitions_120mhz.csv``), on a budgeted pin that
+was not measured and on a measured pin without a budget. The same script
+with ``--write`` makes the budget (``make transition-budget-120mhz``). The
+parent check of the hand-off views reads the grade's top views as a max and
+min pair, compares the two files before timing them and fails a port class
+that flat timing checks and the parent does not (Gauze-MCE hand-off views,
+section Views in a parent).
+
 Hand-off folders
 ----------------
 
@@ -575,3 +593,26 @@ written. A pin, shape or edge that was moved went by one routing track,
    * - slack by path class
      - a top sign-off folder without the slow SPEF
      - fails, SPEF missing
+   * - slice transition budget
+     - the budget of ``vin_data[26]`` at slow narrowed to 0.400 to 0.690 ns
+     - fails, 0.38860 ns at ``u_slice2`` below the smallest and 0.69619 ns
+       at ``u_slice0`` above the largest
+   * - slice transition budget
+     - the budget without its row for ``clk`` at fast
+     - fails, ``clk`` at fast has no budget
+   * - parent check, release 1.3
+     - the grade's pair with every hold arc taken out of the min views
+     - fails, 510 differences between the max and min views
+   * - parent check, release 1.3
+     - one view a corner without hold arcs, timed alone
+     - fails, class ``in_*`` has no hold check in the parent at slow, typ
+       and fast
+
+   * - top view pair
+     - a min view with one hold value changed, given to the pair comparison
+       of the view session
+     - fails, the files differ outside the output arcs' tables at
+       ``s_axi_awvalid``
+   * - top view pair
+     - an early value of ``s_axi_awready`` set above its late one
+     - fails, early 5.20000 exceeds late 5.11762

@@ -23,7 +23,7 @@ every folder, and the cells and modules keep the names ``mce_slice`` and
      - slice level and database
      - top level and database
      - sign-off runs
-   * - 1.2
+   * - 1.3 and 1.2
      - ``build/views_120mhz``
      - ``mce_slice_120mhz``, ``build/mce_slice_120mhz``
      - ``mce_top_120mhz``, ``build/mce_top_120mhz``
@@ -83,9 +83,15 @@ paths, instance counts of the top), the figure given is that of release 1.0. The
 by ``make signoff`` on commit 52da2c3, whose layouts equal the grade's slice
 run 4 and top run 4 byte for byte.
 The views of release 1.2 are written and checked by the same rules as well.
-Every figure of this document that comes from a run is a release 1.0
-figure, and those of release 1.2 are given in
-``runs/grade_120_record.rst``.
+Release 1.3 hands over the layouts of release 1.2 again, byte for byte,
+with the slice views in context, the top views as a max and min pair and
+the transition budgets (section Views in context); its folder replaces
+release 1.2's. Every figure of this document that comes from a run is a
+release 1.0 figure unless a release is named with it, and those of releases
+1.2 and 1.3 are given in ``runs/grade_120_record.rst`` and
+``runs/release_13_views.rst``. The views of record of release 1.3 were
+written by ``make signoff`` on commit 8df349d, whose layouts equal release
+1.2's byte for byte.
 
 Files
 -----
@@ -521,7 +527,8 @@ hold slack to 0.5 ps, or the script stops. It also reports the late and early
 clock arrival at the register that the port budgets count from.
 
 The parent session reads the kit's technology and cell LEF, ``mce_top.lef``,
-the cell Liberty and ``mce_top_CORNER.lib``, and links a generated netlist
+the cell Liberty and ``mce_top_CORNER.lib``, or for release 1.3 the max view
+with ``read_liberty -max`` and then the min view with ``-min``, and links a generated netlist
 ``mce_chip`` that instantiates ``mce_top`` alone as ``u_mce`` with every
 port wired to a port of the parent. Its constraints follow the integration
 notes (Gauze-MCE integration notes, section Clocks): core_clk on ``clk``,
@@ -541,14 +548,32 @@ which ``handoff-parent`` times itself). The clock ports carry no data budget
 and are left out. The sign of each difference is judged. A port fails where
 the parent is kinder than sign-off or flat timing by more than the
 tolerance, or than its class's allowance. A parent that is more pessimistic
-is reported and passes. A port missing from one table, or timed by flat
-timing or sign-off and not by the parent, fails.
+is reported and passes, and the largest pessimism of each class, corner and
+check is written with its cause (``class_pessimism.csv``). The cause is read
+from the differences: where sign-off is below flat timing by about as much,
+it lies in the slice views inside the top's sign-off, otherwise in the top's
+own view, its check arcs for inputs and its output arcs for outputs. A port
+missing from one table, or timed by flat timing or sign-off and not by the
+parent, fails, and so does a port class that has a setup or hold check in
+flat timing and none in the parent at some corner.
+
+A pair is compared before it is timed. Its two files may differ only in
+their library names and in the values of the output arcs' delay and
+transition tables, and no value of the min view may exceed its value in the
+max view by more than 0.02 ps. Every other difference stops the check, and
+so does any warning of the parent session that an arc of one file is not
+found in the other. OpenSTA, reading the max view first, takes a check arc
+that the min view lacks from the max view, with a warning (STA-1111), and
+reading the min view first it drops the max view's extra arcs; in neither
+case is the pair what the notes describe.
 
 The tolerance is 5 ps. It is what remains once the views carry the derates
 and the top views the input transitions (section Timing models). The
 stream ports then equal sign-off and flat timing within 4.5 ps at every
-corner, which is the rounding and interpolation of the scalar arcs. Two
-errors remain, and each has an allowance of its own:
+corner, which is the rounding and interpolation of the scalar arcs. In
+releases 1.0 to 1.2 two errors remain, and each has an allowance of its own.
+Release 1.3 removes both (section Views in context) and has no allowance.
+The two errors are these:
 
 * The slice views take the slice pins' transition as zero. The top gives the
   slice clock pins 0.16 ns at slow, so a slice's clock latency is short in
@@ -567,18 +592,23 @@ errors remain, and each has an allowance of its own:
    * - class, check, side
      - release 1.0 and 1.1
      - release 1.2
+     - release 1.3
    * - every port
+     - 0.005
      - 0.005
      - 0.005
    * - scan, setup, flat timing
      - 0.18
      - 0.11
+     - none
    * - scan, hold, flat timing
      - 0.21
      - 0.09
+     - none
    * - ``s_axi_*``, hold, sign-off and flat timing
      - 0.17
      - 0.18
+     - none
 
 ``core_rst_n`` and ``axi_aresetn`` are recorded and not compared. The top
 bounds them by ``set_max_delay -ignore_clock_latency``, while the view's
@@ -645,6 +675,69 @@ run 4 (``runs/grade_120_view_trace.rst``), whose layouts the run of record
 of release 1.2 reproduces. The check was seen to fail on the views of
 release 1.1 of commit 672f32e at a tolerance of 5 ps (3,248 comparisons),
 and on a flat table with one port left out.
+
+In release 1.3 the parent is nowhere kinder than 1.5 ps, and it is
+pessimistic where a budget's edge is far from the edge in place:
+
+.. list-table:: largest port slack, parent minus sign-off / parent minus flat, ns, release 1.3
+   :header-rows: 1
+
+   * - ports
+     - check
+     - slow
+     - typ
+     - fast
+   * - ``in_*``
+     - setup
+     - -0.069 / -0.069
+     - -0.038 / -0.038
+     - -0.020 / -0.020
+   * - ``in_*``
+     - hold
+     - -0.003 / -0.003
+     - -0.002 / -0.002
+     - -0.002 / -0.002
+   * - ``out_*``
+     - setup
+     - -0.000 / -0.000
+     - +0.000 / +0.000
+     - +0.000 / +0.000
+   * - ``out_*``
+     - hold
+     - -0.069 / -0.069
+     - -0.039 / -0.039
+     - -0.020 / -0.020
+   * - ``scan_in``, ``scan_out``
+     - setup
+     - -0.001 / +0.002
+     - -0.001 / +0.001
+     - -0.000 / +0.001
+   * - ``scan_in``, ``scan_out``
+     - hold
+     - -0.003 / -0.003
+     - -0.002 / -0.002
+     - -0.002 / -0.002
+   * - ``s_axi_*``
+     - setup
+     - -0.253 / -0.253
+     - -0.157 / -0.157
+     - -0.098 / -0.098
+   * - ``s_axi_*``
+     - hold
+     - -0.254 / -0.254
+     - -0.157 / -0.157
+     - -0.098 / -0.098
+
+The stream inputs' setup arcs take ``clk`` at its smallest edge, 0.068 ns
+at slow where sign-off's driver gives 0.247 ns, which makes the capture
+clock early. The outputs' hold takes the min view's early arcs at the same
+edge. The AXI4-Lite ports are timed against ``axi_clk_out`` at its pin, and
+the parent takes that clock and the ports' own arcs from the early and late
+output tables, whose spread adds to both checks. The check was seen to fail
+on the release 1.3 pair with the hold arcs taken out of each min view (510
+differences in the pair comparison), and on one view a corner without hold
+arcs, timed alone, where the class ``in_*`` has no hold check at any corner
+(``runs/release_13_views.rst``).
 
 Pin orders
 ----------

@@ -24,7 +24,9 @@ the chip floorplan, and the power grid and blockages are those of release
 1.0 as well. Its clocks are faster (section Clocks), and the port budgets
 keep their values in ns. Its RTL is that of release 1.1, so its ID register
 reads the release 1.1 value, and software cannot tell the two releases
-apart.
+apart. Release 1.3 hands over the same layouts, netlists and constraints
+again, with timing views that a chip can time against without being kinder
+than the block (section Timing views in a chip), in the same folder.
 
 Neighbours
 ----------
@@ -205,12 +207,52 @@ outside shift (half a period) and of the resets (one period).
 The two AXI4-Lite budgets of 7.8 ns take 15.6 ns of the axi_clk_out period
 together, which leaves 1.76 ns at 17.36 ns and 1.07 ns at 16.666 ns.
 
-The top's Liberty views carry the 5% derates in their setup and hold arcs
-and are written at the input transitions that the sign-off constraints'
-driving cell gives, so a parent's port slacks equal the top's sign-off
-within 5 ps on the stream ports at every corner. Two port classes keep an
-error against flat timing of the whole block, in the parent's favour
-(Gauze-MCE hand-off views, section Views in a parent):
+Timing views in a chip
+----------------------
+
+A new chip takes the views of release 1.3, the 120 MHz grade handed over
+again, in ``build/views_120mhz``. Its grade meets 115.2 MHz as well, and
+its views are held to 5 ps against the block's sign-off and flat timing on
+every port class at every corner. The views of releases 1.0, 1.1 and 1.2
+stand for chips already closed on them, with the errors in the table below.
+
+Each corner of the release 1.3 top has a max view and a min view
+(``mce_top_CORNER_max.lib``, ``mce_top_CORNER_min.lib``). A chip reads the
+pair as its maximum and minimum library of that corner, the max view first.
+Both views carry the same check arcs and differ only in their output arcs,
+late in the max view and early in the min view. A timer that takes one
+file per corner must take the max view, and is then kind on hold at three
+AXI4-Lite handshake outputs, whose early and late paths differ:
+
+.. list-table:: hold at the outputs, max view alone against the block, ns, release 1.3
+   :header-rows: 1
+
+   * - port
+     - slow
+     - typ
+     - fast
+   * - ``s_axi_wready``
+     - 0.171
+     - 0.092
+     - 0.034
+   * - ``s_axi_arready``
+     - 0.169
+     - 0.070
+     - 0.021
+   * - ``s_axi_awready``
+     - 0.073
+     - 0.005 or less
+     - 0.005 or less
+
+Every other output is within 5 ps with the max view alone.
+
+The top's Liberty views carry the 5% derates in their setup and hold arcs.
+Those of release 1.3 are timed at the transition budgets of both levels
+(section Transition budgets), with the slice views in context inside them.
+A parent is then kinder than sign-off or flat timing by at most 1.5 ps on
+any port class. The earlier releases keep an error against flat timing of
+the whole block, in the parent's favour (Gauze-MCE hand-off views, section
+Views in a parent):
 
 .. list-table:: largest amount by which a parent is kinder than flat timing, ns, func
    :header-rows: 1
@@ -218,27 +260,146 @@ error against flat timing of the whole block, in the parent's favour
    * - ports, check
      - release 1.0 and 1.1, slow / fast
      - release 1.2, slow / fast
+     - release 1.3, slow / fast
    * - ``scan_in``, ``scan_out``, setup
      - 0.176 / 0.060
      - 0.103 / 0.050
+     - 0.002 / 0.001
    * - ``scan_in``, ``scan_out``, hold
      - 0.202 / 0.104
      - 0.079 / 0.042
+     - 0.005 or less
    * - AXI4-Lite handshake outputs, hold
      - 0.166 (1.0), 0.144 (1.1) / 0.050, 0.044
      - 0.171 / 0.034
+     - 0.005 or less
    * - every other port
      - 0.005
      - 0.005
+     - 0.005
 
-The scan figures come from the slice's views, on which the scan paths end
-or start: release 1.0's and 1.1's slice views hold no derates in their check
-arcs, and no slice view holds the transition at its pins. The handshake
-outputs' figure is the spread of their early and late output paths, of
-which the view gives the late one. The figures of releases 1.0 and 1.1 are
-from their top views written again from the run of record of commit
-672f32e, those of release 1.2 from slice run 4 and top run 4, whose layouts
-the release's run of record reproduces.
+In releases 1.0 to 1.2 the scan figures come from the slice's views, on
+which the scan paths end or start. Release 1.0's and 1.1's slice views hold
+no derates in their check arcs, and no slice view of those releases holds
+the transition at its pins. The handshake outputs' figure is the spread of
+their early and late output paths, of which a single view gives the late
+one. The figures of releases 1.0 and 1.1 are from their top views written
+again from the run of record of commit 672f32e, those of release 1.2 from
+slice run 4 and top run 4, whose layouts the release's run of record
+reproduces. Those of release 1.3 are from its run of record
+(``runs/release_13_views.rst``).
+
+In return the release 1.3 views are pessimistic where a budget's edge is
+far from the one in place. The check arcs take ``clk`` at its smallest
+edge for setup (0.068 ns at slow against sign-off's 0.247 ns), and the min
+view takes it for its early outputs. A parent's slacks are therefore lower
+than the block's sign-off by up to 0.069 ns on the stream ports' setup and
+hold at slow, 0.104 ns on the scan ports' setup, and 0.27 ns on the
+AXI4-Lite ports, which are timed against ``axi_clk_out`` through the view's
+early and late output arcs. The whole table by corner is
+``mce_top_parent_pessimism.csv``.
+
+Transition budgets
+------------------
+
+From release 1.3, every input pin of both levels has a transition budget by
+corner, a largest and a smallest edge between 20% and 80% of the supply. The
+views time their check arcs at the budget's edges: a setup arc with the data
+pin at its largest edge and ``clk`` at its smallest, a hold arc the other way
+round. The largest edge of each pin, ``clk`` included, is its
+``max_transition`` in the Liberty view, so a chip that drives a pin more
+slowly is flagged by its slew check. No Liberty attribute holds the smallest
+edge, so the chip must show that it drives no pin faster.
+
+For the top, the largest edge is the one that sign-off's driving cell
+(``sg13g2_buf_4``, itself driven at zero transition) gives at the pin with
+the block's extracted input net. The smallest is the fastest edge that a
+chip can give. That is the kit's strongest buffer, ``sg13g2_buf_16``, driven
+at the smallest input transition of its tables (0.0186 ns) and driving the
+same net. At the lightest pins ``sg13g2_buf_4`` gives a fall up to 1.3 ps
+faster still, and there its edge is the smallest. Each pin's four figures
+(rise and fall, largest and smallest) are in ``mce_top_CORNER_transitions.tsv``.
+
+.. list-table:: top input transition budgets, smallest / largest, ns, release 1.3
+   :header-rows: 1
+
+   * - ports
+     - slow
+     - typ
+     - fast
+   * - ``clk``
+     - 0.068 / 0.247
+     - 0.040 / 0.145
+     - 0.025 / 0.084
+   * - ``scan_clk``
+     - 0.066 / 0.236
+     - 0.039 / 0.138
+     - 0.024 / 0.080
+   * - ``in_*``
+     - 0.023 / 0.032 to 0.040
+     - 0.015 / 0.020 to 0.025
+     - 0.011 / 0.013 to 0.016
+   * - ``scan_in``
+     - 0.023 / 0.033 to 0.042
+     - 0.015 / 0.020 to 0.026
+     - 0.011 / 0.014 to 0.017
+   * - ``s_axi_*``
+     - 0.022 / 0.028 to 0.051
+     - 0.014 / 0.017 to 0.031
+     - 0.010 / 0.012 to 0.020
+   * - ``core_rst_n``, ``axi_aresetn``
+     - 0.024 / 0.036 to 0.043
+     - 0.015 / 0.022 to 0.027
+     - 0.011 / 0.015 to 0.018
+   * - ``scan_en``, ``test_mode``
+     - 0.024 / 0.038 to 0.059
+     - 0.016 / 0.023 to 0.038
+     - 0.011 / 0.016 to 0.025
+
+For the slice, the budget is the range measured at each pin on all four
+instances in the built top, over both edges and the three modes, with
+sign-off's parasitics, each end moved outward by 0.01 ps. The whole table is
+``mce_slice_transitions.csv`` (``constraints/mce_slice/transitions_120mhz.csv``,
+written by ``make transition-budget-120mhz``). ``make
+check-transitions-120mhz`` reads every slice pin's transition in the top's
+sign-off at each corner and fails on any outside the budget, and a chip that
+places the slice itself must hold the same ranges.
+
+.. list-table:: slice input transition budgets, smallest / largest, ns, release 1.3
+   :header-rows: 1
+
+   * - pins
+     - slow
+     - typ
+     - fast
+   * - ``clk``
+     - 0.151 / 0.190
+     - 0.122 / 0.155
+     - 0.108 / 0.133
+   * - ``rst_n``
+     - 0.140 / 0.162
+     - 0.088 / 0.106
+     - 0.061 / 0.074
+   * - ``vin_data``, ``vin_addr``
+     - 0.146 / 0.696
+     - 0.087 / 0.407
+     - 0.057 / 0.236
+   * - ``vin_valid``, ``vin_first``, ``vin_last``, ``vin_flush``
+     - 0.165 / 0.543
+     - 0.097 / 0.320
+     - 0.064 / 0.185
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 0.039 / 0.088
+     - 0.025 / 0.055
+     - 0.017 / 0.036
+   * - ``bist_*``
+     - 0.065 / 0.108
+     - 0.040 / 0.068
+     - 0.027 / 0.045
+
+The ranges are those of each class, so a pin's own budget lies within them.
+The largest edges at the slice's stream inputs are those of the top's long
+wires from the distributor.
 
 Files read by the chip
 ----------------------
@@ -256,7 +417,12 @@ no file of the project or of the sign-off installation.
    * - abstract
      - ``mce_top.lef``
    * - timing model by corner
-     - ``mce_top_slow.lib``, ``mce_top_typ.lib``, ``mce_top_fast.lib``
+     - ``mce_top_slow.lib``, ``mce_top_typ.lib``, ``mce_top_fast.lib``;
+       in release 1.3 ``mce_top_CORNER_max.lib`` and
+       ``mce_top_CORNER_min.lib`` for each
+   * - transition budgets by corner, release 1.3
+     - ``mce_top_CORNER_transitions.tsv``, and ``mce_slice_transitions.csv``
+       for a chip that places the slice itself
    * - layout, the four slices merged
      - ``mce_top.gds``
    * - netlist
@@ -445,9 +611,11 @@ of release 1.0. No run of record of release 1.1 is given here. Its
 layouts keep the outline and the placement of release 1.0, but its slacks,
 drop, power and wire length come from its own sign-off runs
 (``mce_slice_eco1`` and ``mce_top_eco1``) and may differ from the figures
-below. None of the figures below applies to release 1.2, whose figures are
-given in ``runs/grade_120_record.rst``, and whose clock arrivals differ from
-those in section Clocks.
+below. None of the figures below applies to releases 1.2 and 1.3, whose
+figures are given in ``runs/grade_120_record.rst`` and
+``runs/release_13_views.rst``, and whose clock arrivals differ from those in
+section Clocks. The figures of sections Transition budgets and Timing views
+in a chip come from the run of record of release 1.3 (commit 8df349d).
 
 .. list-table::
    :header-rows: 1

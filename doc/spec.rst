@@ -3,7 +3,8 @@ Gauze-MCE specification
 
 Gauze-MCE is the motion-compensated compounding engine of a cardiac
 volumetric ultrasound ASIC, in IHP SG13G2. Releases 1.0 and 1.1 run at
-115.2 MHz, and release 1.2 is a 120 MHz speed grade of release 1.1. The
+115.2 MHz, release 1.2 is a 120 MHz speed grade of release 1.1, and release
+1.3 hands that grade over again with new timing views. The
 engine sits between the delay-and-sum beamformer and the scan converter.
 Each diverging-wave emission arrives as a partial volume of 16-bit I/Q
 voxels. The engine aligns every emission in phase with the previous,
@@ -744,3 +745,18 @@ of at most 1,000 flops, latency of at most 60 cycles (52 in the slice),
 its value in ns (Gauze-MCE integration notes, section Port budgets), as do
 the slice's port budgets and the 50 ns scan_clk. The slacks, utilization,
 drop and power of release 1.2 are given in ``runs/grade_120_record.rst``.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 hands over the layouts of release 1.2 again, byte for byte, with
+new timing views of the grade. Function, speed, power, area and the locked
+limits are those of release 1.2, and the levels keep their names. Every
+input pin of both levels has a transition budget by corner (Gauze-MCE
+integration notes, section Transition budgets). The slice views are written
+in context at the slice's budget, which is measured in the built top, and
+the top's sign-off reads them, while the top's layout keeps reading the
+views that the slice flow writes before the top exists. The top views come
+as a max and min pair by corner (Gauze-MCE hand-off views, section Views in
+context). Releases 1.0 and 1.1 keep their views, sign-off inputs and
+allowances as released.

@@ -13,7 +13,26 @@ two-port 512x32 SRAMs each.
 
 ![Routed top of the 120 MHz grade (release 1.2), merged with the slices' cells and SRAMs](runs/mce_top_120mhz_final_small.png)
 
-**Status: release 1.2.** Release 1.2 adds a 120 MHz speed grade: the
+**Status: release 1.3.** Release 1.3 hands over the 120 MHz grade of
+release 1.2 again, with timing views that a chip can time against without
+being kinder than the block's netlist. No layout changed: the final DEF and
+the netlists of all six levels equal those of release 1.2's run of record
+byte for byte. Every input pin of both levels has a transition budget by
+corner, and the views time their check arcs at the budget's edges. The
+slice views are written in context, from the transitions that the built top
+gives each slice pin, with output arcs over clk's transition; the grade's
+top is signed off on them. The top views come as a max and min pair by
+corner, and the parent check holds every port class to 5 ps against the
+top's sign-off and flat timing with no allowance
+(`runs/release_13_views.rst`).
+The run of record of release 1.3 is one `make signoff THREADS=4` in a
+clean clone of commit 8df349d with an empty build folder and an empty HOME.
+In 6,405 s it built and signed off all six levels with the release bars,
+and all six give SIGNOFF PASS. Every own check passes on the three
+releases, the new transition budget check and the grade's parent check at
+5 ps included, and make ended with success.
+
+**Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
 16.666 ns, laid out anew in release 1.0's outline, pin positions, pin order
 and macro placement, so that it drops into the same chip floorplan. Its
@@ -24,18 +43,14 @@ and three stage settings that releases 1.0 and 1.1 leave unset: sign-off's
 capacitance scale by corner in every estimate and extraction, a 10% antenna
 margin in the slice, and slice views whose check arcs carry the derates.
 The constraints take the period from one place (`constraints/grade.tcl`).
-No RTL change was needed. The run of record is one `make signoff THREADS=4`
+No RTL change was needed. Its run of record is one `make signoff THREADS=4`
 in a clean clone of commit 52da2c3 with an empty build folder and an empty
 HOME (`runs/grade_120_record.rst`). In 6,219 s it built and signed off all
-six levels, each with the release bars, and all six give SIGNOFF PASS:
-`mce_slice` and `mce_top` (release 1.0, byte for byte as before),
-`mce_slice_eco1` and `mce_top_eco1` (release 1.1, byte for byte as before),
-`mce_slice_120mhz` and `mce_top_120mhz` (the grade). Every own check passes
-on the three releases, and make ended with success. The grade's layouts are
-those of slice run 4 and top run 4 byte for byte, and the gate-level runs on
-their final netlist pass at both corners. The earlier run of record of
-release 1.2 (commit 672f32e) stands as a failed run: the strict antenna deck
-marked one slice gate at 200.2 against 200.
+six levels, each with the release bars, and all six gave SIGNOFF PASS. The
+gate-level runs on the grade's final netlist pass at both corners. The
+earlier run of record of release 1.2 (commit 672f32e, 6,342 s) stands as a
+failed run: the strict antenna deck marked one slice gate at 200.2 against
+200.
 
 **Release 1.1** widens the slice's zero test to [-1024, 1023] and reads ID
 0x4D434502, by ECOs on the routed release 1.0 layouts made by scripted
@@ -50,7 +65,8 @@ its hand-off views (`build/views`, `build/views_eco1`,
 slice-views top-gds` then `make slice-signoff top-signoff` (1.0), `make
 eco1` then `make slice-eco1-signoff top-eco1-signoff` (1.1), `make
 slice-120mhz top-120mhz` then `make slice-120mhz-signoff
-top-120mhz-signoff` (1.2).
+top-120mhz-signoff` and `make views-120mhz` (1.2 and 1.3; the top's
+sign-off builds the slice views in context first).
 
 **RTL freeze.** The RTL is frozen at commit ba0d099, the last commit that
 changed `rtl/`. Release 1.1's RTL, model and bench changes are patches in
@@ -62,15 +78,17 @@ sign-off command in CI) stays in CI for both releases.
 
 Release 1.1's figures come from its run of record (commits 8ec6a35 and
 b845a22, `runs/eco_1_release_1_1.rst`), the grade's from the run of record of
-release 1.2 (commit 52da2c3, `runs/grade_120_record.rst`), unless a cell
-names another run. The flat figures of release 1.1 are those of the
+release 1.2 (commit 52da2c3, `runs/grade_120_record.rst`) and, where a cell
+names release 1.3, from that release's run of record (commit 8df349d,
+`runs/release_13_views.rst`), whose layouts are release 1.2's byte for
+byte. The flat figures of release 1.1 are those of the
 corrected flat check (`runs/grade_120_trace.rst`). The SRAM macros are timed
 by the kit's Liberty views.
 
-| target | limit | release 1.1, 115.2 MHz | release 1.2, 120 MHz |
+| target | limit | release 1.1, 115.2 MHz | releases 1.2 and 1.3, 120 MHz |
 | --- | --- | --- | --- |
 | core clock period | | 8.68 ns | 8.333 ns |
-| setup, slow corner with 5% OCV | slack >= 0 | slice +0.361 ns; top +0.221 ns (func, mbist, scan inputs into a slice) | slice +0.442 ns; top +0.395 ns (same path, through the derated slice view) |
+| setup, slow corner with 5% OCV | slack >= 0 | slice +0.361 ns; top +0.221 ns (func, mbist, scan inputs into a slice) | slice +0.442 ns; top +0.395 ns in 1.2 (same path, through the derated slice view), +0.425 ns in 1.3 (through the slice view in context) |
 | hold, all corners | slack >= 0 | slice +0.028 ns; top +0.033 ns (`axi_clk_out` in shift) | slice +0.065 ns; top +0.057 ns (shift, fast) |
 | shift mode (scan_clk 50 ns) | slack >= 0 | top setup +0.656 ns | top setup +0.871 ns |
 | flat timing across both levels, three modes, extracted | slack >= 0 | setup +0.111 ns, hold +0.033 ns | setup +0.442 ns, hold +0.057 ns |
@@ -83,7 +101,7 @@ by the kit's Liberty views.
 | channel between slices | 40 um | 39.84 um, no logic | 39.84 um, no logic |
 | scan chains | 1,000 flops | slice 4 x 630 or 631, top 466 and 404; all 18 shifted | 18 chains of 10,954 flops, longest 631; all shifted |
 | MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | all pass at slow and fast, 0 timing-check violations | both `mbist_fault` runs, the shift of 18 chains and the full `mbist` run at 8.333 ns (three MBIST runs around two tiles, about 32,800 cycles) pass at slow and fast, 0 violations after reset (`runs/grade_120_record.rst`) |
-| hand-off views in a parent, against sign-off and flat timing | kinder by a few ps at most | 5 ps on every port class but scan (0.176 ns setup, 0.202 ns hold) and AXI4-Lite handshake hold (0.166 ns), at slow | 5 ps on every port class but scan (0.103 ns setup, 0.079 ns hold) and AXI4-Lite handshake hold (0.171 ns), at slow (listed miss, `signoff/pending`) |
+| hand-off views in a parent, against sign-off and flat timing | kinder by a few ps at most | 5 ps on every port class but scan (0.176 ns setup, 0.202 ns hold) and AXI4-Lite handshake hold (0.166 ns), at slow | 1.2: 5 ps on every port class but scan (0.103 ns setup, 0.079 ns hold) and AXI4-Lite handshake hold (0.171 ns), at slow; 1.3: 1.5 ps at most on every port class at every corner, no allowance (`runs/release_13_views.rst`) |
 | TopMetal2 spacing (TM2.bR) | 5 um | 0 places | 0 places |
 | antenna, strict deck on the merged GDS | ratio 200 | no marker | no marker; no slice gate above 176.4 in OpenROAD's checker |
 | static IR drop | 1.5% a level, 3% in all | slice 0.099%, top 0.248% | slice 0.084%, top 0.262% |
@@ -100,6 +118,16 @@ register flops. Kernel length 8 gives a larger slice, because kernels then
 come every 8 cycles and a second angle unit is needed.
 
 ## Closed and open
+
+Closed in release 1.3: transition budgets for every input pin of both
+levels, by corner, in the integration notes, with a check of every slice
+pin in the built top (`make check-transitions-120mhz`); slice views in
+context, whose check arcs take the budget's edges and whose output arcs
+follow clk's transition, and the grade's top signed off on them; top views
+as a max and min pair; a parent check that reads the pair, compares its
+files and fails a port class with a check in flat timing and none in the
+parent, with no class allowance for the grade; the pending item of release
+1.2's views (`runs/release_13_views.rst`).
 
 Closed in release 1.2: the 120 MHz grade, signed off at both levels in
 release 1.0's outline, pins and macro placement, with every own check of
@@ -122,17 +150,19 @@ themselves (`doc/integration.rst`, Files read by the chip).
 
 Open, each with its reason where it is described:
 
-- The grade's slice views take no transition at the slice's pins, because
-  `write_timing_model` writes scalar check arcs. Through a slice view the
-  top's sign-off is up to 0.195 ns kinder than flat timing at slow (a
-  `vin_data` pin that sees 0.696 ns) and 0.043 ns at fast; in a parent the
-  scan ports are 0.103 ns kinder at slow. The views also give each output
-  arc one delay, so the AXI4-Lite handshake outputs are 0.171 ns kinder on
-  hold at slow in a parent. The flat check, which times the netlists, passes
-  at both grades (`runs/grade_120_view_trace.rst`, `signoff/pending`).
-- Releases 1.0 and 1.1 keep the slice views their tops were built on, which
-  lack the derates in their check arcs; their integration notes give the
-  optimism by port class.
+- The release 1.3 views are pessimistic where a budget's edge lies far from
+  the edge in place: a parent's slacks are up to 0.069 ns below the top's
+  sign-off on the stream ports and 0.27 ns on the AXI4-Lite ports at slow,
+  and the top's sign-off through the slice views is up to 0.095 ns below
+  flat timing on hold at the stream inputs. The smallest edges cannot be
+  carried in Liberty, so a chip must hold them itself.
+- The slice views in context are exact only within their budget, which is
+  measured in this top. A chip that places the slice itself must hold its
+  pins within the same transitions (`mce_slice_transitions.csv`).
+- Releases 1.0, 1.1 and 1.2 keep the views their chips were closed on,
+  which are kinder than flat timing at the scan ports and the AXI4-Lite
+  handshake outputs; their integration notes give the optimism by port
+  class, and a new chip takes release 1.3's views.
 - The slice stages read their SDC before the SPEF, so their port budgets
   count from a register chosen without wire parasitics; on the slice this
   moved the worst setup by less than 10 ps, and changing it would move
@@ -168,22 +198,26 @@ patched copy that `make eco1-source` writes), the lock, design and bench
 checks of both grade levels, the slice flow through placement with its
 floorplan and scan checks and `signoff run --early`, the slice views, and
 the top flow through placement with its own checks and early run. A clean
-clone of commit c7cb010 with an empty HOME passed `.ci/run` in 1,110 s on 8
-threads, at lowered priority beside the run of record of release 1.2.
+clone of commit 8df349d with an empty HOME passed `.ci/run` in 1,404 s on 8
+threads, at lowered priority beside the run of record of release 1.3; a
+clean clone of c7cb010 had taken 1,110 s beside that of release 1.2.
 
 `make signoff` builds both levels of release 1.0 from their sources to GDS,
 applies the two ECOs of release 1.1 to their final databases, builds both
 levels of the 120 MHz grade, runs the sign-off command with the release
 bars on all six levels, the project's own checks on releases 1.0, 1.1 and
 the grade, the hand-off views of all three with their checks and the
-grade's layout picture; it took 6,342 s (106 minutes) with THREADS=4 in the run of
-record of release 1.2. Every layout stage runs at `LAYOUT_THREADS`, fixed at
+grade's layout picture. With THREADS=4 it took 6,405 s in the run of
+record of release 1.3 (commit 8df349d), 6,219 s in that of release 1.2
+(commit 52da2c3) and 6,342 s in the failed run of commit 672f32e. Every layout stage runs at `LAYOUT_THREADS`, fixed at
 8 in the Makefile, because the placers' and routers' results follow the
 thread count; THREADS sets only the sign-off runs and the checks. `make
 release` runs the release bars of all six levels again on the layouts left.
 Other targets: `make slice-120mhz`, `make top-120mhz`, `make
 checks-120mhz` (the own checks on the grade), `make floorplan-120mhz`,
-`make views-120mhz`, `make atspeed-120mhz` (the grade's at-speed runs,
+`make views-120mhz`, `make slice-120mhz-context`, `make
+check-transitions-120mhz`, `make transition-budget-120mhz` (writes the
+slice's transition budget from the top's sign-off), `make atspeed-120mhz` (the grade's at-speed runs,
 hours), `make eco1`, `make eco1-checks`, `make views-eco1`, `make
 atspeed-eco1`, `make eco1-cases-on-base`, `make check-own`, `make views`
 and `make handoff-checks` (`doc/handoff.rst`), `make risks`, `make proofs`,
