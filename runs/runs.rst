@@ -335,6 +335,33 @@ that the run did not measure the figure.
      - 0
      - 480,801 and 154,970
      - grade_120_record.rst
+   * - mce_top_120mhz views trial
+     - slice views in context, output arcs at one clk edge a corner; top sign-off PASS (timing alone, then whole); parent check fails at 5 ps on scan_out setup at fast (7.8 ps kinder than flat); collector hold 14.3 ps kinder than flat at slow
+     - +0.425 (func, sign-off)
+     - 0
+     - +0.057 (shift, fast)
+     - -
+     - -
+     - -
+     - release_13_views.rst
+   * - mce_top_120mhz views trial 2
+     - slice output arcs over clk's transition; top sign-off PASS with the release bars; parent check PASS at 5 ps with no allowance
+     - +0.425 (func, sign-off)
+     - 0
+     - +0.057 (shift, fast)
+     - -
+     - -
+     - -
+     - release_13_views.rst
+   * - mce_slice_120mhz 6, mce_top_120mhz 6
+     - run of record of release 1.3 (commit 8df349d, 6,405 s); layouts and netlists of all six levels those of release 1.2's run of record byte for byte; all six levels SIGNOFF PASS with the release bars, every own check passes, make ends with success
+     - slice +0.442, top +0.425
+     - 0
+     - slice +0.065, top +0.057
+     - 212
+     - 0
+     - 480,801 and 154,970
+     - release_13_views.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -378,5 +405,7 @@ building anything:
      - the views' error against flat timing traced, the derates and transitions added, the parent check's tolerance
    * - grade_120_view_paths.rst
      - paths through a slice in the top's sign-off against flat timing, before and after the views were corrected
+   * - release_13_views.rst
+     - the run of record of release 1.3: transition budgets, views in context, the top's min and max views, the grade's top signed off on them, paths and registers against flat timing, the parent check
    * - grade_120_reset_trace.rst
      - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage
