@@ -277,10 +277,16 @@ that sign-off's record check holds it.
 
 Only setup in func and mbist moved, at every corner, by the ``scan_in``
 paths into ``u_slice0``, whose setup arcs now hold the slice's clock
-latency at its real clk edge. No path was listed for the views' pessimism: the largest
-pessimism against flat timing is 0.095 ns (hold at slow on the stream
-inputs), and no path through a slice has less flat slack than that, the
-flat worst being +0.442 ns setup and +0.309 ns hold at slow.
+latency at its real clk edge.
+
+No path was listed for the views' pessimism, because no path through a
+slice pin has less flat slack than the views' pessimism at its corner. At
+slow the largest pessimism is 0.095 ns (hold at the stream inputs), against
+a flat worst of +0.443 ns setup and +0.907 ns hold through a slice pin. At
+fast, where hold is tightest, it is 0.028 ns, against +0.279 ns flat hold
+through any ``vin_*`` pin and +0.343 ns through any ``vout_*`` pin. The
+design's worst hold at fast, +0.083 ns, lies between two MBIST registers of
+the top.
 
 Paths through the slices against flat timing
 --------------------------------------------
