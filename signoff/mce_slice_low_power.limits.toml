@@ -1,0 +1,30 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 8.68
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1800000
+
+[[goal]]
+figure = "power_mw"
+max = 50.0
