@@ -29,6 +29,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 include eco/eco1/source.mk eco/eco1/rules.mk
+include lowpower/source.mk
 include flow/grade_120mhz.mk
 
 # Every level from its sources to GDS: release 1.0, the release 1.1 ECO levels on its final databases and the 120 MHz

@@ -7,7 +7,8 @@ and arithmetic. A second reading of the plan added cases 12 to 17, a review
 of the release 1.1 change added cases 18 to 21, and a review of the plan of
 the 120 MHz grade (release 1.2) added cases 22 to 25, and a review of the
 plan of release 1.3, which hands the grade over again with timing views in
-context, added cases 26 to 30. Each row
+context, added cases 26 to 30, and a review of the plan of the release 1.4
+low-power derivative added cases 31 to 33 and the open check 34. Each row
 gives the failing case, its severity, the fix, and the test or run that
 covers it. A row whose cover is marked open has no test in place yet.
 
@@ -319,3 +320,56 @@ covers it. A row whose cover is marked open has no test in place yet.
        the check arcs as in the slice.
      - the parent check and the budget tables of the integration notes
        (section Transition budgets)
+   * - 31
+     - The block's power goal leaves no room for the logic that the banks
+       add. The top's own power does not fall, so 212.0 mW asks each slice
+       for 5.9 mW, the macros give about 6.1 mW, and the capture flops,
+       bank selects, write buffers and extra collars cost 0.4 mW or more,
+       so the block would land near 212.6 mW. The plan's macro power also
+       assumed an access on every cycle, where 15 of 16 is the rate.
+     - high
+     - The estimate subtracts the added logic and budgets it at 0.2 mW a
+       slice, and names the recovery that pays for the rest: a clock gate
+       on each bank's capture flops, power-aware sizing, gates on
+       registers that hold between kernels and the top's share. The goal
+       stays (specification, Power of the derivative).
+     - open: sign-off's power figures of both derivative levels and the
+       breakdown before and after; the breakdown before is
+       ``runs/power_1_release_1_1.rst``
+   * - 32
+     - Utilization was not named as an exception. With the outline kept
+       and the macros down from 451,950 to 296,930 um2 the slice lands
+       near 44%, so the window of 50% to 54% fails on the first placement,
+       while logic added to reach a size is ruled out.
+     - medium
+     - Utilization is the derivative's third exception, with its own window
+       of 42% to 47% on the final placement (specification, Utilization of
+       the derivative).
+     - the floorplan check on the derivative's placement in CI and on its
+       final database
+   * - 33
+     - The write buffer's read bypass can never be used. A write waits only
+       when the read of that cycle is in its bank, the next read is in the
+       other bank or absent, and a position is read again only after at
+       least 496 voxels, so a bypass multiplexer could never be selected
+       and no test could cover it.
+     - low
+     - No bypass. The specification gives the reason, and each array's
+       gap-free read-to-write distance is odd (43 cycles for the reference,
+       3 for the accumulators, as the latency table places them), so the
+       buffer is used only after gaps.
+     - the proof of the wrapper (no read address matches a valid buffer
+       entry, the buffer never overflows) and the testbench's assertion of
+       the same at the wrappers, with its count of buffer use
+   * - 34
+     - Open check, not a fault as shown. The single-port macro's VDDARRAY
+       pins on Metal4 cover 73.31 um of its 118.78 um height, against
+       166.36 um on the two-port macro, so Metal5 straps at the release 1.0
+       pitch and offset may miss them.
+     - medium
+     - The strap pitch and offset are checked against every bank's Metal4
+       supply pins, and every VDD, VDDARRAY and VSS pin of all six banks
+       must be joined to the grid. The IR drop is measured again against
+       1.5% a level.
+     - open: the grid check on the derivative's power grid and sign-off's
+       IR check

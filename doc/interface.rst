@@ -352,3 +352,90 @@ the capture flops. ``bist_fail`` is registered and sticky, and cleared when
 ``idle`` falls within 6 cycles of a ``vin_valid`` at the port, and
 ``bist_fail`` shows the result of a read within 9 cycles of the read at the
 port.
+
+Release 1.4 derivative
+----------------------
+
+The low-power derivative keeps every top port, its timing and the
+behaviour of release 1.1 except for the registers and slice ports below.
+Its 24 macros are single-port 256-word banks, two for each array of a
+slice (Gauze-MCE specification, section Release 1.4 derivative).
+
+.. list-table:: registers that differ from release 1.1
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+   * - 0x00
+     - ID
+     - RO
+     - 31:0 identifier 0x4D434C01
+     - the identifier
+   * - 0x18
+     - MBIST_STATUS
+     - RO
+     - 0 running (requested or running), 1 done, 2 pass (done and none of
+       the 24 fail bits set)
+     - 0
+   * - 0x1C
+     - MBIST_FAIL
+     - RO
+     - 23:0 fail bit ``6s+2m+b`` of slice ``s``, array ``m`` (0 reference,
+       1 I accumulator, 2 Q accumulator) and bank ``b`` (0 even positions,
+       1 odd positions); 31:24 read 0
+     - 0
+
+An MBIST run takes about 2,580 cycles from the start request to ``done``.
+Every other rule of the MBIST registers holds as in release 1.1: the fail
+bits read 0 while a run is requested, and a core reset clears them.
+
+.. list-table:: slice ports that differ from release 1.1
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - bist_addr
+     - in
+     - 9
+     - north
+     - MBIST bank address in bits 7:0; bit 8 is kept for the pin position
+       and is not read, and the top drives it low
+   * - bist_fail
+     - out
+     - 6
+     - north
+     - sticky fail of bank ``b`` of array ``m`` in bit ``2m+b``; bits 5:3
+       are the derivative's new pins
+
+``bist_read`` and ``bist_write`` address one word of every bank at once.
+``idle`` is high only when the kernel buffer, the pipeline and the three
+write buffers are empty.
+
+A read and a buffered write never meet on one position. A write waits in
+its array's buffer only in the cycle in which the read of that array is in
+the same bank, and it is written in the next cycle, so a buffered word is
+always the write of the previous cycle. A position is read again only after
+at least 496 further voxels of the slice, and a tile that starts after a
+flush reads nothing in its first emission, so no read ever addresses the
+position of a buffered word, and the derivative needs no read bypass.
+
+.. list-table:: requests that meet in the derivative
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a read and a write of one array in one bank in one cycle
+     - the read goes, the write waits one cycle in the write buffer
+   * - a read and a write of one array in different banks in one cycle
+     - both go
+   * - a buffered write and a new write in different banks, no read in
+       that bank
+     - both go in the same cycle
+   * - a read of the position of a buffered write
+     - never occurs; the testbench asserts it

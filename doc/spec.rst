@@ -760,3 +760,208 @@ views that the slice flow writes before the top exists. The top views come
 as a max and min pair by corner (Gauze-MCE hand-off views, section Views in
 context). Releases 1.0 and 1.1 keep their views, sign-off inputs and
 allowances as released.
+
+Release 1.4 derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a low-power derivative of release 1.1 for probes with a
+tight thermal budget. Function, formats, latency, throughput, clocks, modes,
+resets, ports and the targets of release 1.1 at 115.2 MHz stay, with three
+exceptions: the block holds 24 single-port macros instead of 12 two-port
+ones, the ID register reads 0x4D434C01, and the slice's utilization window
+is 42% to 47% instead of 50% to 54%. Its levels are ``mce_slice_low_power``
+and ``mce_top_low_power``, whose limits are those of release 1.1 with a
+workload power of at most 50.0 mW a slice and 212.0 mW for the block, 10%
+below release 1.1's 55.6 and 235.4 mW. The RTL, model and testbench changes
+are new files and patches on the release 1.1 sources in
+``lowpower/``, which ``make lowpower-source`` applies to a copy in
+``build/lowpower/src``. The top's outline, pins, pin order and pin
+positions, and the slice's outline, its four placements and its pin
+positions are those of release 1.0. The slice gains the three fail pins
+``bist_fail[5:3]`` on its spine-facing edge and nothing else.
+
+Banks
+^^^^^
+
+Each array of the slice (reference, I accumulator, Q accumulator) is split
+into two RM_IHPSG13_1P_256x32_c2_bm_bist banks. Bank 0 holds the even
+positions and bank 1 the odd ones, at bank address ``position[8:1]``. A
+slice holds six macros and the block 24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - bank 0
+     - bank 1
+     - fail bits of the slice
+   * - ``u_ref``
+     - ``u_ref.u_bank0``
+     - ``u_ref.u_bank1``
+     - 0, 1
+   * - ``u_acc_i``
+     - ``u_acc_i.u_bank0``
+     - ``u_acc_i.u_bank1``
+     - 2, 3
+   * - ``u_acc_q``
+     - ``u_acc_q.u_bank0``
+     - ``u_acc_q.u_bank1``
+     - 4, 5
+
+The wrapper ``mce_sram_banked`` replaces ``mce_sram_2p`` with the same
+request ports (one read and one write a cycle, 9-bit positions, read data
+three cycles after the request as before). It holds both banks, a launch
+register set for each bank (memory enable, write enable, bank address and
+write data), the write buffer, the read capture flops of each bank, the bank
+select and the BIST collar. Addresses and enables are selected ahead of the
+launch registers, which drive the macro pins directly. Both banks'
+``A_DOUT`` go straight into capture flops at their pins. The bank select of
+a read is registered twice beside them, and the read word is selected after
+the capture flops, so no functional memory path gains a gate.
+
+A bank's write-data register loads the write data of every write request
+in that bank, launched or buffered, and of every request on the
+accumulators' last emission (``write_data_launched`` below), and holds it
+otherwise. A buffered write therefore keeps its data in its own bank's
+register, and the write buffer holds only a valid bit, the bank and the
+bank address. ``write_data_launched`` keeps its meaning: the write data of
+the previous cycle's request, which the accumulator's output register reads
+on the last emission, when nothing is written. It is taken from the
+write-data register of the bank that the previous request addressed.
+
+Port schedule
+^^^^^^^^^^^^^
+
+In each cycle the wrapper sees at most one read request (position ``r``),
+at most one write request (position ``w``) and the write buffer, which
+holds at most one entry (position ``b``). It launches onto the banks'
+pins, one cycle later:
+
+#. the read, always, into bank ``r[0]``;
+#. the buffered write, when the buffer holds one and its bank is not read
+   in this cycle;
+#. the new write, when its bank is neither read nor drained into in this
+   cycle. Otherwise the new write enters the buffer.
+
+A read is never delayed, two writes can be launched in one cycle when they
+are in different banks, and a bank sees at most one access a cycle by
+construction.
+
+Write buffer depth
+^^^^^^^^^^^^^^^^^^
+
+One entry is enough for every stream that the sequencing rules allow,
+because of two facts about the requests:
+
+* Reads in consecutive cycles are in different banks. The reference is read
+  at the position of each beat, and the sequencer gives the beats of a tile
+  consecutive positions (511 is followed by 0, and 512 is even). A tile
+  that is cut short (framing error, flush, stream disable, core reset or
+  MBIST) is followed by a tile that starts with a first emission, which
+  reads no array, so at least 512 read-free beats separate the last read of
+  the old tile from the first read of the new one. The accumulators are
+  read as kernels leave the kernel buffer, 16 consecutive positions a
+  kernel, and a kernel starts at an even position and ends at an odd one.
+* Writes in consecutive cycles are in different banks. Every array is
+  written as kernels leave the kernel buffer, one position a cycle, and a
+  flush discards only a kernel that has not received its last voxel, so
+  writes also come in whole kernels that start even and end odd.
+
+A write enters the buffer in cycle ``t`` only when its bank ``X`` is read
+in ``t``, because it cannot meet the drained entry's bank: that entry holds
+the write of ``t - 1``, which is in the other bank. A read in ``t + 1``
+follows the read of ``t`` and is in the other bank, so bank ``X`` is free in
+``t + 1`` and the entry drains then. Every entry therefore lives exactly one
+cycle, a new entry can take the place of one that drains in the same cycle,
+and the buffer never has to hold two. The drain rule is to launch the entry
+in the first cycle in which its bank is not read, and that is always the
+next cycle. The data of the entry stays in bank ``X``'s write-data register,
+because the write of ``t + 1``, if any, is in the other bank. The proof in
+``lowpower/proof`` shows this for any request sequence with the two facts
+above and any reset, not only for gap-free streams.
+
+On a gap-free stream the distance from a position's read request to its
+write request is 43 cycles for the reference (read on the macro pins 2
+cycles after the beat is on ``vin_*``, written 45 cycles after) and 3
+cycles for the accumulators (read 42 cycles after, written 45). Both are
+odd, so the read and the write of a cycle are always in different banks and
+the buffer is not used. A gap of odd length in one stream and not in the
+other makes the two streams fall in the same bank, and the buffer then
+holds one entry in each cycle of the writes that follow, until a cycle with
+no write empties it. The testbench counts the cycles in which each buffer
+holds an entry and reports them.
+
+.. list-table:: sequences and the buffer
+   :header-rows: 1
+
+   * - sequence
+     - buffer
+   * - gap-free stream
+     - never used
+   * - gaps in the input
+     - used after a gap of odd length, drains the cycle after each use
+   * - flush of a partial kernel, framing error
+     - the partial kernel is never written, so the write stream still
+       comes in whole kernels
+   * - tile start right after a flush
+     - the first emission reads nothing, so no read follows the last read
+       of the old tile for at least 512 beats
+   * - stream disable, MBIST entry
+     - end the tile like a flush; the slice reports idle only with every
+       buffer empty, so MBIST never starts over a pending write
+   * - MBIST run and exit
+     - functional memory enables are low; the next tile starts with a
+       first emission
+   * - core reset alone
+     - empties the buffer, as it discards every other part of the
+       pipeline
+   * - scan shift
+     - test mode holds every bank in BIST mode with its BIST enables low,
+       so a buffer entry shifted in cannot write; a core reset follows
+       test mode
+
+No read meets a buffered word, so the buffer has no read bypass. A buffered
+entry holds the write of the previous cycle and lives for one cycle, while
+a position is read again at least 496 voxels after it is written (section
+Memories), so the read and the buffered write are always at different
+positions. A bypass multiplexer could never be selected.
+
+A slice reports ``idle`` only with its kernel buffer, pipeline and all
+three write buffers empty.
+
+MBIST of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The controller runs March C- over all 24 macros in parallel on the single
+port, one operation a cycle, with an 8-bit address: 10 x 256 = 2,560
+operations, about 2,580 cycles from the start request to ``done`` with the
+guard cycles and the pipeline, against the limit of 8,000. A write drives
+``BIST_MEN``, ``BIST_WEN`` and ``BIST_DIN``, and a read ``BIST_MEN`` and
+``BIST_REN``. Each bank has its own comparison and sticky fail bit, and fail
+bit ``6s + 2m + b`` of the top belongs to slice ``s``, array ``m`` (0
+reference, 1 I accumulator, 2 Q accumulator) and bank ``b``. The guard rules
+of release 1.0 hold at all 24 macros. The slice keeps its 9-bit
+``bist_addr`` pin for pin compatibility, and the top drives its bit 8 low.
+
+Utilization of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The outline is kept while the macros shrink from 3 x 150,650 = 451,950 um2
+to 6 x 49,489 = 296,930 um2 (416.64 x 118.78 um each). With about 470,000
+um2 of cells after scan, tree and repair, the utilization is
+(296,930 + 470,000) / 1,762,236, about 44% of the core. The window for the
+derivative is 42% to 47% on the final placement. No logic is added to reach
+a size.
+
+Power of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each slice reads and writes each array on 15 of every 16 voxel cycles. At
+the typical corner the two-port macro charges 36.0 pJ a read and 42.3 pJ a
+write, and the single-port 256-word macro 26.0 and 33.4 pJ, so the split
+saves about 17.7 pJ a voxel an array, about 6.1 mW a slice at 115.2 MHz.
+The top's own power does not fall, so the block's goal asks each slice for
+about 5.9 mW. The added capture flops, bank selects, write buffers and
+collars are budgeted at 0.2 mW a slice, and logic-side recovery pays for
+the rest where a report shows its cause. Each recovery is kept only with
+its measured gain (runs/ records the breakdown before and after).
