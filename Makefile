@@ -29,7 +29,7 @@ include flow/checks.mk
 include flow/views.mk
 include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 include eco/eco1/source.mk eco/eco1/rules.mk
-include lowpower/source.mk
+include lowpower/source.mk lowpower/rules.mk lowpower/proof/rules.mk
 include flow/grade_120mhz.mk
 include flow/power.mk
 

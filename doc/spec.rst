@@ -865,7 +865,12 @@ because of two facts about the requests:
 * Writes in consecutive cycles are in different banks. Every array is
   written as kernels leave the kernel buffer, one position a cycle, and a
   flush discards only a kernel that has not received its last voxel, so
-  writes also come in whole kernels that start even and end odd.
+  writes also come in whole kernels that start even and end odd. The
+  accumulators' requests on the last emission, which write nothing but
+  load the bank's write-data register, come from the same stream, so a
+  write and such a request never fall in one cycle, and requests of either
+  kind in consecutive cycles are in different banks. Without this a request
+  on the last emission could overwrite the data of a buffered write.
 
 A write enters the buffer in cycle ``t`` only when its bank ``X`` is read
 in ``t``, because it cannot meet the drained entry's bank: that entry holds
