@@ -146,6 +146,18 @@ views-120mhz: slice-120mhz-context
 	cp $(BUILD)/signoff/mce_slice_120mhz/layout/final.v $(G120_VIEWS)/mce_slice.v
 	$(call HANDOFF_CONSTRAINTS,$(G120_VIEWS),$(G120_PERIOD),$(BUILD)/signoff/mce_top_120mhz,$(BUILD)/signoff/mce_slice_120mhz)
 
+# Paths through the slice pins in the grade top's sign-off sessions, rerun on the slice views in context (as signed
+# off) and on the slice flow's views (release 1.2's, at func slow and fast), against flat timing of both netlists with
+# SPEF: the figures of runs/release_13_views.rst, section Paths through the slices against flat timing. Minutes; outside
+# make signoff and CI. THREADS sessions at a time, at most 4 unless THREADS is given.
+G120_VIEW_PATHS := $(BUILD)/view_paths_120mhz
+G120_VIEW_PATHS_THREADS = $(if $(filter command line environment,$(origin THREADS)),$(THREADS),$(shell t=$(THREADS); [ $$t -gt 4 ] && t=4; echo $$t))
+.PHONY: view-paths-120mhz
+view-paths-120mhz:
+	MCE_CORE_PERIOD=$(G120_PERIOD) python3 scripts/view_paths.py --top-signoff $(BUILD)/signoff/mce_top_120mhz \
+	  --slice-signoff $(BUILD)/signoff/mce_slice_120mhz --slice-views $(SLICE_G120_BUILD)/context \
+	  --r12-views $(SLICE_G120_BUILD)/views --out $(G120_VIEW_PATHS) --threads $(G120_VIEW_PATHS_THREADS)
+
 # at-speed runs on the grade's final netlist: MBIST with core_clk at 8.333 ns and the bench and cases of release 1.1,
 # scan shift at the 50 ns scan_clk; hours, so outside make signoff
 G120_ATSPEED := $(BUILD)/atspeed_120mhz

@@ -292,9 +292,18 @@ Paths through the slices against flat timing
 --------------------------------------------
 
 Each path was timed in copies of the top's sign-off sessions and in flat
-timing of the same database and SPEF, by the scripts in
-``build/h_trace13/run`` (``all_2d.sh``), which are not part of the
-repository. Both sign-off copies reproduce their runs' worst slack. The
+timing of the same database and SPEF. ``make view-paths-120mhz`` rebuilds
+the figures from the built grade into ``build/view_paths_120mhz``
+(``summary.txt``, ``paths.csv``, ``registers_hold.csv``), with
+``scripts/view_paths.py``, ``scripts/view_paths.tcl`` and
+``scripts/view_paths_flat.tcl`` (``scripts/flat_timing.tcl`` with the path
+queries). The release 1.2 copies are the grade's sign-off sessions with the
+slice flow's views in place of the views in context, at func slow and fast.
+The sign-off copies on the views in context reproduce their runs' worst
+slack, and those on release 1.2's views release 1.2's worst setup
+(+0.3953 ns at slow, +2.5175 ns at fast). The tables and the last column of
+the register table below are those of the target; the first trial's column
+is not rebuilt. The
 difference is flat minus sign-off, so a negative figure means the views are
 kinder than flat timing. Func, ns:
 
