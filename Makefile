@@ -32,6 +32,7 @@ include eco/eco1/source.mk eco/eco1/rules.mk
 include lowpower/source.mk lowpower/rules.mk lowpower/proof/rules.mk
 include flow/grade_120mhz.mk
 include flow/power.mk
+include flow/lowpower.mk
 
 # Every level from its sources to GDS: release 1.0, the release 1.1 ECO levels on its final databases and the 120 MHz
 # grade; the sign-off command on each, the project's own checks on releases 1.0, 1.1 and the grade, and the hand-off

@@ -23,6 +23,10 @@ def parse_arguments():
     parser.add_argument("--halo", metavar="WEST,SOUTH,EAST,NORTH", help="no standard cell this near a macro, in um")
     parser.add_argument("--macro-row", metavar="NAMES", help="macro instances, west to east, in one row")
     parser.add_argument("--macro-flush", choices=EDGES, help="die edge that the macro row touches")
+    parser.add_argument("--macro-group", action="append", default=[], metavar="NAMES",
+                        help="further macro instances, west to east, in a row of their own")
+    parser.add_argument("--macro-core-edge", action="append", default=[], metavar="EDGE:NAMES",
+                        help="macro instances that touch this edge of the core")
     parser.add_argument("--macro-orient", action="append", default=[], metavar="PATTERN=ORIENT")
     parser.add_argument("--macro-pins", action="append", default=[], metavar="PATTERN=EDGE",
                         help="edge that the macros' signal pins face")
@@ -166,6 +170,20 @@ def check_macros(report, block, arguments, scale):
                 report.check(all(abs(gap) < 0.01 for gap in gaps), "macro row flush",
                              f"{arguments.macro_flush} die edge gaps {[round(gap, 3) for gap in gaps]} um")
 
+    for names in arguments.macro_group:
+        check_group(report, by_name, patterns(names), scale)
+
+    core = box_um(block.getCoreArea(), scale)
+    for rule in arguments.macro_core_edge:
+        edge, names = rule.split(":", 1)
+        if edge not in EDGES:
+            sys.exit(f"FAIL arguments: unknown edge in --macro-core-edge {rule}")
+        chosen = [by_name[name] for name in patterns(names) if name in by_name]
+        missing = [name for name in patterns(names) if name not in by_name]
+        gaps = [distance_to_edge(box_um(inst.getBBox(), scale), core, edge) for inst in chosen]
+        report.check(not missing and all(abs(gap) < 0.01 for gap in gaps), f"macros on the {edge} core edge",
+                     f"missing {missing}" if missing else f"gaps {[round(gap, 3) for gap in gaps]} um")
+
     for rule in arguments.macro_orient:
         pattern, orient = rule.split("=")
         chosen = [inst for inst in macros if fnmatch.fnmatchcase(inst.getName(), pattern)]
@@ -191,6 +209,23 @@ def check_macros(report, block, arguments, scale):
                         sides[side] = sides.get(side, 0) + 1
             report.check(set(sides) == {edge}, f"macro pins {inst.getName()}",
                          ", ".join(f"{count} on {side or 'no edge'}" for side, count in sorted(sides.items(), key=str)))
+
+
+def check_group(report, by_name, names, scale):
+    missing = [name for name in names if name not in by_name]
+    report.check(not missing, "macro group members", f"missing {missing}" if missing else " ".join(names))
+    group = [by_name[name] for name in names if name in by_name]
+    if not group:
+        return
+    bottoms = {inst.getBBox().yMin() for inst in group}
+    report.check(len(bottoms) == 1, "macro group row", f"bottom edges at {sorted(b / scale for b in bottoms)} um")
+    lefts = [inst.getBBox().xMin() for inst in group]
+    report.check(lefts == sorted(lefts), "macro group order", "west to east as listed" if lefts == sorted(lefts)
+                 else f"x {[left / scale for left in lefts]} um")
+    for first, second in zip(group, group[1:]):
+        overlap = first.getBBox().xMax() > second.getBBox().xMin()
+        report.check(not overlap, f"macro spacing {first.getName()}",
+                     f"{(second.getBBox().xMin() - first.getBBox().xMax()) / scale:.2f} um to {second.getName()}")
 
 
 def turned(edge, orient):

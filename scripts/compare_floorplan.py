@@ -53,6 +53,10 @@ def parse_arguments():
     parser.add_argument("--lef-candidate", help="abstract LEF of the new layout")
     parser.add_argument("--loose-pin-status", action="store_true",
                         help="a pin that changed only between PLACED and FIXED is a note, not a failure")
+    parser.add_argument("--added-pin", action="append", default=[], metavar="EDGE:NAMES",
+                        help="pins that only the candidate has, on this die edge; left out of the pin order")
+    parser.add_argument("--other-macros", action="store_true",
+                        help="the levels hold different macros by design, so no macro placement is compared")
     return parser.parse_args()
 
 
@@ -281,12 +285,22 @@ def compare_header(report, reference, candidate):
                     f"candidate {describe_points(candidate['outline'])}")
 
 
-def compare_pins(report, reference, candidate, loose_status):
+def compare_pins(report, reference, candidate, loose_status, added=None):
+    added = added or {}
     names = reference["pins"].keys() | candidate["pins"].keys()
     for name in sorted(names - candidate["pins"].keys()):
         report.fail(f"pin {name}: missing from the candidate")
     for name in sorted(names - reference["pins"].keys()):
-        report.fail(f"pin {name}: not in the reference")
+        if name not in added:
+            report.fail(f"pin {name}: not in the reference")
+            continue
+        sides = {side for port in candidate["pins"][name]["ports"] for side in sides_of(port["box"], candidate["die"])}
+        if sides == {added[name]}:
+            report.note(f"pin {name}: added on the {added[name]} edge")
+        else:
+            report.fail(f"pin {name}: added on {', '.join(sorted(sides)) or 'no edge'}, not the {added[name]} edge")
+    for name in sorted(set(added) - candidate["pins"].keys()):
+        report.fail(f"pin {name}: named as added, but not in the candidate")
 
     for name in sorted(reference["pins"].keys() & candidate["pins"].keys()):
         old = reference["pins"][name]
@@ -316,6 +330,8 @@ def compare_pins(report, reference, candidate, loose_status):
 
     old_order = pin_order(reference)
     new_order = pin_order(candidate)
+    if added:
+        new_order = {side: [name for name in names if name not in added] for side, names in new_order.items()}
     for side in SIDES + ("inside",):
         old = old_order[side]
         new = new_order[side]
@@ -489,7 +505,8 @@ def describe_shape(shape):
     return f"{shape[0]} {shape[1]} {' '.join(shape[2])}"
 
 
-def compare_lef(report, reference_path, candidate_path):
+def compare_lef(report, reference_path, candidate_path, added=None):
+    added = added or {}
     reference = read_lef(reference_path)
     candidate = read_lef(candidate_path)
     for name in sorted(reference.keys() - candidate.keys()):
@@ -508,7 +525,10 @@ def compare_lef(report, reference_path, candidate_path):
         for pin in sorted(old["pins"].keys() - new["pins"].keys()):
             report.fail(f"LEF pin {name}/{pin}: missing from the candidate")
         for pin in sorted(new["pins"].keys() - old["pins"].keys()):
-            report.fail(f"LEF pin {name}/{pin}: not in the reference")
+            if pin in added:
+                report.note(f"LEF pin {name}/{pin}: added")
+            else:
+                report.fail(f"LEF pin {name}/{pin}: not in the reference")
         for pin in sorted(old["pins"].keys() & new["pins"].keys()):
             compared += 1
             old_ports = sorted(old["pins"][pin])
@@ -532,7 +552,16 @@ def main():
     arguments = parse_arguments()
     report = Report()
     masters = set(arguments.macro)
-    if not masters:
+    added = {}
+    for rule in arguments.added_pin:
+        edge, _, names = rule.partition(":")
+        if edge not in SIDES or not names:
+            report.fail(f"--added-pin {rule}: give EDGE:NAMES with an edge of {', '.join(SIDES)}")
+            continue
+        added.update((name, edge) for name in names.split(",") if name)
+    if arguments.other_macros and masters:
+        report.fail("--other-macros and --macro exclude each other")
+    elif not masters and not arguments.other_macros:
         report.fail("no --macro master given, so no macro placement would be compared")
 
     designs = {}
@@ -548,20 +577,23 @@ def main():
         reference = designs["reference"]
         candidate = designs["candidate"]
         compare_header(report, reference, candidate)
-        order = compare_pins(report, reference, candidate, arguments.loose_pin_status)
+        order = compare_pins(report, reference, candidate, arguments.loose_pin_status, added)
         macros = compare_macros(report, reference, candidate, sorted(masters)) if masters else 0
         sides = ", ".join(f"{side} {len(set(order[side]))}" for side in SIDES)
         if order["inside"]:
             sides += f", inside {len(set(order['inside']))}"
         summary.append(f"pins compared: {len(reference['pins'])} ({sides})")
-        summary.append(f"macros compared: {macros} ({', '.join(sorted(masters))})")
+        if arguments.other_macros:
+            summary.append("macros compared: none, the levels hold different macros")
+        else:
+            summary.append(f"macros compared: {macros} ({', '.join(sorted(masters))})")
 
     lef_paths = (arguments.lef_reference, arguments.lef_candidate)
     if any(lef_paths) and not all(lef_paths):
         report.fail("LEF: --lef-reference and --lef-candidate must be given together")
     elif all(lef_paths):
         try:
-            summary.append(f"LEF pins compared: {compare_lef(report, *lef_paths)}")
+            summary.append(f"LEF pins compared: {compare_lef(report, *lef_paths, added)}")
         except ParseError as error:
             report.fail(f"LEF: {error}")
 

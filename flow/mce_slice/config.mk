@@ -1,6 +1,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+# the SRAM master: release 1.0's, or SLICE_SRAM from the low-power derivative's make
+SRAM = $(or $(SLICE_SRAM),RM_IHPSG13_2P_512x32_c2_bm_bist)
 
 export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = mce_slice

@@ -72,23 +72,59 @@ $root setLocation [expr {round($root_x * $units)}] [expr {round($root_y * $units
 $root setPlacementStatus PLACED
 
 set row_y 0.0
+set macro_rows {}
 dict for {macro pins} $macro_clock_pins {
+  set macro_y 0.0
   foreach pin $pins {
-    set row_y [expr {max($row_y, [[$pin getBBox] yMax] / double($units) + 14)}]
+    set macro_y [expr {max($macro_y, [[$pin getBBox] yMax] / double($units) + 14)}]
+  }
+  dict set macro_rows $macro $macro_y
+  set row_y [expr {max($row_y, $macro_y)}]
+}
+
+# With the banks in more than one row, the spine runs down past each row, nearest first, and each macro's branch
+# leaves it at its own row.
+set row_heights [lsort -real -decreasing -unique [dict values $macro_rows]]
+if {[llength $row_heights] == 1} {
+  set spine [repeaters $trunk [list $root_x $root_y] [list $root_x $row_y] 400 macro_clock_spine]
+} else {
+  set row_spines {}
+  set spine $trunk
+  set spine_y $root_y
+  set row_index 0
+  foreach height $row_heights {
+    set spine [repeaters $spine [list $root_x $spine_y] [list $root_x $height] 400 macro_clock_spine_$row_index]
+    dict set row_spines $height $spine
+    set spine_y $height
+    incr row_index
   }
 }
-set spine [repeaters $trunk [list $root_x $root_y] [list $root_x $row_y] 400 macro_clock_spine]
+
+# Names hold no hierarchy divider, because the SPEF reader would take the part before it for an instance. The
+# bank's name is added only where a wrapper holds more than one macro.
+set wrapper_macros {}
+dict for {macro pins} $macro_clock_pins {
+  dict lappend wrapper_macros [lindex [split [$macro getName] ./] 0] $macro
+}
 
 dict for {macro pins} $macro_clock_pins {
-  # Names hold no hierarchy divider, because the SPEF reader would take the part before it for an instance.
   set wrapper [lindex [split [$macro getName] ./] 0]
+  set prefix macro_clock_$wrapper
+  if {[llength [dict get $wrapper_macros $wrapper]] > 1} {
+    append prefix _[lindex [split [$macro getName] ./] end]
+  }
+  set macro_y [dict get $macro_rows $macro]
   set x 0.0
   foreach pin $pins {
     set box [$pin getBBox]
     set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
   }
   set x [expr {$x / [llength $pins]}]
-  set net [repeaters $spine [list $root_x $row_y] [list $x $row_y] 400 macro_clock_$wrapper]
+  if {[llength $row_heights] == 1} {
+    set net [repeaters $spine [list $root_x $row_y] [list $x $row_y] 400 $prefix]
+  } else {
+    set net [repeaters [dict get $row_spines $macro_y] [list $root_x $macro_y] [list $x $macro_y] 400 $prefix]
+  }
   foreach pin $pins {
     $pin connect $net
   }

@@ -82,6 +82,7 @@ foreach inst [$block getInsts] {
   }
 }
 set core_width [expr {ceil((3 * $macro_width + 2 * $gap + 2 * $edge) / $site_width) * $site_width}]
+if {[info exists ::env(SLICE_CORE_WIDTH)] && $::env(SLICE_CORE_WIDTH) ne ""} { set core_width $::env(SLICE_CORE_WIDTH) }
 set core_area [expr {($macro_area + ($logic_area + $scan_area) * $growth) / $utilization}]
 set core_height [expr {double($core_rows) * $row_height}]
 puts [format "outline: macros %.0f um2, logic %.0f um2, scan %.0f um2, core %.2f x %.2f um, %d rows for 52%%" \
@@ -101,20 +102,24 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# macro row on the south edge, pins up toward the spine
-set x [expr {$side_margin + $edge}]
-foreach wrapper {u_ref u_acc_i u_acc_q} {
-  set macro [get_cells -filter "ref_name == $sram" ${wrapper}?u_macro]
-  if {[llength $macro] != 1} { error "no single $sram under $wrapper" }
-  set inst [$block findInst [get_full_name $macro]]
-  $inst setOrient MX
-  $inst setLocation [expr {round($x * 1000)}] 0
-  $inst setPlacementStatus FIRM
-  set x [expr {ceil(($x + $macro_width + $gap) / $site_width) * $site_width}]
-}
+if {[info exists ::env(SLICE_MACROS)] && $::env(SLICE_MACROS) ne ""} {
+  source $::env(SLICE_MACROS)
+} else {
+  # macro row on the south edge, pins up toward the spine
+  set x [expr {$side_margin + $edge}]
+  foreach wrapper {u_ref u_acc_i u_acc_q} {
+    set macro [get_cells -filter "ref_name == $sram" ${wrapper}?u_macro]
+    if {[llength $macro] != 1} { error "no single $sram under $wrapper" }
+    set inst [$block findInst [get_full_name $macro]]
+    $inst setOrient MX
+    $inst setLocation [expr {round($x * 1000)}] 0
+    $inst setPlacementStatus FIRM
+    set x [expr {ceil(($x + $macro_width + $gap) / $site_width) * $site_width}]
+  }
 
-# No rows beside or between the macros, and a 10 um channel above their pin edge for the pin escapes.
-cut_rows -halo_width_x $gap -halo_width_y 10.0
+  # No rows beside or between the macros, and a 10 um channel above their pin edge for the pin escapes.
+  cut_rows -halo_width_x $gap -halo_width_y 10.0
+}
 
 # pins
 proc place_edge_pins {ports edge first step} {
@@ -156,11 +161,13 @@ place_edge_pins [ports_in_order {vin_valid vin_first vin_last vin_flush vin_addr
 place_edge_pins [ports_in_order {vout_valid vout_first vout_data*}] east $corner_y -2.52
 
 set spine_west [ports_in_order {scan_in* scan_en test_mode bist_en bist_read bist_write bist_data bist_addr*}]
-set spine_east [ports_in_order {rst_n idle bist_fail* scan_out*}]
+if {![info exists spine_east_ports]} { set spine_east_ports {rst_n idle bist_fail* scan_out*} }
+set spine_east [ports_in_order $spine_east_ports]
 set middle [expr {round($die_width / 2 / 0.48) * 0.48}]
 place_edge_pins [get_ports clk] north $middle 0
 place_edge_pins $spine_west north [expr {$middle - 10.08 - ([llength $spine_west] - 1) * 2.88}] 2.88
 place_edge_pins $spine_east north [expr {$middle + 10.08}] 2.88
+if {[llength [info procs place_added_pins]]} { place_added_pins }
 
 report_design_area
 write_db $build/floorplan.odb

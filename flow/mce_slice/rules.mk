@@ -11,11 +11,13 @@ SLICE_OPENROAD_ROUTE = SLICE_BUILD=$(SLICE_BUILD) /usr/bin/time -f '%e s %M kB' 
   openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
 SLICE_VIEW_SOURCE ?= final
 SLICE_VIEWS := $(SLICE_BUILD)/views/mce_slice.lef $(foreach corner,slow fast typ,$(SLICE_BUILD)/views/mce_slice_$(corner).lib)
-SLICE_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
-SLICE_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+# the SRAM master, which config.mk and libraries.tcl also take from SLICE_SRAM
+SLICE_SRAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
+SLICE_SRAM_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SLICE_SRAM).gds
+SLICE_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SLICE_SRAM).lef
 
 # the placed slice against its floorplan and scan targets
-SLICE_CHECKS := --utilization 40:52 --halo 14.4,0,14.4,10 \
+SLICE_CHECKS ?= --utilization 40:52 --halo 14.4,0,14.4,10 \
   --macro-row u_ref/u_macro,u_acc_i/u_macro,u_acc_q/u_macro --macro-flush south \
   --macro-orient '*u_macro=MX' --macro-pins '*u_macro=north' \
   --pins 'north:clk,rst_n,idle,bist_*,scan_*,test_mode' --pins 'west:vin_*' --pins 'east:vout_*' \
@@ -125,8 +127,9 @@ slice-ci:
 	$(MAKE) --no-print-directory slice-early
 
 # the final slice against its utilization target of 52%, and its chains
+SLICE_FINAL_UTILIZATION ?= 50:54
 slice-final-checks: $(SLICE_BUILD)/final.odb
-	scripts/check_floorplan.py $(SLICE_BUILD)/final.odb --utilization 50:54 \
+	scripts/check_floorplan.py $(SLICE_BUILD)/final.odb --utilization $(SLICE_FINAL_UTILIZATION) \
 	  --chains 4 --chain-max 1000 --chain-aim 850 --synchronizer '*sync*'
 
 slice-views: $(SLICE_VIEWS)
