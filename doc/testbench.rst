@@ -510,3 +510,285 @@ What the testbench does not cover
   the sweep.
 * An MBIST start swept against a core reset is not run. The core reset sweep
   uses CONTROL writes instead, whose outcome the specification fixes.
+
+Release 1.4 derivative
+----------------------
+
+The bench of the low-power derivative is the copy that ``make
+lowpower-source`` writes to ``build/lowpower/src``. It is the release 1.1
+bench with ``lowpower/bench.patch`` applied, and it runs with the model of
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` in ``lowpower/tb/models`` in place of the
+two-port model. Its cases and its twelve runs are those of release 1.1. The
+patch reads only ports. It expects the ID ``0x4D434C01`` and an mbist_cycles
+figure between 2,560 (10 x 256 operations) and 8,000, and it takes
+``+sram_fault=N`` with ``N`` from 0 to 23 and ``+sram_fault_mask`` values of
+up to 24 bits. The mbist and mbist_fault runs compare all of MBIST_FAIL, so a
+fail bit in the wrong place is an error. Every other run and check of
+release 1.1 is kept.
+
+The checks of the derivative are placed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - place
+     - checks
+   * - ``lowpower/bench.patch`` (sign-off bench)
+     - ID, MBIST figures, fault ranges and masks, and the release 1.1
+       checks at the ports
+   * - macro model, at each of the 24 banks
+     - ``A_DLY``, the guard cycles around ``A_BIST_EN``, reads of words
+       never written, ``A_MEN`` in core reset, March order, arming
+   * - ``lowpower/tb/unit/bank_checks_tb.sv``
+     - the write buffer checks at the 12 wrappers and the buffer_waits
+       figures
+
+The sign-off bench does not reach inside ``dut``, so it also runs on
+netlists, where the wrapper hierarchy does not exist.
+
+Single-port macro model
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The model holds a 256 x 32 array behind one port with an 8-bit address. When
+``A_BIST_EN`` is high it takes its clock, enables, address, data and mask
+from the BIST pins. A cycle with ``A_MEN``, ``A_WEN`` and ``A_REN`` high is a
+write-through, which the datasheet allows, so the model writes the word and
+returns it on ``A_DOUT`` without an error. Every instance checks its own
+pins: ``A_DLY`` is 1, the guard cycles around every change of
+``A_BIST_EN``, the March address order modulo 256, no read of a word that
+was never written, and no ``A_MEN`` or ``A_BIST_MEN`` while the slices are
+held in core reset. The checks arm after four quiet cycles, and a model that
+has not armed after 200 cycles stops the run. A violation is an ``$error``,
+which fails the run. The collision rule has no meaning at a single port and
+is checked at the wrapper instead.
+
+``+sram_fault=N`` gives bit 17 of bank word 150 a stuck-at-1 fault, which is
+position 300 in bank 0 and position 301 in bank 1. The instance name must
+contain ``u_slice<s>``, one of ``u_ref``, ``u_acc_i`` and ``u_acc_q`` (``m``
+0, 1 and 2) and one of ``u_bank0`` and ``u_bank1`` (``b``), and
+``N = 6s + 2m + b``, the fail bit of that bank.
+
+Write buffer checks
+~~~~~~~~~~~~~~~~~~~
+
+The top module ``bank_checks_tb`` instantiates the sign-off bench ``mce_tb``
+unchanged, as ``bench``, and places one checker at each of the 12
+``mce_sram_banked`` wrappers through
+``bench.dut.u_slice<s>.<array>``. A checker watches the wrapper's request
+ports (``read``, ``read_address``, ``write``, ``write_address``,
+``write_data``) and the pins of ``u_bank0`` and ``u_bank1``, and it samples
+them at the falling edge of the wrapper's clock. A request of cycle ``t``
+must be on the bank pins in cycle ``t+1``, or in ``t+2`` for a write that
+waits. A read is a cycle with ``A_MEN`` and ``A_REN`` high and ``A_WEN``
+low, and a write one with ``A_MEN`` and ``A_WEN`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - rule
+     - assertion
+   * - read_launch
+     - A read request of position ``r`` is a read of bank ``r[0]`` at address
+       ``r[8:1]`` in the next cycle. No bank reads without a request.
+   * - write_launch
+     - A write request of position ``w`` is a write of bank ``w[0]`` at
+       address ``w[8:1]`` with its data within two cycles, and never ahead of
+       an earlier write. No bank writes without a waiting request.
+   * - schedule
+     - A write waits only when its bank is read, or written by the buffered
+       entry, in the cycle in which it would be launched.
+   * - depth
+     - At most one write waits.
+   * - one_access
+     - A write on the pins of a bank in the cycle of its read is an error.
+   * - buffered_read
+     - A read request never has the position of a waiting write, nor that of
+       the write requested in the same cycle.
+   * - bist_entry
+     - ``A_BIST_EN`` never rises while a write waits.
+   * - no_request
+     - Every checker sees at least one read and one write request in the
+       run, because a checker that sees none would pass on anything.
+   * - workload_waits
+     - buffer_waits is 0 in the workload run, because a gap-free stream never
+       uses the buffer.
+
+The checks start at the first reset of the wrapper, and every reset empties
+the list of waiting writes, as it empties the buffer. A violation prints a
+``BANK CHECK ERROR`` line with the rule, the bench's cycle and the wrapper
+(for example ``u_slice0.u_ref``). After the bench's own verdict a final block
+prints ``FIGURE buffer_waits_slice<s>_<array>`` for each wrapper (the cycles
+in which a write waits), ``FIGURE buffer_waits`` for the sum, and then
+``BANK CHECKS PASS`` as the last line, or ``BANK CHECKS FAIL`` when a rule
+was broken or the bench did not pass.
+
+``+bank_check_fault=KIND`` falsifies one sample of one checker (the wrapper
+``3s + m`` given by ``+bank_check_at``, 0 by default) after 1,000 write
+requests, so that each rule can be seen to fire. The kind ``unarmed`` keeps
+that checker from arming.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - kind
+     - run
+     - falsified sample and first report
+   * - read_bank
+     - workload
+     - bit 0 of a read position. one_access
+   * - read_address
+     - workload
+     - bit 1 of a read position. read_launch, at the wrong bank address
+   * - read_request
+     - workload
+     - a read request dropped. read_launch, a read with no request
+   * - write_request
+     - workload
+     - a write request dropped. write_launch, a write with none waiting
+   * - write_data
+     - workload
+     - bit 0 of the write data. write_launch, with other data
+   * - same_position
+     - workload
+     - the read position set to the write position. buffered_read
+   * - both_launched
+     - workload
+     - a write added on the pins of the bank being read. one_access
+   * - write_late
+     - workload
+     - the bank writes hidden for two cycles. write_launch, not within two
+       cycles
+   * - meet_buffer
+     - gaps
+     - the read position set to that of the waiting write. buffered_read
+   * - bist_rise
+     - mbist
+     - a waiting write added as ``A_BIST_EN`` rises. bist_entry
+   * - unarmed
+     - workload
+     - no sample at all. no_request
+
+Make targets
+~~~~~~~~~~~~
+
+Both targets build ``bank_checks_tb`` with Verilator from the RTL files of
+``designs/mce_top_low_power.json``, the macro model, the patched bench and
+the kit's cell models, with ``--build-jobs $(THREADS)``, into
+``$(LOWPOWER_CHECKS_BUILD)`` (``build/lowpower/bank_checks`` by default).
+The C++ is compiled at ``-O0``, because the bench's tests become one
+function of about 11 MB that gcc needs about 7 minutes to optimise at
+``-O1``. The binary is rebuilt only when a source is newer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - passes when
+   * - ``lowpower-bank-checks``
+     - the workload, gaps, mbist and test_mode runs each exit with 0, print
+       ``BENCH PASS``, all 13 buffer_waits figures and no ``%Error``, and end
+       with ``BANK CHECKS PASS``. The figures of the gaps run are printed.
+   * - ``lowpower-bank-checks-bad``
+     - read_address, write_late, both_launched (at wrapper 7), meet_buffer,
+       bist_rise (at wrapper 11) and unarmed (at wrapper 4) each end with
+       ``BANK CHECKS FAIL`` and report their expected rule at their wrapper.
+
+Runs of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off groups lock, design, bench, coverage and mutants were run on
+both levels of the derivative with 4 jobs. Every group passed, and the
+design check no longer reports ``bench/inside``. The twelve runs took 4.0 s
+(slice) and 3.6 s (top) of simulation together. The times below are those
+of the whole command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - mce_slice_low_power
+     - 4.0 min
+     - 99.6 % (479 of 481)
+     - 99.5 % (190 of 191)
+     - 29 of 30
+     - 18 of 20, 2 set aside
+   * - mce_top_low_power
+     - 5.3 min
+     - 99.5 % (777 of 781)
+     - 99.4 % (326 of 328)
+     - 28 of 30
+     - 20 of 20
+
+The branches not reached are those that release 1.1 leaves: the negative
+saturation of ``mce_rotator`` and, at the top, the default item of a case in
+``mce_mbist``. The bench figures are tile_cycles
+8,192, latency_cycles 50 and mbist_cycles 2,584.
+
+``make lowpower-bank-checks`` passed in 67 s, with a build of 49 s. The
+workload, mbist and test_mode runs gave buffer_waits 0, and the gaps run
+4,452 (1,089 at each ``u_ref``, 12 at each accumulator).
+``make lowpower-bank-checks-bad`` passed in 24 s. The five kinds that it does
+not run (read_bank, read_request, write_request, write_data and
+same_position) were run once by hand on the workload run, and each ended
+with ``BANK CHECKS FAIL`` and the rule in the table. The mbist_fault run
+passed for each ``+sram_fault`` from 0 to 23 and for the masks ``fbd6d7``
+and ``ffffff``, and ``+sram_fault=24`` was refused.
+
+Mutant survivors of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 12 46
+
+   * - mutant
+     - release 1.1
+     - outcome
+   * - top: ``u_slice0.u_rotator.result_valid_q`` never reset
+     - listed
+     - Equivalent for every reset that holds ``rst_n`` of the slice low
+       across a clock edge (see Resets that miss one flop).
+   * - top: ``u_slice3.u_sincos.mirrored[0]`` stuck at 0 in the cosine mux
+     - listed
+     - Equivalent, because the angle is always even (see Odd angles).
+   * - slice: bit 5 of the sum ahead of the digit-4 row of ``horner_three``
+       stuck at 1
+     - listed
+     - Equivalent at every angle (see Last Horner step).
+   * - slice: ``u_accumulator.pending_q`` stuck at 0
+     - listed
+     - Allowed by the interface document (see Accumulator pending flag).
+   * - slice: ``|drain_bank`` inverted in the next value of
+       ``u_acc_i.buffer_valid_q``
+     - new
+     - Caught by the wrapper's proof (``make lowpower-proof-bad``).
+
+The last survivor is new to the derivative. The mutant keeps the buffer
+full after it drains. A buffered write drains in the cycle after it enters
+under every stream that the sequencing rules allow (Gauze-MCE
+specification, section Write buffer depth), and the entry is refilled or
+blocked by the next read before it could drain a second time, so in all
+twelve runs the mutated slice gave the same accesses at every bank as the
+design (checked with a copy of the macro model that prints every functional
+access). The wrapper's proof fails on the mutant in three steps, because
+its invariant ties a full buffer to a read of its bank in the cycle before,
+so ``make lowpower-proof-bad`` applies it as ``drain_kept.patch`` and passes
+only when the proof finds that counterexample. Two control mutants of the slice
+(``rotated_valid`` stuck at 1 in ``sum_capture`` and
+``u_acc_q.direct_bank[1]`` stuck at 1 in the address load) were set aside
+by the command's rule for RAM pins, without proof.
+
+The following were not run. The checkers and the model have not been used on
+a netlist, there is no timed model of the single-port macro for the
+at-speed runs, and the gatesim group was not run. The word read back from a
+bank is not compared at the wrapper, only at ``out_*``. The write buffer
+checks are not part of the sign-off command.

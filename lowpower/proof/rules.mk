@@ -20,16 +20,24 @@ lowpower-proof:
 	  sby -f -d $(abspath $(LOWPOWER_PROOF_BUILD))/cover sram_banked.sby cover
 	grep -q '^PASS ' $(LOWPOWER_PROOF_BUILD)/cover/status
 
-# The k-induction proof on a copy of the wrapper whose buffered write waits one cycle more than the drain rule
-# allows. It passes only when SBY finds a counterexample (exit code 2), so an error, a time-out or an undecided run
-# fails it.
+# The k-induction proof on copies of the wrapper with a wrong drain rule: a buffered write that waits one cycle
+# longer (late_drain), and a buffer that stays full after it drains (drain_kept, a mutant that the testbench's runs
+# leave alive). Each copy passes only when SBY finds a counterexample (exit code 2), so an error, a time-out or an
+# undecided run fails it.
+LOWPOWER_PROOF_BAD = late_drain drain_kept
+
 lowpower-proof-bad:
-	rm -rf $(LOWPOWER_PROOF_BUILD)/late_drain
-	mkdir -p $(LOWPOWER_PROOF_BUILD)/late_drain/rtl $(LOWPOWER_PROOF_BUILD)/late_drain/proof
-	patch --quiet --fuzz=0 --no-backup-if-mismatch -r - -o - lowpower/rtl/mce_sram_banked.sv \
-	  lowpower/proof/late_drain.patch > $(LOWPOWER_PROOF_BUILD)/late_drain/rtl/mce_sram_banked.sv
-	cp $(LOWPOWER_PROOF_FILES) $(LOWPOWER_PROOF_BUILD)/late_drain/proof/
-	cd $(LOWPOWER_PROOF_BUILD)/late_drain/proof && timeout $(LOWPOWER_PROOF_TIMEOUT) \
-	  sby -f -d ../prove sram_banked.sby prove; test $$? -eq 2
-	grep -q '^FAIL ' $(LOWPOWER_PROOF_BUILD)/late_drain/prove/status
-	grep 'failed assertion' $(LOWPOWER_PROOF_BUILD)/late_drain/prove/logfile.txt
+	@set -e; for wrong in $(LOWPOWER_PROOF_BAD); do \
+	  work=$(LOWPOWER_PROOF_BUILD)/$$wrong; \
+	  rm -rf $$work; \
+	  mkdir -p $$work/rtl $$work/proof; \
+	  patch --quiet --fuzz=0 --no-backup-if-mismatch -r - -o - lowpower/rtl/mce_sram_banked.sv \
+	    lowpower/proof/$$wrong.patch > $$work/rtl/mce_sram_banked.sv; \
+	  cp $(LOWPOWER_PROOF_FILES) $$work/proof/; \
+	  status=0; \
+	  (cd $$work/proof && timeout $(LOWPOWER_PROOF_TIMEOUT) sby -f -d ../prove sram_banked.sby prove > ../sby.log 2>&1) \
+	    || status=$$?; \
+	  test $$status -eq 2 || { echo "lowpower-proof-bad: $$wrong ended with $$status, not a counterexample"; exit 1; }; \
+	  grep -q '^FAIL ' $$work/prove/status; \
+	  echo "lowpower-proof-bad: $$wrong: $$(grep -m1 'failed assertion' $$work/prove/logfile.txt | sed 's/.*summary: *//')"; \
+	done
