@@ -63,11 +63,31 @@ clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top $(BUILD)/mce_slice_eco1 $(BUILD)/mce_top_eco1 $(BUILD)/eco1 \
 	  $(BUILD)/mce_slice_120mhz $(BUILD)/mce_top_120mhz
 
-# CI: the function checks of both levels, the model, the slice through
-# placement with its checks, and the top through placement from those views
-ci: ci-model ci-function ci-eco1-function ci-120mhz-function proofs atspeed-checks-test atspeed-paths-test slice-ci
+# CI: the function checks of every level, the model, the proofs, the slice through placement with its checks, the top
+# through placement from those views, and the derivative's slice through placement. Three lanes run side by side
+# after the shared sources are written, each sign-off run with four threads, so that CI stays near 20 minutes.
+CI_THREADS ?= 4
+ci:
+	$(MAKE) --no-print-directory eco1-source lowpower-source
+	$(MAKE) --no-print-directory -k -j3 THREADS=$(CI_THREADS) ci-lane-releases ci-lane-lowpower ci-lane-flow
+
+.PHONY: ci-lane-releases ci-lane-lowpower ci-lane-flow
+ci-lane-releases:
+	$(MAKE) --no-print-directory ci-function
+	$(MAKE) --no-print-directory ci-eco1-function
+	$(MAKE) --no-print-directory ci-120mhz-function
+
+ci-lane-lowpower:
+	$(MAKE) --no-print-directory ci-lowpower-function
+	$(MAKE) --no-print-directory lowpower-proof lowpower-proof-bad
+
+ci-lane-flow:
+	$(MAKE) --no-print-directory ci-model proofs atspeed-checks-test atspeed-paths-test
+	$(MAKE) --no-print-directory slice-ci
 	$(MAKE) --no-print-directory slice-views SLICE_VIEW_SOURCE=place
 	$(MAKE) --no-print-directory top-ci
+	$(MAKE) --no-print-directory slice-lowpower-ci
+	$(MAKE) --no-print-directory lowpower-bank-checks lowpower-bank-checks-bad
 
 # every IOPATH of the at-speed runs' cell-model copy against its SDF delay, under a second, so CI runs it
 .PHONY: atspeed-paths-test

@@ -14,18 +14,20 @@ LP_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 LP_CORE_WIDTH := 2100.0
 # The bank arrangement of banks.tcl. Facing, the other one, left six times the overflow at a trial global route.
 LP_BANKS ?= stacked
+# rows of the channel between the two accumulator pairs; empty takes banks.tcl's own figure for the arrangement
+LP_BANK_CHANNEL ?=
 SLICE_LP_BUILD ?= $(BUILD)/mce_slice_low_power
 TOP_LP_BUILD = $(BUILD)/mce_top_low_power
 LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_DESIGN=designs/mce_slice_low_power.json \
   TOP_BUILD=$(TOP_LP_BUILD) TOP_SLICE_VIEWS=$(SLICE_LP_BUILD)/views TOP_RTL=$(LOWPOWER_SOURCE)/rtl \
   TOP_SLICE_GDS=$(SLICE_LP_BUILD)/final.gds ECO1_SUBMAKE=1 G120_SUBMAKE=1 LP_SUBMAKE=1 MCE_RC_SPREAD='$(LP_RC_SPREAD)' \
   SLICE_ANTENNA_MARGIN=$(LP_ANTENNA_MARGIN) MCE_VIEW_OCV=$(LP_VIEW_OCV) SLICE_TRANSITION_BUDGET=$(LP_TRANSITION_BUDGET) \
-  SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS)
+  SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS) SLICE_BANK_CHANNEL=$(LP_BANK_CHANNEL)
 LP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_VARIABLES)
 
 # the derivative's own make: the bank settings reach the stage scripts, and the slice is held to its banks
 ifdef LP_SUBMAKE
-export SLICE_SRAM SLICE_MACROS SLICE_CORE_WIDTH SLICE_BANKS
+export SLICE_SRAM SLICE_MACROS SLICE_CORE_WIDTH SLICE_BANKS SLICE_BANK_CHANNEL
 LP_SOUTH_ROW := u_ref/u_bank0,u_ref/u_bank1,u_acc_i/u_bank0,u_acc_i/u_bank1
 LP_BANK_ORIENT_facing := --macro-orient 'u_ref/*=MX' --macro-orient 'u_acc_i/*=MX' --macro-orient 'u_acc_q/*=R0' \
   --macro-pins 'u_ref/*=north' --macro-pins 'u_acc_i/*=north' --macro-pins 'u_acc_q/*=south'
@@ -69,6 +71,12 @@ top-lowpower-signoff: top-lowpower
 slice-lowpower-early: slice-lowpower-place
 	signoff run signoff/mce_slice_low_power.toml --early $(SLICE_LP_BUILD)/place.odb -j $(THREADS) \
 	  --out $(BUILD)/signoff/mce_slice_low_power_early
+
+# CI: the derivative's slice through placement, its checks and the early sign-off
+.PHONY: slice-lowpower-ci
+slice-lowpower-ci:
+	$(MAKE) --no-print-directory slice-lowpower-checks
+	$(MAKE) --no-print-directory slice-lowpower-early
 
 # the placed slice against its floorplan, scan and mode targets, and every bank's supply pins against the grid
 slice-lowpower-checks: slice-lowpower-place

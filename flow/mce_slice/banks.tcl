@@ -25,8 +25,10 @@ place_bank u_acc_i/u_bank1 $acc_x1 0 MX
 
 # Q accumulator pair over the I pair, across a channel of rows that opens west onto the logic
 # facing: the Q banks turn their pins down, so both pairs' pins meet in a channel of 10 rows.
-# stacked: the Q banks face the logic above, and the I banks' pins have a channel of 6 rows under the Q banks.
-set channel_rows [dict get {facing 10 stacked 6} $arrangement]
+# stacked: the Q banks face the logic above, and the I banks' pins have a channel of 20 rows under the Q banks,
+# enough for the I wrapper's own cells and for its nets to leave westward rather than over the Q banks.
+set channel_rows [dict get {facing 10 stacked 20} $arrangement]
+if {[info exists ::env(SLICE_BANK_CHANNEL)] && $::env(SLICE_BANK_CHANNEL) ne ""} { set channel_rows $::env(SLICE_BANK_CHANNEL) }
 set first_row [expr {int(ceil(($macro_height + 10.0 - $south_margin) / $row_height - 1e-6))}]
 # The Q pair stands a track above the end of its halo, so that the channel's top row stays clear of it.
 set upper_y [expr {$south_margin + ($first_row + $channel_rows) * $row_height + 10.0 + 0.42}]
