@@ -63,6 +63,52 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
+# rebuffer chains
+# Setup repair can string dozens of rebuffer cells on one side path, whose delay the incremental route then shows
+# to be far longer than the repair assumed (33 in a row left the derivative's slice at -1.32 ns). Where
+# MCE_REBUFFER_CHAIN names a length, longer chains are taken out and setup is repaired again without buffering.
+if {[info exists ::env(MCE_REBUFFER_CHAIN)] && $::env(MCE_REBUFFER_CHAIN) ne ""} {
+  set chained {}
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set driver [[$inst findITerm A] getNet]
+    set source NULL
+    foreach pin [$driver getITerms] {
+      if {[$pin isOutputSignal]} { set source [$pin getInst] }
+    }
+    if {$source ne "NULL" && [string match rebuffer* [$source getName]] && [llength [$driver getITerms]] == 2} continue
+    set chain [list $inst]
+    set next $inst
+    while 1 {
+      set loads {}
+      foreach pin [[[$next findITerm X] getNet] getITerms] {
+        if {[$pin isInputSignal]} { lappend loads [$pin getInst] }
+      }
+      if {[llength $loads] != 1 || ![string match rebuffer* [[lindex $loads 0] getName]]} break
+      set next [lindex $loads 0]
+      lappend chain $next
+    }
+    if {[llength $chain] > $::env(MCE_REBUFFER_CHAIN)} {
+      incr chains
+      foreach buffer $chain { lappend chained [$buffer getName] }
+    }
+  }
+  puts "rebuffer chains longer than $::env(MCE_REBUFFER_CHAIN): $chains, [llength $chained] buffers"
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_rebuffer_chains.rpt
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_last_gasp -skip_buffering
+    repair_timing -hold -hold_margin 0.1
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_rebuffer_repair.rpt
+  }
+}
+
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
