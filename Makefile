@@ -34,24 +34,28 @@ include flow/grade_120mhz.mk
 include flow/power.mk
 include flow/lowpower.mk
 
-# Every level from its sources to GDS: release 1.0, the release 1.1 ECO levels on its final databases and the 120 MHz
-# grade; the sign-off command on each, the project's own checks on releases 1.0, 1.1 and the grade, and the hand-off
-# views. Hours, so outside CI. Independent levels run side by side, and sign-off runs beside the next level's layout.
-# Each level is signed off with the release bars, so that one run gives both verdicts; make release repeats them on
-# the layouts left. Every step runs even after a failure, and the target fails if any did.
+# Every level from its sources to GDS: release 1.0, the release 1.1 ECO levels on its final databases, the 120 MHz
+# grade and the low-power derivative; the sign-off command on each, the project's own checks on every release, and the
+# hand-off views. Hours, so outside CI. Independent levels run side by side, and sign-off runs beside the next level's
+# layout. Each level is signed off with the release bars, so that one run gives both verdicts; make release repeats
+# them on the layouts left. Every step runs even after a failure, and the target fails if any did.
 SIGNOFF_BARS ?=
 signoff: export SIGNOFF_BARS = --release
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source slice-120mhz || exit 1; \
-	$(MAKE) --no-print-directory -k -j5 slice-signoff top-gds slice-eco1 slice-120mhz-signoff top-120mhz || status=1; \
+	$(MAKE) --no-print-directory -k -j5 slice-signoff top-gds slice-eco1 slice-120mhz-signoff top-120mhz \
+	  slice-lowpower || status=1; \
 	$(MAKE) --no-print-directory -k -j5 top-signoff check-strict-antenna slice-final-checks top-final-checks \
-	  slice-eco1-signoff top-eco1 top-120mhz-signoff || status=1; \
-	$(MAKE) --no-print-directory -k -j4 top-eco1-signoff eco1-strict-antenna check-flat-timing strict-antenna-120mhz || status=1; \
+	  slice-eco1-signoff top-eco1 top-120mhz-signoff slice-lowpower-signoff top-lowpower || status=1; \
+	$(MAKE) --no-print-directory -k -j4 top-eco1-signoff eco1-strict-antenna check-flat-timing strict-antenna-120mhz \
+	  top-lowpower-signoff strict-antenna-lowpower || status=1; \
 	$(MAKE) --no-print-directory -k check-scan-shift check-four-state check-ir-split || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-120mhz || status=1; \
+	$(MAKE) --no-print-directory -k checks-lowpower || status=1; \
 	$(MAKE) --no-print-directory -k views handoff-checks picture-120mhz || status=1; \
+	$(MAKE) --no-print-directory -k views-lowpower picture-lowpower || status=1; \
 	exit $$status
 
 # the release bars of all six levels, on the layouts that make signoff left

@@ -6,9 +6,10 @@ LP_PERIOD := 8.68
 LP_RC_SPREAD = $(G120_RC_SPREAD)
 LP_ANTENNA_MARGIN = $(G120_ANTENNA_MARGIN)
 LP_VIEW_OCV = $(G120_VIEW_OCV)
-# The smallest and largest transition at each slice pin in the built top, by corner, for the slice views in context.
-# None is measured yet, so the slice has no views in context.
-LP_TRANSITION_BUDGET :=
+# The smallest and largest transition at each slice pin in the built top, by corner, for the slice views in context
+# (scripts/slice_transitions.py writes it with make transition-budget-lowpower, from the top's sign-off on the slice
+# flow's views).
+LP_TRANSITION_BUDGET := constraints/mce_slice/transitions_lowpower.csv
 LP_SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 # The outline is release 1.0's, whose width came from its three macros, so the banks don't set it.
 LP_CORE_WIDTH := 2100.0
@@ -104,3 +105,129 @@ floorplan-lowpower:
 	python3 scripts/compare_floorplan.py $(SLICE_BUILD)/final.def $(SLICE_LP_BUILD)/final.def --other-macros \
 	  $(LP_ADDED_PINS) --lef-reference $(SLICE_BUILD)/views/mce_slice.lef --lef-candidate $(SLICE_LP_BUILD)/views/mce_slice.lef
 	python3 scripts/compare_floorplan.py $(TOP_BUILD)/final.def $(TOP_LP_BUILD)/final.def --macro mce_slice
+
+# the top's final checks, with the derivative's slice views
+.PHONY: top-lowpower-final-checks
+top-lowpower-final-checks:
+	$(LP_MAKE) top-final-checks
+
+# the slice views in context, which the top's sign-off and hand-off read once the budget exists
+.PHONY: slice-lowpower-context transition-budget-lowpower check-transitions-lowpower
+slice-lowpower-context: lowpower-source
+	$(LP_MAKE) slice-context-views
+
+top-lowpower-signoff: $(if $(wildcard $(LP_TRANSITION_BUDGET)),slice-lowpower-context)
+
+# the slice pins' transitions in the top's sign-off, written as the budget or checked against it
+LP_CHECKS_BUILD := $(BUILD)/checks_lowpower
+transition-budget-lowpower:
+	MCE_CORE_PERIOD=$(LP_PERIOD) python3 scripts/slice_transitions.py --top-signoff $(BUILD)/signoff/mce_top_low_power \
+	  --out $(LP_CHECKS_BUILD)/transitions_budget --threads $(THREADS) --write $(LP_TRANSITION_BUDGET)
+
+check-transitions-lowpower:
+	MCE_CORE_PERIOD=$(LP_PERIOD) python3 scripts/slice_transitions.py --top-signoff $(BUILD)/signoff/mce_top_low_power \
+	  --out $(LP_CHECKS_BUILD)/transitions --threads $(THREADS) --budget $(LP_TRANSITION_BUDGET)
+
+# the merged top, with the slices' cells and banks drawn
+.PHONY: picture-lowpower
+picture-lowpower:
+	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_LP_BUILD)/final.gds --top mce_top --out $(TOP_LP_BUILD)/final_small.png \
+	  --width 1600 --outline $(LP_SRAM) --outline mce_slice
+
+# the project's own checks on the derivative's layouts, as sign-off exported and extracted them
+# The flat timing and the netlist runs take the bank master and its model in place of release 1.0's macro.
+LP_SRAM_MODEL := lowpower/tb/models/$(LP_SRAM).sv
+LP_TOP_NETLIST = $(BUILD)/signoff/mce_top_low_power/layout/final.v
+LP_SLICE_NETLIST = $(BUILD)/signoff/mce_slice_low_power/layout/final.v
+LP_CHECK_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) CHECK_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_low_power \
+  CHECK_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_low_power CHECK_TOP_GDS=$(TOP_LP_BUILD)/final.gds CHECKS_BUILD=$(LP_CHECKS_BUILD) \
+  SLICE_SRAM=$(LP_SRAM)
+LP_SCAN_SHIFT = python3 scripts/scan_shift_sim.py --top-netlist $(LP_TOP_NETLIST) --slice-netlist $(LP_SLICE_NETLIST) \
+  --sram $(LP_SRAM) --sram-model $(LP_SRAM_MODEL) --out $(LP_CHECKS_BUILD)/scan --threads $(THREADS)
+LP_FOUR_STATE = python3 scripts/four_state_reset.py --rtl --design designs/mce_top_low_power.json \
+  --top-netlist $(LP_TOP_NETLIST) --slice-netlist $(LP_SLICE_NETLIST) --sram-model $(LP_SRAM_MODEL) \
+  --out $(LP_CHECKS_BUILD)/fourstate
+
+.PHONY: checks-lowpower strict-antenna-lowpower
+strict-antenna-lowpower:
+	$(MAKE) --no-print-directory check-strict-antenna $(LP_CHECK_VARIABLES)
+
+checks-lowpower: lowpower-source
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-flat-timing check-ir-split $(LP_CHECK_VARIABLES) || status=1; \
+	$(LP_SCAN_SHIFT) || status=1; \
+	$(LP_FOUR_STATE) || status=1; \
+	$(MAKE) --no-print-directory slice-lowpower-final-checks || status=1; \
+	$(MAKE) --no-print-directory top-lowpower-final-checks || status=1; \
+	$(MAKE) --no-print-directory floorplan-lowpower || status=1; \
+	exit $$status
+
+# hand-off views of the derivative, as the grade's: a max and a min top view at each corner, the slice views in
+# context, and the parent check at 5 ps with no class allowance; the slice's budgets at its four placements come
+# with handoff-checks
+LP_VIEWS := $(BUILD)/views_lowpower
+LP_VIEW_TOLERANCE = $(G120_VIEW_TOLERANCE)
+LP_VIEW_ALLOWANCES = $(G120_VIEW_ALLOWANCES)
+LP_KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(LP_SRAM).lef
+LP_VIEW_VARIABLES = HANDOFF_TOLERANCE=$(LP_VIEW_TOLERANCE) HANDOFF_ALLOWANCES='$(LP_VIEW_ALLOWANCES)' \
+  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_low_power HANDOFF_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_low_power \
+  HANDOFF_VIEWS=$(LP_VIEWS) HANDOFF_VIEW_PAIR=1 TOP_VIEW_PAIR=1 TOP_SLICE_VIEWS=$(SLICE_LP_BUILD)/context \
+  HANDOFF_KIT_LEFS='$(LP_KIT_LEFS)'
+
+.PHONY: views-lowpower
+views-lowpower: slice-lowpower-context
+	$(MAKE) --no-print-directory check-transitions-lowpower
+	$(LP_MAKE) top-views flat-netlists corner-parasitics pin-orders port-budgets handoff-checks $(LP_VIEW_VARIABLES)
+	python3 scripts/handoff_signoff_run.py $(BUILD)/signoff/mce_top_low_power $(TOP_LP_BUILD)/final.odb $(TOP_LP_BUILD)/final.gds
+	python3 scripts/handoff_signoff_run.py $(BUILD)/signoff/mce_slice_low_power $(SLICE_LP_BUILD)/final.odb \
+	  $(SLICE_LP_BUILD)/final.gds
+	cp $(TOP_LP_BUILD)/views/mce_top.lef $(TOP_LP_BUILD)/views/mce_top_*_max.lib $(TOP_LP_BUILD)/views/mce_top_*_min.lib \
+	  $(TOP_LP_BUILD)/views/mce_top_*_transitions.tsv $(LP_VIEWS)/
+	cp $(SLICE_LP_BUILD)/context/mce_slice.lef $(SLICE_LP_BUILD)/context/mce_slice_*.lib $(LP_VIEWS)/
+	cp $(LP_TRANSITION_BUDGET) $(LP_VIEWS)/mce_slice_transitions.csv
+	cp $(LP_VIEWS)/work/parent/class_pessimism.csv $(LP_VIEWS)/mce_top_parent_pessimism.csv
+	cp $(TOP_LP_BUILD)/final.gds $(LP_VIEWS)/mce_top.gds
+	cp $(SLICE_LP_BUILD)/final.gds $(LP_VIEWS)/mce_slice.gds
+	cp $(LP_TOP_NETLIST) $(LP_VIEWS)/mce_top.v
+	cp $(LP_SLICE_NETLIST) $(LP_VIEWS)/mce_slice.v
+	$(call HANDOFF_CONSTRAINTS,$(LP_VIEWS),$(LP_PERIOD),$(BUILD)/signoff/mce_top_low_power,$(BUILD)/signoff/mce_slice_low_power)
+
+# at-speed runs on the derivative's final netlist: MBIST at 8.68 ns with the derivative's bench and cases, scan shift
+# at the 50 ns scan_clk; hours, so outside make signoff
+# Fault 15 is bank 1 of u_slice2's I accumulator, and the mask faults every other bank, so each of the six bank
+# positions carries a fault in at least three slices.
+LP_ATSPEED := $(BUILD)/atspeed_lowpower
+LP_ATSPEED_TOP := $(BUILD)/signoff/mce_top_low_power
+LP_ATSPEED_SLICE := $(BUILD)/signoff/mce_slice_low_power
+LP_TIMED_SRAM_MODEL := lowpower/tb/models/$(LP_SRAM)_timed.sv
+LP_ATSPEED_FAULTS := --fault sram_fault=15 --fault sram_fault_mask=ff7fff
+LP_ATSPEED_SIM = MCE_CORE_PERIOD=$(LP_PERIOD) python3 scripts/atspeed_sim.py --sdf $(LP_ATSPEED)/sdf/mce_top_$(1).sdf \
+  --arrival $(LP_ATSPEED)/sdf/arrival_$(1).txt --top-netlist $(LP_ATSPEED_TOP)/layout/final.v \
+  --slice-netlist $(LP_ATSPEED_SLICE)/layout/final.v --corner $(1) --jobs $(ATSPEED_JOBS) \
+  --timeout $(ATSPEED_TIMEOUT) --bench $(LOWPOWER_SOURCE)/tb/mce_tb.sv --cases $(LOWPOWER_SOURCE)/tests/cases \
+  --sram $(LP_SRAM) --sram-model $(LP_TIMED_SRAM_MODEL) --macros 24 $(LP_ATSPEED_FAULTS)
+LP_ATSPEED_TARGETS := $(foreach corner,$(ATSPEED_CORNERS),atspeed-lowpower-mbist-$(corner) atspeed-lowpower-shift-$(corner))
+
+.PHONY: atspeed-lowpower $(LP_ATSPEED_TARGETS)
+atspeed-lowpower: $(LP_ATSPEED_TARGETS)
+
+$(LP_ATSPEED)/sdf/mce_top_%.sdf: $(LP_ATSPEED_TOP)/parasitics/%.spef $(LP_ATSPEED_SLICE)/parasitics/%.spef \
+  scripts/sdf_write.tcl
+	mkdir -p $(LP_ATSPEED)/sdf
+	rm -f $@ $(LP_ATSPEED)/sdf/arrival_$*.txt
+	MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_SRAM=$(LP_SRAM) SDF_CORNER=$* SDF_OUT=$(LP_ATSPEED)/sdf \
+	  SDF_TOP_NETLIST=$(LP_ATSPEED_TOP)/layout/final.v SDF_SLICE_NETLIST=$(LP_ATSPEED_SLICE)/layout/final.v \
+	  SDF_TOP_SPEF=$(LP_ATSPEED_TOP)/parasitics/$*.spef SDF_SLICE_SPEF=$(LP_ATSPEED_SLICE)/parasitics/$*.spef \
+	  /usr/bin/time -f "sdf_write: %e s, %M kB" sta -no_init -no_splash -threads 2 -exit scripts/sdf_write.tcl \
+	  2>&1 | tee $(LP_ATSPEED)/sdf/sdf_$*.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $@ && test -s $(LP_ATSPEED)/sdf/arrival_$*.txt
+
+$(filter atspeed-lowpower-mbist-%,$(LP_ATSPEED_TARGETS)): atspeed-lowpower-mbist-%: $(LP_ATSPEED)/sdf/mce_top_%.sdf \
+  lowpower-source
+	$(call LP_ATSPEED_SIM,$*) mbist --out $(LP_ATSPEED)/mbist_$* 2>&1 | tee $(LP_ATSPEED)/mbist_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+$(filter atspeed-lowpower-shift-%,$(LP_ATSPEED_TARGETS)): atspeed-lowpower-shift-%: $(LP_ATSPEED)/sdf/mce_top_%.sdf
+	$(call LP_ATSPEED_SIM,$*) shift --out $(LP_ATSPEED)/shift_$* 2>&1 | tee $(LP_ATSPEED)/shift_$*.log; \
+	  test $${PIPESTATUS[0]} -eq 0

@@ -8,7 +8,8 @@ LOWPOWER_PATCHES = $(sort $(wildcard lowpower/*.patch))
 # Release 1.4 sources: a copy of the release 1.1 sources with the derivative's new files laid over it and its
 # patches applied, and the cases generated again by the patched generator. The copy is remade only when the hash
 # of the release 1.1 copy, the new files and the patches changes; a patch that does not apply exactly stops the
-# target and leaves no copy.
+# target and leaves the old copy. A file whose content is unchanged keeps its old date, so that a change to the
+# bench does not send the layouts back to synthesis.
 lowpower-source: eco1-source
 	@set -e; \
 	mkdir -p $(LOWPOWER_BUILD); \
@@ -18,7 +19,7 @@ lowpower-source: eco1-source
 	if [ -d $(LOWPOWER_SOURCE) ] && [ "$$(cat $(LOWPOWER_BUILD)/src.sha256 2>/dev/null)" = "$$hash" ]; then \
 	  echo "lowpower-source: $(LOWPOWER_SOURCE) is current"; exit 0; \
 	fi; \
-	rm -rf $(LOWPOWER_SOURCE) $(LOWPOWER_SOURCE).new $(LOWPOWER_BUILD)/src.sha256; \
+	rm -rf $(LOWPOWER_SOURCE).new $(LOWPOWER_BUILD)/src.sha256; \
 	cp -a $(ECO1_SOURCE) $(LOWPOWER_SOURCE).new; \
 	for file in $(LOWPOWER_FILES); do \
 	  target=$(LOWPOWER_SOURCE).new/$${file#lowpower/}; \
@@ -32,6 +33,13 @@ lowpower-source: eco1-source
 	done; \
 	rm -f $(LOWPOWER_SOURCE).new/tests/cases/*; \
 	(cd $(LOWPOWER_SOURCE).new && PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py); \
+	if [ -d $(LOWPOWER_SOURCE) ]; then \
+	  (cd $(LOWPOWER_SOURCE).new && find . -type f) | while read -r file; do \
+	    cmp -s $(LOWPOWER_SOURCE)/$$file $(LOWPOWER_SOURCE).new/$$file \
+	      && touch -r $(LOWPOWER_SOURCE)/$$file $(LOWPOWER_SOURCE).new/$$file || true; \
+	  done; \
+	fi; \
+	rm -rf $(LOWPOWER_SOURCE); \
 	mv $(LOWPOWER_SOURCE).new $(LOWPOWER_SOURCE); \
 	echo $$hash > $(LOWPOWER_BUILD)/src.sha256; \
 	echo "lowpower-source: $(LOWPOWER_SOURCE) built, $$hash"

@@ -246,8 +246,8 @@ def prepare(args, root, out):
     problems += built
     body, counts = sdf_checks.checkers(cells, root, pick)
     lines.append(f"checkers: {counts['flop']} flops, {counts['gate']} clock gates, {counts['macro']} timed macros")
-    if counts["macro"] != 12:
-        problems.append(f"{counts['macro']} macros in the SDF, expected 12")
+    if counts["macro"] != args.macros:
+        problems.append(f"{counts['macro']} macros in the SDF, expected {args.macros}")
     arm = "wait (mce_tb.core_rst_n === 1'b1 && mce_tb.axi_aresetn === 1'b1)" if args.mode == "mbist" else ""
     sdf_checks.write_checks(files["checks"], body, counts, args.sdf, arm)
     counts["annotated"] = int(re.search(r"annotated (\d+) cells", files["annotate"].read_text()).group(1))
@@ -299,7 +299,11 @@ def compile_design(sources, top_modules, corner, out):
 
 # The macro model's pin rules describe functional and BIST operation. While shifting, the enables follow the shifted
 # data, so the rules are reported and do not fail a shift run.
-PIN_RULES = re.compile(r"^ERROR: \S*RM_IHPSG13_2P_512x32_c2_bm_bist_timed\.sv:\d+: ")
+def pin_rules(model):
+    return re.compile(rf"^ERROR: \S*{re.escape(pathlib.Path(model).name)}:\d+: ")
+
+
+PIN_RULES = pin_rules(SRAM_MODEL)
 
 
 def scan_log(path, counts, shifting=False):
@@ -401,6 +405,7 @@ def run_shift(args, out, image, chains, words, counts, observed):
 
 
 def main():
+    global BENCH, SRAM_MODEL, PIN_RULES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mode", choices=("mbist", "shift"))
     parser.add_argument("--corner", choices=sorted(CORNERS), required=True)
@@ -415,6 +420,11 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--bench", help="the bench, for a release other than the checkout's")
     parser.add_argument("--cases", help="the folder of the bench's cases, for a release other than the checkout's")
+    parser.add_argument("--sram", default=sdf_checks.SRAM, help="the slice's SRAM master")
+    parser.add_argument("--sram-model", default=SRAM_MODEL, help="timed model of the SRAM master")
+    parser.add_argument("--macros", type=int, default=12, help="SRAM instances in the chip")
+    parser.add_argument("--fault", action="append", metavar="sram_fault=N|sram_fault_mask=M",
+                        help="an mbist_fault run in place of the default two, once for each run")
     args = parser.parse_args()
     try:
         if not 5.0 <= float(PERIOD_NS) <= 10.0:
@@ -422,8 +432,24 @@ def main():
     except ValueError:
         raise Fail(f"MCE_CORE_PERIOD '{PERIOD_NS}' is no core period in ns")
     if args.bench:
-        global BENCH
         BENCH = args.bench
+    SRAM_MODEL = args.sram_model
+    PIN_RULES = pin_rules(SRAM_MODEL)
+    sdf_checks.SRAM = args.sram
+    sdf_checks.SRAM_LIB = f"ihp-sg13g2/libs.ref/sg13g2_sram/lib/{args.sram}_typ_1p20V_25C.lib"
+    sdf_checks.SRAM_PORTS = "AB" if "_2P_" in args.sram else "A"
+    if args.fault:
+        MBIST_RUNS.clear()
+        FAULT_COUNTS.clear()
+        MBIST_RUNS["mbist"] = ["+test=mbist"]
+        FAULT_COUNTS["mbist"] = 0
+        for fault in args.fault:
+            found = re.fullmatch(r"sram_fault=(\d+)|sram_fault_mask=([0-9a-f]+)", fault)
+            if not found:
+                raise Fail(f"--fault {fault} is neither sram_fault=N nor sram_fault_mask=M")
+            name = f"mbist_fault_{found.group(1) or found.group(2)}"
+            MBIST_RUNS[name] = ["+test=mbist_fault", f"+{fault}"]
+            FAULT_COUNTS[name] = 1 if found.group(1) else bin(int(found.group(2), 16)).count("1")
 
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     need(args.sdf, args.top_netlist, args.slice_netlist, BENCH, SRAM_MODEL, CHECKERS,

@@ -17,13 +17,15 @@ proc need {path} {
 set flow_home [expr {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne "" ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set stdcell_lib $flow_home/platforms/ihp-sg13g2/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SLICE_SRAM)] && $::env(SLICE_SRAM) ne ""} { set sram $::env(SLICE_SRAM) }
 switch $corner {
   slow { set libraries [list $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] }
+                             $sram_lib/${sram}_slow_1p08V_125C.lib] }
   fast { set libraries [list $stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib] }
+                             $sram_lib/${sram}_fast_1p32V_m55C.lib] }
   typ  { set libraries [list $stdcell_lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                             $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib] }
+                             $sram_lib/${sram}_typ_1p20V_25C.lib] }
   default { error "flat_timing: unknown corner $corner" }
 }
 foreach library $libraries {

@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--slice-netlist")
     parser.add_argument("--out", default="build/checks/fourstate")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--sram-model", default=SRAM_MODEL, help="zero-delay model of the slice's SRAM master")
     args = parser.parse_args()
     if not args.rtl and not args.top_netlist:
         parser.error("give --rtl, --top-netlist with --slice-netlist, or both")
@@ -65,7 +66,7 @@ def main():
         parser.error("--top-netlist and --slice-netlist go together")
 
     cells = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
-    library = [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v", pathlib.Path(SRAM_MODEL)]
+    library = [cells / "sg13g2_stdcell.v", cells / "sg13g2_udp.v", pathlib.Path(args.sram_model)]
     out = pathlib.Path(args.out)
     failures = []
     if args.rtl:

@@ -393,13 +393,16 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--trace-only", action="store_true", help="trace the chains and simulate nothing")
+    parser.add_argument("--sram", default=SRAM, help="the slice's SRAM master")
+    parser.add_argument("--sram-model", default=SRAM_MODEL, help="zero-delay model of the SRAM master")
     args = parser.parse_args()
+    sram, sram_model = args.sram, args.sram_model
 
     out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     liberty_path = pathlib.Path(pdk, LIBERTY)
-    for path in (args.top_netlist, args.slice_netlist, liberty_path, SRAM_MODEL):
+    for path in (args.top_netlist, args.slice_netlist, liberty_path, sram_model):
         if not pathlib.Path(path).is_file():
             raise Fail(f"missing {path}")
 
@@ -410,7 +413,7 @@ def main():
         if name not in modules:
             raise Fail(f"no module {name} in the netlists")
     liberty = read_liberty(liberty_path)
-    for path in pathlib.Path(pdk, "ihp-sg13g2/libs.ref/sg13g2_sram/lib").glob(f"{SRAM}_typ_*.lib"):
+    for path in pathlib.Path(pdk, "ihp-sg13g2/libs.ref/sg13g2_sram/lib").glob(f"{sram}_typ_*.lib"):
         liberty.update(read_liberty(path))
     design = Design(modules, liberty)
     top = modules[TOP]
@@ -444,7 +447,7 @@ def main():
     if yosys.returncode != 0 or not cells.is_file():
         raise Fail(f"yosys could not write cell models: {yosys.stderr[-2000:]}")
     (out / "gates.v").write_text(GATE_MODELS)
-    modelled = set(re.findall(r"^module\s+(\w+)", cells.read_text() + GATE_MODELS, re.M)) | {SRAM, SLICE, TOP}
+    modelled = set(re.findall(r"^module\s+(\w+)", cells.read_text() + GATE_MODELS, re.M)) | {sram, SLICE, TOP}
     used = {cell for module in modules.values() for cell, _, _ in module.instances}
     if used - modelled:
         raise Fail(f"no simulation model for {', '.join(sorted(used - modelled))}")
@@ -470,7 +473,7 @@ def main():
     # build and run
     build = out / "obj"
     shutil.rmtree(build, ignore_errors=True)
-    sources = [str(cells), str(out / "gates.v"), str(pathlib.Path(SRAM_MODEL).resolve()),
+    sources = [str(cells), str(out / "gates.v"), str(pathlib.Path(sram_model).resolve()),
                str(pathlib.Path(args.slice_netlist).resolve()), str(pathlib.Path(args.top_netlist).resolve()),
                str(out / "scan_tb.sv")]
     command = ["verilator", "--binary", "--timing", "--top-module", "scan_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style",

@@ -9,6 +9,7 @@ import scan_shift_sim  # noqa: E402
 STDCELL_LIB = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIB = "ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib"
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+SRAM_PORTS = "AB"
 FLOPS = re.compile(r"sg13g2_sdfrbpq_\d+$")
 GATES = re.compile(r"sg13g2_slgcp_\d+$")
 SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
@@ -290,7 +291,7 @@ def checkers(cells, root, pick):
         elif cell == SRAM:
             counts["macro"] += 1
             settings = {}
-            for side in "AB":
+            for side in SRAM_PORTS:
                 rise = [pick(float(value) for value in vals if value) for (source, sink), entries in paths.items()
                         if source == f"{side}_CLK" and sink.startswith(f"{side}_DOUT") for vals, _ in entries]
                 fall = [pick(float(value) for value in vals if value) for (source, sink), entries in paths.items()

@@ -9,15 +9,17 @@ proc need {path} {
 # libraries of one corner
 set stdcell_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set sram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(SLICE_SRAM)] && $::env(SLICE_SRAM) ne ""} { set sram $::env(SLICE_SRAM) }
 switch $corner {
   slow_1p08V_125C {
     read_liberty [need $stdcell_lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-    read_liberty [need $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]
+    read_liberty [need $sram_lib/${sram}_slow_1p08V_125C.lib]
   }
   fast_1p32V_m40C {
     # the kit's SRAM views stop at -55 C on the fast side, as in the sign-off timing
     read_liberty [need $stdcell_lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-    read_liberty [need $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+    read_liberty [need $sram_lib/${sram}_fast_1p32V_m55C.lib]
   }
   default { error "sdf_write: unknown corner $corner" }
 }
