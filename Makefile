@@ -43,7 +43,7 @@ SIGNOFF_BARS ?=
 signoff: export SIGNOFF_BARS = --release
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source slice-120mhz || exit 1; \
+	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source lowpower-source slice-120mhz || exit 1; \
 	$(MAKE) --no-print-directory -k -j5 slice-signoff top-gds slice-eco1 slice-120mhz-signoff top-120mhz \
 	  slice-lowpower || status=1; \
 	$(MAKE) --no-print-directory -k -j5 top-signoff check-strict-antenna slice-final-checks top-final-checks \
