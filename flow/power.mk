@@ -15,3 +15,19 @@ power-breakdown-eco1:
 	python3 scripts/power_breakdown.py --level top --signoff $(POWER_ECO1_TOP_SIGNOFF) \
 	  --slice-json $(POWER_ECO1_BUILD)/slice.json --work $(POWER_ECO1_BUILD)/top --out $(POWER_ECO1_BUILD)/top.txt \
 	  --threads $(POWER_THREADS)
+
+# the same breakdown on the low-power derivative's last sign-off runs
+POWER_LP_BUILD := $(BUILD)/power/lowpower
+POWER_LP_SLICE_SIGNOFF ?= $(BUILD)/signoff/mce_slice_low_power
+POWER_LP_TOP_SIGNOFF ?= $(BUILD)/signoff/mce_top_low_power
+
+.PHONY: power-breakdown-lowpower power-breakdown-lowpower-slice
+
+power-breakdown-lowpower-slice:
+	python3 scripts/power_breakdown.py --level slice --signoff $(POWER_LP_SLICE_SIGNOFF) \
+	  --work $(POWER_LP_BUILD)/slice --out $(POWER_LP_BUILD)/slice.txt --threads $(POWER_THREADS)
+
+power-breakdown-lowpower: power-breakdown-lowpower-slice
+	python3 scripts/power_breakdown.py --level top --signoff $(POWER_LP_TOP_SIGNOFF) \
+	  --slice-json $(POWER_LP_BUILD)/slice.json --work $(POWER_LP_BUILD)/top --out $(POWER_LP_BUILD)/top.txt \
+	  --threads $(POWER_THREADS)

@@ -19,6 +19,30 @@ proc serpentine {units band downward} {
   return $ordered
 }
 
+proc gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_*lgcp* [[[$pin getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc chain_ends_ungated {chain_flops} {
+  foreach end {0 1} {
+    if {$end} { set chain_flops [lreverse $chain_flops] }
+    if {[gated [lindex $chain_flops 0]]} {
+      set index 0
+      while {$index < [llength $chain_flops] && [gated [lindex $chain_flops $index]]} { incr index }
+      if {$index == [llength $chain_flops]} { error "stitch: every flop of a chain is behind a clock gate" }
+      set free [lindex $chain_flops $index]
+      set chain_flops [linsert [lreplace $chain_flops $index $index] 0 $free]
+    }
+    if {$end} { set chain_flops [lreverse $chain_flops] }
+  }
+  return $chain_flops
+}
+
 # flops and synchronizer stages
 # A synchronizer's stages stay together and in order, because its first stage may feed nothing but the second.
 set flops {}
@@ -71,6 +95,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set east [lrange $strip $half end]
   set order [concat [serpentine $west $band 1] [serpentine $east $band 0]]
   set chain_flops [concat {*}$order]
+  # Where SLICE_CHAIN_ENDS_UNGATED is set, a chain neither starts nor ends on a flop behind a clock gate, whose early
+  # gated clock puts it outside the port skew that scan_in and scan_out allow. The nearest free flop takes its place.
+  if {[info exists ::env(SLICE_CHAIN_ENDS_UNGATED)] && $::env(SLICE_CHAIN_ENDS_UNGATED) eq "1"} {
+    set chain_flops [chain_ends_ungated $chain_flops]
+  }
 
   # scan_in[chain] to the first flop, each Q to the next scan input
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
