@@ -362,6 +362,42 @@ that the run did not measure the figure.
      - 0
      - 480,801 and 154,970
      - release_13_views.rst
+   * - mce_slice_low_power 1
+     - placement of two bank arrangements (facing, stacked with a 6-row channel) and a wider Q gap; trial global route
+     - -0.243 (placed, stacked)
+     - -2.12
+     - -
+     - 327 (stacked), 1,921 (facing)
+     - -
+     - 44.2% utilization
+     - lowpower_1_slice_placement.rst
+   * - mce_slice_low_power 2
+     - first full run stopped at global routing (449 overflow over the Q banks); placement of the stacked arrangement with 20 channel rows and of facing with 50, trial global route
+     - -0.256 (placed)
+     - -
+     - -
+     - 449, then 0 and 0
+     - -
+     - -
+     - lowpower_2_bank_channel.rst
+   * - mce_slice_low_power 3
+     - GDS, views and sign-off without clock gates in the wrapper; a 33-cell rebuffer chain at global routing (-1.32 ns) taken out in a rerun; sign-off FAIL on port skew (0.526 ns at a chain end behind a clock gate) and the missing record row only
+     - +0.340 (sign-off)
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 818,200 with macros, 46.4%
+     - lowpower_3_slice_run.rst
+   * - mce_slice_low_power gate trial
+     - the same slice with clock gates on each bank's write-data register and capture flops; slew and antenna repairs left incomplete, power only
+     - -1.03 (global route)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - lowpower_3_slice_run.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -407,5 +443,9 @@ building anything:
      - paths through a slice in the top's sign-off against flat timing, before and after the views were corrected
    * - release_13_views.rst
      - the run of record of release 1.3: transition budgets, views in context, the top's min and max views, the grade's top signed off on them, paths and registers against flat timing, the parent check
+   * - power_1_release_1_1.rst
+     - release 1.1's workload power by group, unit and macro, from sign-off's own activity, against the plan's macro estimate
+   * - lowpower_3_slice_run.rst
+     - the derivative slice's first sign-off, its power against release 1.1 and the clock-gate trial
    * - grade_120_reset_trace.rst
      - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage
