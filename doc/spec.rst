@@ -819,14 +819,6 @@ launch registers, which drive the macro pins directly. Both banks'
 a read is registered twice beside them, and the read word is selected after
 the capture flops, so no functional memory path gains a gate.
 
-Each bank's write-data register and its capture flops sit behind clock
-gates of their own, with ``scan_en`` as the test enable. The write-data
-register is clocked only on a request in its bank, and the capture flops
-only in the cycle in which a word of that bank is on ``A_DOUT`` after a
-functional or a BIST read, so the doubled registers cost about the clock
-power of one set. A core reset in that cycle drops the word, as it discards
-the read that asked for it.
-
 A bank's write-data register loads the write data of every write request
 in that bank, launched or buffered, and of every request on the
 accumulators' last emission (``write_data_launched`` below), and holds it

@@ -124,9 +124,25 @@ checkout (trial only: its slew and antenna repairs were left incomplete,
 and its setup stood at -1.03 ns at global routing, so it was not signed
 off). Sign-off's power check on it gave 49.726 mW against 49.997 mW: the
 registers fell by 0.60 mW and the wrappers' cells by 0.57 mW, while its
-clock tree, built anew, came out 0.26 mW higher. The gates were kept for
-0.27 mW a slice, and the next run lays out the gated wrapper with the
-chain-end rule.
+clock tree, built anew, came out 0.26 mW higher.
+
+Run 4 laid out the gated wrapper with the chain-end rule and the chain
+repair at global routing. It ended global routing at -1.03 ns on the
+reference read path into the correlator, with launch at the capture flops
+at 2.54 ns and capture at ``u_corr.imag_low_q[24]`` at 1.57 ns::
+
+  2.54    2.54   clock network delay (propagated)      u_ref/capture_q[49]
+  1.57   10.25   clock network delay (propagated)      u_corr.imag_low_q[24]
+                 -1.03   slack (VIOLATED)
+
+The tree builder balanced the six new gated branches against the free ones
+coarsely and left the correlator's registers near the reference banks on an
+early branch, 0.97 ns ahead of the capture flops. The ungated run 3 had no
+such skew on that path. Run 4 was stopped after global routing, and the
+wrapper went back to the ungated form that run 3 signed off, with its proof,
+so the gates' 0.27 mW is measured but not taken in this release candidate.
+Gating the write-data registers alone, away from the read path, and
+balancing the gated branches are the next attempts.
 
 Not run: the release bars, the views in context and the top on this slice
 (a first top run on its views is the top's run 1).

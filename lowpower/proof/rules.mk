@@ -1,14 +1,12 @@
 LOWPOWER_PROOF_BUILD := $(BUILD)/lowpower_proof
 LOWPOWER_PROOF_TIMEOUT ?= 300
-LOWPOWER_PROOF_FILES = lowpower/proof/sram_banked.sby lowpower/proof/sram_banked.sv lowpower/proof/sram_1p_model.sv \
-  lowpower/proof/clock_gate_model.sv
+LOWPOWER_PROOF_FILES = lowpower/proof/sram_banked.sby lowpower/proof/sram_banked.sv lowpower/proof/sram_1p_model.sv
 
 .PHONY: lowpower-proof lowpower-proof-bad
 
 # Port schedule of mce_sram_banked by k-induction and again by abc pdr, then the covers. SBY exits non-zero on FAIL,
 # UNKNOWN and ERROR, a cover that is never reached is a FAIL, and pdr has no bound of its own, so the time limit turns
-# a proof that never decides into a failure. scan_en is tied low in all three, so the clock gates open on their
-# functional enables only.
+# a proof that never decides into a failure.
 lowpower-proof:
 	rm -rf $(LOWPOWER_PROOF_BUILD)/prove $(LOWPOWER_PROOF_BUILD)/pdr $(LOWPOWER_PROOF_BUILD)/cover
 	mkdir -p $(LOWPOWER_PROOF_BUILD)
@@ -32,14 +30,13 @@ lowpower-proof-bad:
 	@set -e; for wrong in $(LOWPOWER_PROOF_BAD); do \
 	  work=$(LOWPOWER_PROOF_BUILD)/$$wrong; \
 	  rm -rf $$work; \
-	  mkdir -p $$work/rtl $$work/lowpower/rtl $$work/lowpower/proof; \
+	  mkdir -p $$work/rtl $$work/proof; \
 	  patch --quiet --fuzz=0 --no-backup-if-mismatch -r - -o - lowpower/rtl/mce_sram_banked.sv \
-	    lowpower/proof/$$wrong.patch > $$work/lowpower/rtl/mce_sram_banked.sv; \
-	  cp rtl/mce_clock_gate.sv $$work/rtl/; \
-	  cp $(LOWPOWER_PROOF_FILES) $$work/lowpower/proof/; \
+	    lowpower/proof/$$wrong.patch > $$work/rtl/mce_sram_banked.sv; \
+	  cp $(LOWPOWER_PROOF_FILES) $$work/proof/; \
 	  status=0; \
-	  (cd $$work/lowpower/proof && timeout $(LOWPOWER_PROOF_TIMEOUT) \
-	    sby -f -d ../../prove sram_banked.sby prove > ../../sby.log 2>&1) || status=$$?; \
+	  (cd $$work/proof && timeout $(LOWPOWER_PROOF_TIMEOUT) sby -f -d ../prove sram_banked.sby prove > ../sby.log 2>&1) \
+	    || status=$$?; \
 	  test $$status -eq 2 || { echo "lowpower-proof-bad: $$wrong ended with $$status, not a counterexample"; exit 1; }; \
 	  grep -q '^FAIL ' $$work/prove/status; \
 	  echo "lowpower-proof-bad: $$wrong: $$(grep -m1 'failed assertion' $$work/prove/logfile.txt | sed 's/.*summary: *//')"; \

@@ -21,7 +21,6 @@ module mce_sram_banked (
   input  logic [7:0]  bist_addr,
   output logic [1:0]  bist_fail,
 
-  input  logic        scan_en,
   input  logic        test_mode
 );
 
@@ -44,10 +43,6 @@ module mce_sram_banked (
   logic [1:0][31:0] data_q;
   logic [1:0][31:0] dout;
   logic [1:0][31:0] capture_q;
-  logic [1:0]  read_wait_q;
-  logic [1:0]  capture_enable;
-  logic [1:0]  capture_clock;
-  logic [1:0]  data_clock;
   logic        select_wait_q;
   logic        select_q;
 
@@ -125,6 +120,9 @@ module mce_sram_banked (
         address_q[bank] <= write_address[8:1];
       end
 
+      if (load_bank[bank]) begin
+        data_q[bank] <= write_data;
+      end
     end
 
     if (write | capture) begin
@@ -132,46 +130,13 @@ module mce_sram_banked (
     end
   end
 
-  // write data, each bank's register clocked only on a request in its bank
-  for (genvar bank = 0; bank < 2; bank++) begin : g_data
-    mce_clock_gate u_data_gate (
-      .clk(clk),
-      .enable(load_bank[bank]),
-      .test_enable(scan_en),
-      .gclk(data_clock[bank])
-    );
-
-    always_ff @(posedge data_clock[bank]) begin
-      data_q[bank] <= write_data;
-    end
-  end
-
   // the accumulators' output register reads the data of the last request
   assign write_data_launched = data_bank_q ? data_q[1] : data_q[0];
 
-  // read capture, nothing in front of the d pins. each bank's capture flops are clocked only in the cycle in which
-  // its read word is on A_DOUT, after a functional or a bist read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_wait_q <= '0;
-    end else begin
-      read_wait_q <= read_enable_q;
-    end
-  end
-
-  for (genvar bank = 0; bank < 2; bank++) begin : g_capture
-    assign capture_enable[bank] = read_wait_q[bank] | compare_wait_q;
-
-    mce_clock_gate u_capture_gate (
-      .clk(clk),
-      .enable(capture_enable[bank]),
-      .test_enable(scan_en),
-      .gclk(capture_clock[bank])
-    );
-
-    always_ff @(posedge capture_clock[bank]) begin
-      capture_q[bank] <= dout[bank];
-    end
+  // read capture, nothing in front of the d pins
+  always_ff @(posedge clk) begin
+    capture_q[0] <= dout[0];
+    capture_q[1] <= dout[1];
   end
 
   // the bank select follows the read launch and holds between reads, so that read_data only moves on a read
