@@ -47,6 +47,57 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
   -distance_between_buffers 100 -apply_ndr none
 set gate_net [[$gate findITerm GCLK] getNet]
 
+# registers off the tree's branch nets
+# The tree builder can wire a register straight to a branch net, beside the leaf buffers it drives. In the derivative's
+# first top one hung on a level-4 net 546 um from its driver, at 174 ps of slew at the typical corner. Where
+# TOP_SINKS_ON_LEAVES is set, such a register moves to the nearest leaf buffer on the same net, or gets one of its own.
+if {[info exists ::env(TOP_SINKS_ON_LEAVES)] && $::env(TOP_SINKS_ON_LEAVES) eq "1"} {
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set branch 0
+    set leaves {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} continue
+      if {[string match clkbuf_* [$inst getName]]} { set branch 1 }
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {![regexp {^(clkbuf|clkload|delaybuf)} [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    if {!$branch || ![llength $sinks]} continue
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] sink_x sink_y
+      set nearest ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} { set nearest $leaf; set nearest_distance $distance }
+      }
+      if {$nearest eq ""} {
+        set nearest [odb::dbInst_create $block $leaf_master clkbuf_sink_$moved]
+        set leaf_net [odb::dbNet_create $block clknet_sink_$moved]
+        $leaf_net setSigType CLOCK
+        [$nearest findITerm A] connect $net
+        [$nearest findITerm X] connect $leaf_net
+        $nearest setLocation $sink_x [expr {$sink_y + round(8 * $dbu)}]
+        $nearest setPlacementStatus PLACED
+        lappend leaves $nearest
+      }
+      set leaf_net [[$nearest findITerm X] getNet]
+      $sink disconnect
+      $sink connect $leaf_net
+      puts "cts: [[$sink getInst] getName] moved from [$net getName] to [$leaf_net getName]"
+      incr moved
+    }
+  }
+  puts "cts: $moved registers moved off branch nets"
+}
+
 # AXI clock root
 # The tree builder places the root buffer of axi_clk near the register file, 2 mm from the gate, and an slgcp_1 gave
 # 1.7 ns of slew into that wire. A buf_16 beside the gate drives it instead.
@@ -197,6 +248,25 @@ foreach point $points {
   $repeater setPlacementStatus PLACED
   set previous $net
   incr index
+}
+
+# hold delay ahead of axi_clk_out
+# Output hold of axi_clk_out in shift mode rests on the 2 mm wire from the AXI clock root, whose delay follows its
+# neighbours in the channel. That stage took 0.314 ns at the fast corner in release 1.1 (+0.033 ns of hold) and 0.238 ns
+# in the derivative's first top (-0.039 ns), where the placement estimate had put hold at +0.37 ns. Where
+# TOP_AXI_CLK_OUT_DELAYS is set, that many buf_8 go in ahead of the port buffer.
+if {[info exists ::env(TOP_AXI_CLK_OUT_DELAYS)] && $::env(TOP_AXI_CLK_OUT_DELAYS) ne ""} {
+  for {set delay 0} {$delay < $::env(TOP_AXI_CLK_OUT_DELAYS)} {incr delay} {
+    set buffer [odb::dbInst_create $block $repeater_master axi_clk_out_delay_$delay]
+    set net [odb::dbNet_create $block axi_clk_out_delay_net_$delay]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {round(($margin_x + 10.0 * ($delay + 1)) * $dbu)}] [expr {round($end_y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  puts "cts: axi_clk_out delayed by $::env(TOP_AXI_CLK_OUT_DELAYS) buf_8 ahead of its port buffer"
 }
 $forward_input connect $previous
 puts "cts: axi_clk_out forwarded through $index repeaters"
