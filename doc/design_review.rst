@@ -333,9 +333,10 @@ covers it. A row whose cover is marked open has no test in place yet.
        on each bank's capture flops, power-aware sizing, gates on
        registers that hold between kernels and the top's share. The goal
        stays (specification, Power of the derivative).
-     - open: sign-off's power figures of both derivative levels and the
-       breakdown before and after; the breakdown before is
-       ``runs/power_1_release_1_1.rst``
+     - sign-off's power figures of both derivative levels and the
+       breakdown before (``runs/power_1_release_1_1.rst``) and after
+       (``runs/lowpower_3_slice_run.rst``); open, because the block misses
+       its goal (signoff/pending)
    * - 32
      - Utilization was not named as an exception. With the outline kept
        and the macros down from 451,950 to 296,930 um2 the slice lands
@@ -371,5 +372,8 @@ covers it. A row whose cover is marked open has no test in place yet.
        supply pins, and every VDD, VDDARRAY and VSS pin of all six banks
        must be joined to the grid. The IR drop is measured again against
        1.5% a level.
-     - open: the grid check on the derivative's power grid and sign-off's
-       IR check
+     - ``scripts/pdn_check_banks.py`` in ``make slice-lowpower-checks``,
+       which found every supply pin of the six banks joined by a Metal4 to
+       Metal5 via at the release 1.0 pitch and offset and fails on a bank
+       left unjoined, and sign-off's IR check on the derivative's slice
+       (0.114% in run 3)
