@@ -443,6 +443,24 @@ min pair, compares the two files before timing them and fails a port class
 that flat timing checks and the parent does not (Gauze-MCE hand-off views,
 section Views in a parent).
 
+Release 1.4 derivative
+----------------------
+
+The derivative adds four checks of its own. ``make lowpower-proof`` proves
+the banked wrapper's port schedule with SBY (Gauze-MCE specification,
+section Write buffer depth), and ``make lowpower-proof-bad`` passes only
+when the same proof finds a counterexample on two wrong copies of the
+wrapper: a buffered write that waits a cycle longer, and a buffer that
+stays full after it drains. ``make lowpower-bank-checks`` runs the
+sign-off testbench inside a bench of its own that watches every wrapper's
+requests against its banks' pins and counts the cycles in which a write
+waits; ``make lowpower-bank-checks-bad`` passes only when six injected
+faults each fail for the expected rule at the expected wrapper.
+``scripts/pdn_check_banks.py``, in ``make slice-lowpower-checks``, fails
+unless every VDD, VDDARRAY and VSS pin shape of all six banks is joined to
+a Metal5 strap by a via; it failed on a copy of the placed slice with the
+vias over one bank removed. All four run in CI.
+
 Hand-off folders
 ----------------
 
