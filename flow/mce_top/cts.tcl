@@ -50,7 +50,8 @@ set gate_net [[$gate findITerm GCLK] getNet]
 # registers off the tree's branch nets
 # The tree builder can wire a register straight to a branch net, beside the leaf buffers it drives. In the derivative's
 # first top one hung on a level-4 net 546 um from its driver, at 174 ps of slew at the typical corner. Where
-# TOP_SINKS_ON_LEAVES is set, such a register moves to the nearest leaf buffer on the same net, or gets one of its own.
+# TOP_SINKS_ON_LEAVES is set, such a register moves to the nearest leaf buffer on the same net with fewer than eight
+# loads, or gets one of its own.
 if {[info exists ::env(TOP_SINKS_ON_LEAVES)] && $::env(TOP_SINKS_ON_LEAVES) eq "1"} {
   set leaf_master [[ord::get_db] findMaster sg13g2_buf_16]
   set moved 0
@@ -74,6 +75,8 @@ if {[info exists ::env(TOP_SINKS_ON_LEAVES)] && $::env(TOP_SINKS_ON_LEAVES) eq "
       lassign [[$sink getInst] getLocation] sink_x sink_y
       set nearest ""
       foreach leaf $leaves {
+        # the kit's fanout limit of 8 binds the tree's leaves too
+        if {[llength [[[$leaf findITerm X] getNet] getITerms]] > 8} continue
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
         if {$nearest eq "" || $distance < $nearest_distance} { set nearest $leaf; set nearest_distance $distance }

@@ -32,6 +32,23 @@ and all six give SIGNOFF PASS. Every own check passes on the three
 releases, the new transition budget check and the grade's parent check at
 5 ps included, and make ended with success.
 
+**Release 1.4, in progress.** Release 1.4 is a pin-compatible low-power
+derivative of release 1.1 (`mce_slice_low_power`, `mce_top_low_power`),
+whose three arrays a slice are each split into two single-port 256-word
+banks, 24 RM_IHPSG13_1P_256x32_c2_bm_bist in all, behind a banked wrapper
+with a one-entry write buffer (Gauze-MCE specification, section Release 1.4
+derivative). Its RTL, bench and model changes are files and patches in
+`lowpower/` on the release 1.1 sources, the wrapper's port schedule is
+proved by SBY for every request sequence that the specification allows, and
+both levels are laid out in release 1.0's outline with the grade's stage
+scripts at 8.68 ns. The slice's run 5 gives SIGNOFF PASS without the
+release bars at 49.99 mW against its goal of 50.0 mW; the top's run 2 comes
+to 213.40 mW against 212.0 mW, so the block's power goal is not met yet
+(signoff/pending). The release is not declared: no run of record has been
+made, and the derivative's own checks, views in context and gate-level runs
+with delays, which `make signoff` runs, have not run yet. The routed top of
+top run 2 is pictured in `runs/mce_top_low_power_final_small.png`.
+
 **Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
 16.666 ns, laid out anew in release 1.0's outline, pin positions, pin order
@@ -117,6 +134,23 @@ most of the slice, while the top's own logic is mostly its 870 spine and
 register flops. Kernel length 8 gives a larger slice, because kernels then
 come every 8 cycles and a second angle unit is needed.
 
+### Release 1.4 derivative, figures so far
+
+Each figure names its run: slice run 3 (`runs/lowpower_3_slice_run.rst`),
+slice run 5 (`runs/lowpower_5_slice_signoff.rst`) and top run 2
+(`runs/lowpower_6_top.rst`). None is from a run of record.
+
+| target | limit | derivative |
+| --- | --- | --- |
+| workload power, slice | 50.0 mW | 49.99 mW (slice run 5; release 1.1 55.63 mW) |
+| workload power, block | 212.0 mW | 213.40 mW (top run 2), not met |
+| setup and hold, slice sign-off | slack >= 0 | +0.351 and +0.058 ns (slice run 5) |
+| slice utilization | 42% to 47% | 46.43% (slice run 5) |
+| static IR drop, slice | 1.5% | 0.113% (slice run 5) |
+| MBIST March C- over 24 banks | 8,000 cycles | 2,584 (bench, slice run 5) |
+| latency and throughput | 60 cycles, 8,192 cycles a tile | 50 and 8,192 (bench) |
+| write buffer use | none gap-free | 0 waits on the workload, 4,452 on the gaps run (`make lowpower-bank-checks`) |
+
 ## Closed and open
 
 Closed in release 1.3: transition budgets for every input pin of both
@@ -150,6 +184,20 @@ themselves (`doc/integration.rst`, Files read by the chip).
 
 Open, each with its reason where it is described:
 
+- Release 1.4: the block's workload power is 213.40 mW against its goal of
+  212.0 mW (top run 2). The banks save 10.6 mW a slice, but the wrappers'
+  extra registers, the wider clock tree and the repair buffers of the
+  spread floorplan add 5.0 mW, and the top's own logic rose by 0.55 mW.
+  Clock gates on the wrappers' write-data and capture registers saved
+  0.27 mW a slice in a trial and skewed the tree on the reference read
+  path by 0.97 ns, so they are not in the design yet
+  (`runs/lowpower_3_slice_run.rst`).
+- Release 1.4: no run of record yet; the derivative's own checks
+  (`make checks-lowpower`), transition budget, views in context, hand-off
+  views and gate-level runs with delays have not run.
+- Release 1.4: one mutant of the derivative's slice survives the bench (a
+  write buffer kept full after it drains) and is caught only by the
+  wrapper's proof (`doc/testbench.rst`).
 - The release 1.3 views are pessimistic where a budget's edge lies far from
   the edge in place: a parent's slacks are up to 0.069 ns below the top's
   sign-off on the stream ports and 0.27 ns on the AXI4-Lite ports at slow,
@@ -197,10 +245,16 @@ mutation checks on both levels of releases 1.0 and 1.1 (release 1.1's on the
 patched copy that `make eco1-source` writes), the lock, design and bench
 checks of both grade levels, the slice flow through placement with its
 floorplan and scan checks and `signoff run --early`, the slice views, and
-the top flow through placement with its own checks and early run. A clean
-clone of commit 8df349d with an empty HOME passed `.ci/run` in 1,404 s on 8
-threads, at lowered priority beside the run of record of release 1.3; a
-clean clone of c7cb010 had taken 1,110 s beside that of release 1.2.
+the top flow through placement with its own checks and early run, and for
+the derivative its lock, design, bench, coverage and mutation checks on
+both levels, the wrapper's proof with its two wrong copies, the wrapper
+checks around the bench, and its slice through placement with the
+floorplan, scan and bank supply checks and `signoff run --early`. These run
+in three lanes side by side. A clean clone of commit 667c0cc with an empty
+HOME passed `.ci/run` in 1,434 s, at lowered priority beside two slice
+layouts and a sign-off run of the derivative; a clean clone of 8df349d,
+before the derivative, had taken 1,404 s beside the run of record of
+release 1.3.
 
 `make signoff` builds both levels of release 1.0 from their sources to GDS,
 applies the two ECOs of release 1.1 to their final databases, builds both
@@ -243,6 +297,7 @@ with numpy and pytest.
 | `constraints/` | SDC of each level by mode, and the grade's period with the figures derived from it |
 | `flow/` | synthesis configuration and Tcl stages of each level, the grade's make rules |
 | `eco/` | release 1.1: RTL, model and bench patches, ECO plans and stages |
+| `lowpower/` | release 1.4 derivative: the banked wrapper, its proof, the RTL and bench patches, the single-port models and the wrapper checks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions for the sign-off command |
