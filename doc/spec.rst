@@ -948,6 +948,23 @@ reference, 1 I accumulator, 2 Q accumulator) and bank ``b``. The guard rules
 of release 1.0 hold at all 24 macros. The slice keeps its 9-bit
 ``bist_addr`` pin for pin compatibility, and the top drives its bit 8 low.
 
+Floorplan of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The six banks cannot share one row of the 2,100 um core, so the slice holds
+a south row and a pair above it. The reference pair sits at the west end of
+the south row, flush with the core's west edge, where voxels arrive, and
+the I accumulator pair at its east end, flush with the east edge. The Q
+accumulator pair stands over the I pair, flush with the east edge. Every
+bank is turned with its pins up (MX), and the two banks of a pair stand
+14.4 um apart, so that the pair's bank select and buffer sit in front of
+their pins. A channel of 20 rows between the I pair's pins and the Q pair
+holds the I wrapper's cells and carries its nets west onto the logic,
+because the banks block Metal2 and Metal3 and their supply pins take most
+of Metal4. The placement is ``flow/mce_slice/banks.tcl``. The slice's scan
+chains neither start nor end on a flop behind a clock gate, whose early
+clock would put it outside the scan ports' skew.
+
 Utilization of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
