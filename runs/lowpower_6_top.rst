@@ -56,4 +56,44 @@ Run 3
 -----
 
 Run 3 repeats run 2 from the tree with the fanout rule, in its own build
-folder.
+folder (then moved to ``build/mce_top_low_power``), and was signed off with
+``--record``::
+
+  cts: u_collector.gen_lane\[0\].pickup_data_q\[14\]$_DFF_P_ moved from clknet_4_3_0_clock_root_regs to clknet_sink_0
+  SIGNOFF OPEN mce_top_low_power (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+     - run 3
+   * - setup, sign-off
+     - +0.268 ns
+     - 
+     - +0.351 ns
+   * - hold, sign-off
+     - -0.039 ns (shift, axi_clk_out)
+     - 
+     - +0.076 ns
+   * - clock slew, worst register
+     - 174 ps (typical)
+     - within 150 ps
+     - within 150 ps
+   * - fanout, worst clock leaf
+     - 8
+     - 9
+     - 8
+   * - static IR drop
+     - 
+     - 
+     - 0.224%
+   * - block's workload power
+     - 213.415 mW
+     - 213.40 mW
+     - 213.44 mW (goal 212.0)
+
+Every check passes but the power goal, which stands in signoff/pending.
+Not run on this top: the release bars, the views in context and the
+parent check, the project's own checks and the gate-level runs with delays.

@@ -42,12 +42,13 @@ derivative). Its RTL, bench and model changes are files and patches in
 proved by SBY for every request sequence that the specification allows, and
 both levels are laid out in release 1.0's outline with the grade's stage
 scripts at 8.68 ns. The slice's run 5 gives SIGNOFF PASS without the
-release bars at 49.99 mW against its goal of 50.0 mW; the top's run 2 comes
-to 213.40 mW against 212.0 mW, so the block's power goal is not met yet
-(signoff/pending). The release is not declared: no run of record has been
+release bars at 49.99 mW against its goal of 50.0 mW. The top's run 3 gives
+SIGNOFF OPEN: every check passes but the block's power, 213.44 mW against
+212.0 mW, which stands in signoff/pending. The release is not declared: no run of record has been
 made, and the derivative's own checks, views in context and gate-level runs
 with delays, which `make signoff` runs, have not run yet. The routed top of
-top run 2 is pictured in `runs/mce_top_low_power_final_small.png`.
+top run 2 is pictured in `runs/mce_top_low_power_final_small.png`; run 3
+differs from it only in the clock tree's repair.
 
 **Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
@@ -137,13 +138,15 @@ come every 8 cycles and a second angle unit is needed.
 ### Release 1.4 derivative, figures so far
 
 Each figure names its run: slice run 3 (`runs/lowpower_3_slice_run.rst`),
-slice run 5 (`runs/lowpower_5_slice_signoff.rst`) and top run 2
+slice run 5 (`runs/lowpower_5_slice_signoff.rst`) and top run 3
 (`runs/lowpower_6_top.rst`). None is from a run of record.
 
 | target | limit | derivative |
 | --- | --- | --- |
 | workload power, slice | 50.0 mW | 49.99 mW (slice run 5; release 1.1 55.63 mW) |
-| workload power, block | 212.0 mW | 213.40 mW (top run 2), not met |
+| workload power, block | 212.0 mW | 213.44 mW (top run 3), not met |
+| setup and hold, top sign-off | slack >= 0 | +0.351 and +0.076 ns (top run 3) |
+| static IR drop, top | 1.5% | 0.224% (top run 3) |
 | setup and hold, slice sign-off | slack >= 0 | +0.351 and +0.058 ns (slice run 5) |
 | slice utilization | 42% to 47% | 46.43% (slice run 5) |
 | static IR drop, slice | 1.5% | 0.113% (slice run 5) |
@@ -184,10 +187,10 @@ themselves (`doc/integration.rst`, Files read by the chip).
 
 Open, each with its reason where it is described:
 
-- Release 1.4: the block's workload power is 213.40 mW against its goal of
-  212.0 mW (top run 2). The banks save 10.6 mW a slice, but the wrappers'
+- Release 1.4: the block's workload power is 213.44 mW against its goal of
+  212.0 mW (top run 3). The banks save 10.6 mW a slice, but the wrappers'
   extra registers, the wider clock tree and the repair buffers of the
-  spread floorplan add 5.0 mW, and the top's own logic rose by 0.55 mW.
+  spread floorplan add 5.0 mW, and the top's own logic rose by 0.59 mW.
   Clock gates on the wrappers' write-data and capture registers saved
   0.27 mW a slice in a trial and skewed the tree on the reference read
   path by 0.97 ns, so they are not in the design yet
