@@ -398,6 +398,51 @@ that the run did not measure the figure.
      - -
      - -
      - lowpower_3_slice_run.rst
+   * - mce_slice_low_power 4
+     - the gated wrapper with the chain-end rule; stopped after global routing, the correlator's registers 0.97 ns ahead of the gated capture flops
+     - -1.03 (global route)
+     - -
+     - +0.08 (fast)
+     - 0
+     - -
+     - -
+     - lowpower_3_slice_run.rst
+   * - mce_slice_low_power 5
+     - run 3 with the chain-end rule; GDS, views, sign-off with --record: SIGNOFF PASS (29 checks, no release bars), 49.9945 mW
+     - +0.351 (sign-off)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 521,234 without macros, 46.43%
+     - lowpower_5_slice_signoff.rst
+   * - mce_top_low_power 1
+     - top on slice run 3; sign-off misses clock slew at one register (174 ps) and shift output hold at axi_clk_out (-0.039 ns); 213.415 mW
+     - +0.268 (sign-off)
+     - 0
+     - -0.039 (shift, fast)
+     - 0
+     - -
+     - -
+     - lowpower_6_top.rst
+   * - mce_top_low_power 2
+     - top on slice run 5 with the register moved off the branch net and two buffers ahead of axi_clk_out; sign-off fails fanout 9 at one clock leaf and the power goal (213.40 mW)
+     - -
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - lowpower_6_top.rst
+   * - mce_top_low_power 3
+     - run 2 from the tree with the leaf fanout rule; sign-off with --record: SIGNOFF OPEN, only the power goal (213.44 mW against 212.0)
+     - +0.351 (sign-off)
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 159,627
+     - lowpower_6_top.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -447,5 +492,9 @@ building anything:
      - release 1.1's workload power by group, unit and macro, from sign-off's own activity, against the plan's macro estimate
    * - lowpower_3_slice_run.rst
      - the derivative slice's first sign-off, its power against release 1.1 and the clock-gate trial
+   * - lowpower_5_slice_signoff.rst
+     - the derivative slice signed off (run 5)
+   * - lowpower_6_top.rst
+     - the derivative's top runs 1 to 3, the fixes of its tree and forwarded clock, and the block's power
    * - grade_120_reset_trace.rst
      - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage
