@@ -987,3 +987,14 @@ about 5.9 mW. The added capture flops, bank selects, write buffers and
 collars are budgeted at 0.2 mW a slice, and logic-side recovery pays for
 the rest where a report shows its cause. Each recovery is kept only with
 its measured gain (runs/ records the breakdown before and after).
+
+The recovery that pays is in the clock tree. Left to itself, the tree
+builder drives every leaf cluster of up to eight registers with an
+sg13g2_buf_16, whose own internal power on every clock edge is several times
+that of the eight clock pins it drives: 216 such leaves drew 4.9 mW of the
+slice's 50.0 mW. The derivative's slice takes sg13g2_buf_4 for its leaves
+(``SLICE_CTS_SINK_BUFFER``), which keeps the clock slew at the registers
+under the 150 ps limit for eight sinks within a 60 um cluster. The levels
+above the leaves keep the builder's choice. Clock gates in the wrappers, a
+second candidate, saved 0.27 mW a slice but skewed the read path by
+0.97 ns, and are not taken.

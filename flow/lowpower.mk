@@ -20,6 +20,8 @@ LP_BANK_CHANNEL ?=
 # Setup repair at global routing strung 33 rebuffer cells on one path of the derivative's slice. Chains longer than
 # this are taken out and setup repaired again without buffering (flow/mce_slice/global_route.tcl).
 LP_REBUFFER_CHAIN := 6
+# The clock tree's leaf buffer. Left to the builder, every leaf was a buf_16 (4.9 mW of the slice's workload power).
+LP_CTS_SINK_BUFFER := sg13g2_buf_4
 SLICE_LP_BUILD ?= $(BUILD)/mce_slice_low_power
 TOP_LP_BUILD = $(BUILD)/mce_top_low_power
 LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_DESIGN=designs/mce_slice_low_power.json \
@@ -27,13 +29,14 @@ LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_
   TOP_SLICE_GDS=$(SLICE_LP_BUILD)/final.gds ECO1_SUBMAKE=1 G120_SUBMAKE=1 LP_SUBMAKE=1 MCE_RC_SPREAD='$(LP_RC_SPREAD)' \
   SLICE_ANTENNA_MARGIN=$(LP_ANTENNA_MARGIN) MCE_VIEW_OCV=$(LP_VIEW_OCV) SLICE_TRANSITION_BUDGET=$(LP_TRANSITION_BUDGET) \
   SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS) SLICE_BANK_CHANNEL=$(LP_BANK_CHANNEL) \
-  MCE_REBUFFER_CHAIN=$(LP_REBUFFER_CHAIN) SLICE_CHAIN_ENDS_UNGATED=1 TOP_SINKS_ON_LEAVES=1 TOP_AXI_CLK_OUT_DELAYS=2
+  MCE_REBUFFER_CHAIN=$(LP_REBUFFER_CHAIN) SLICE_CTS_SINK_BUFFER=$(LP_CTS_SINK_BUFFER) SLICE_CHAIN_ENDS_UNGATED=1 TOP_SINKS_ON_LEAVES=1 TOP_AXI_CLK_OUT_DELAYS=2 TOP_CHANNEL_PLAIN=1
 LP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_VARIABLES)
 
 # the derivative's own make: the bank settings reach the stage scripts, and the slice is held to its banks
 ifdef LP_SUBMAKE
 export SLICE_SRAM SLICE_MACROS SLICE_CORE_WIDTH SLICE_BANKS SLICE_BANK_CHANNEL MCE_REBUFFER_CHAIN SLICE_CHAIN_ENDS_UNGATED
-export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS
+export SLICE_CTS_SINK_BUFFER
+export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS TOP_CHANNEL_PLAIN
 LP_SOUTH_ROW := u_ref/u_bank0,u_ref/u_bank1,u_acc_i/u_bank0,u_acc_i/u_bank1
 LP_BANK_ORIENT_facing := --macro-orient 'u_ref/*=MX' --macro-orient 'u_acc_i/*=MX' --macro-orient 'u_acc_q/*=R0' \
   --macro-pins 'u_ref/*=north' --macro-pins 'u_acc_i/*=north' --macro-pins 'u_acc_q/*=south'

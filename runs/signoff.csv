@@ -47,18 +47,18 @@ mce_slice_eco1,wire_length_um,1.14993e+06
 mce_slice_low_power,bench_latency_cycles,50
 mce_slice_low_power,bench_mbist_cycles,2584
 mce_slice_low_power,bench_tile_cycles,8192
-mce_slice_low_power,cell_area_um2,521234
+mce_slice_low_power,cell_area_um2,513606
 mce_slice_low_power,core_area_um2,1.76224e+06
 mce_slice_low_power,die_area_um2,1.79421e+06
 mce_slice_low_power,excepted_endpoints,0
 mce_slice_low_power,exceptions,6
-mce_slice_low_power,hold_slack_ns,0.05791
+mce_slice_low_power,hold_slack_ns,0.070034
 mce_slice_low_power,period_ns,8.68
-mce_slice_low_power,power_mw,49.9945
-mce_slice_low_power,setup_slack_ns,0.351172
+mce_slice_low_power,power_mw,46.4984
+mce_slice_low_power,setup_slack_ns,0.457457
 mce_slice_low_power,synth_cells,33747
 mce_slice_low_power,timed_endpoints,21382
-mce_slice_low_power,wire_length_um,1.33059e+06
+mce_slice_low_power,wire_length_um,1.32608e+06
 mce_top,bench_latency_cycles,50
 mce_top,bench_mbist_cycles,5144
 mce_top,bench_tile_cycles,8192

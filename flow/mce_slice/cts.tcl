@@ -30,9 +30,16 @@ puts "macro clock pins taken off the tree: [llength [concat {*}[dict values $mac
 
 # register tree
 # Liberty allows a fanout of 8 on every IHP cell, clock buffers included, so leaf clusters hold 8 sinks at most.
+# Left to itself the builder drives every leaf cluster with sg13g2_buf_16. Where SLICE_CTS_SINK_BUFFER names a
+# smaller buffer, the leaves get that one: the derivative's 216 buf_16 leaves drew 4.9 mW of its 50.0 mW, and buf_4
+# leaves would draw 1.6 mW at 115 ps of clock slew, against 111 ps (runs/lowpower_7_clock_leaves.rst).
+set sink_buffer {}
+if {[info exists ::env(SLICE_CTS_SINK_BUFFER)] && $::env(SLICE_CTS_SINK_BUFFER) ne ""} {
+  set sink_buffer [list -sink_clustering_buffer $::env(SLICE_CTS_SINK_BUFFER)]
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -repair_clock_nets
+  -repair_clock_nets {*}$sink_buffer
 
 # macro branch
 # The branch leaves the clk pin through one strong buffer and runs down the middle of the slice and along the macro

@@ -96,10 +96,13 @@ if {[info exists ::env(MCE_REBUFFER_CHAIN)] && $::env(MCE_REBUFFER_CHAIN) ne ""}
   }
   puts "rebuffer chains longer than $::env(MCE_REBUFFER_CHAIN): $chains, [llength $chained] buffers"
   if {[llength $chained] > 0} {
+    # The removal updates the parasitics of the merged nets, which from the global routes stopped on their old
+    # segments (GRT-0267, disconnected segments), so it runs on placement estimates. The nets are then routed anew:
+    # an incremental route around the removal ended with overflow.
+    estimate_parasitics -placement
     remove_buffers {*}$chained
-    global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build/reports/congestion_rebuffer_chains.rpt
+    global_route -congestion_iterations 50 -verbose -congestion_report_file $build/reports/congestion_rebuffer_chains.rpt
     estimate_parasitics -global_routing
     repair_timing -setup -skip_last_gasp -skip_buffering
     repair_timing -hold -hold_margin 0.1

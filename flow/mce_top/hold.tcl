@@ -14,8 +14,58 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # the mean clock arrival over every register, and flat, with the slices' registers counted, that mean lies earlier
 # than at the top alone.
 estimate_parasitics -placement
+
+# The channel between the west and east slices holds only repeaters and clock buffers (specification, Top). Delay
+# cells for the pickup registers beside it were legalised into its rows in the derivative's top (nine dlygate4sd3).
+# Where TOP_CHANNEL_PLAIN is set, the cells already in the channel beside the slices are locked and those rows blocked
+# while hold is repaired, so that new cells go to the spine.
+set channel_blockages {}
+set channel_locked {}
+if {[info exists ::env(TOP_CHANNEL_PLAIN)] && $::env(TOP_CHANNEL_PLAIN) ne ""} {
+  set block [ord::get_db_block]
+  # the rows beside the slices; those between a slice and the die edge hold the port buffers of the test pins
+  set slice_bottom {}
+  set slice_top {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$slice_bottom eq "" || [$box yMin] < $slice_bottom} { set slice_bottom [$box yMin] }
+    if {$slice_top eq "" || [$box yMax] > $slice_top} { set slice_top [$box yMax] }
+  }
+  set boxes {}
+  foreach row [$block getRows] {
+    if {![string match channel_* [$row getName]]} continue
+    set box [$row getBBox]
+    if {[$box yMin] < $slice_bottom || [$box yMax] > $slice_top} continue
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] == 0} { error "hold: TOP_CHANNEL_PLAIN is set, but the floorplan has no channel rows" }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        $inst setPlacementStatus LOCKED
+        lappend channel_locked $inst
+        break
+      }
+    }
+  }
+  foreach area $boxes {
+    lappend channel_blockages [odb::dbBlockage_create $block {*}$area]
+  }
+  puts "hold: channel rows blocked ([llength $boxes] rows), [llength $channel_locked] cells in them locked"
+}
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint
-detailed_placement
+if {[llength $channel_blockages] > 0} {
+  # a cell for a net at the channel's far end may lie 500 um from the spine
+  detailed_placement -max_displacement {600 600}
+} else {
+  detailed_placement
+}
+foreach blockage $channel_blockages { odb::dbBlockage_destroy $blockage }
+foreach inst $channel_locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 write_db $build/$::env(TOP_HOLD_TO).odb
