@@ -335,8 +335,10 @@ covers it. A row whose cover is marked open has no test in place yet.
        stays (specification, Power of the derivative).
      - sign-off's power figures of both derivative levels and the
        breakdown before (``runs/power_1_release_1_1.rst``) and after
-       (``runs/lowpower_3_slice_run.rst``); open, because the block misses
-       its goal (signoff/pending)
+       (``runs/lowpower_3_slice_run.rst``, ``runs/lowpower_7_clock_leaves.rst``);
+       the added logic costs 5.0 mW a slice, not 0.2 mW, and the clock
+       tree's leaves, sized down from buf_16 to buf_4, pay for it: 46.50 mW
+       a slice and 199.43 mW for the block (slice run 6, top run 4)
    * - 32
      - Utilization was not named as an exception. With the outline kept
        and the macros down from 451,950 to 296,930 um2 the slice lands

@@ -103,3 +103,105 @@ stand by its pin there, 880 um from the spine. Repeated from top run 3's
 tree, the stage inserted the same 390 and 47 cells, with hold at +0.101 and
 +0.100 ns and setup after hold repair at -0.740 ns as before, and the
 channel check passed on its result.
+
+Results
+-------
+
+Slice run 6 was signed off with ``--record`` (``make slice-lowpower-signoff
+SIGNOFF_BARS=--record``, without the release bars)::
+
+  SIGNOFF PASS mce_slice_low_power: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Top run 4 (``make top-lowpower``) was built on slice run 6's views and
+signed off first on them, for the slice's transition budget (``make
+transition-budget-lowpower``, which wrote
+``constraints/mce_slice/transitions_lowpower.csv``), and then on the slice
+views in context (``make slice-lowpower-context``), with ``--record``. Every
+check passed but ``goals``, which failed only because the pending row of
+the block's power goal no longer had anything to excuse::
+
+  fail pending/power_mw: nothing fails under the pending row mce_top_low_power:goals:power_mw: remove the row
+
+The row was removed and the top signed off again on the same layout, with
+``--record``::
+
+  SIGNOFF PASS mce_top_low_power: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice run 5 / top run 3
+     - slice run 6 / top run 4
+   * - slice setup and hold, sign-off
+     - +0.351 and +0.058 ns
+     - +0.457 and +0.070 ns
+   * - slice macro clock tap, slow and fast
+     - 0.942 and 0.402 ns
+     - 0.958 and 0.396 ns
+   * - slice utilization
+     - 46.43%
+     - 46.0%
+   * - slice static IR drop
+     - 0.113%
+     - 0.085%
+   * - top setup and hold, sign-off
+     - +0.351 and +0.076 ns
+     - +0.396 and +0.093 ns
+   * - top static IR drop
+     - 0.224%
+     - 0.214%
+   * - slice workload power
+     - 49.9945 mW
+     - 46.4984 mW (goal 50.0)
+   * - block workload power
+     - 213.436 mW
+     - 199.426 mW (goal 212.0)
+
+Power after
+-----------
+
+By group, from ``make power-breakdown-lowpower`` on the two sign-off runs
+(scripts/power_breakdown.py, which matched sign-off's totals to the last
+digit at both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice group (mW)
+     - release 1.1
+     - slice run 5
+     - slice run 6
+   * - macros
+     - 25.886
+     - 15.240
+     - 15.240
+   * - registers
+     - 11.344
+     - 12.638
+     - 12.574
+   * - clock gates, buffers and inverters
+     - 7.856
+     - 9.311
+     - 5.977
+   * - combinational logic
+     - 10.544
+     - 12.806
+     - 12.708
+   * - total
+     - 55.630
+     - 49.995
+     - 46.498
+
+The leaves saved 3.33 mW of the clock tree and 0.16 mW elsewhere (the
+buf_4 inputs load the upper levels less, and the run's repairs differ), 3.50
+mW a slice in all, within 0.13 mW of the trial on run 5's layout. The
+block's 199.426 mW is four slices at 46.498 mW and 13.433 mW of the top's
+own (clock tree 5.699, distributor 2.672, collector 1.750, layout buffers
+2.427, MBIST controller 0.391 mW). Against release 1.1's 235.4 mW the block
+draws 15.3% less. The top's own tree has the same buf_16 leaves; it was not
+changed, since the goal is met without it.
+
+The added logic still costs 5.0 mW a slice against its budget of 0.2 mW
+(``runs/lowpower_3_slice_run.rst``); the clock tree's leaves pay for it.
+The wrapper's clock gates (0.27 mW a slice in the trial of run 3) stay out.

@@ -443,6 +443,24 @@ that the run did not measure the figure.
      - 0
      - 159,627
      - lowpower_6_top.rst
+   * - mce_slice_low_power 6
+     - run 5 with buf_4 clock leaves; the rebuffer chains' removal stopped twice at global routing (GRT-0267, then overflow) until it ran on placement estimates and routed anew; sign-off with --record: SIGNOFF PASS, 46.498 mW
+     - +0.457 (sign-off)
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 513,606 without macros, 46.0%
+     - lowpower_7_clock_leaves.rst
+   * - mce_top_low_power 4
+     - top on slice run 6 with the channel rows beside the slices blocked in hold repair; sign-off on the slice flow's views (transition budget written), then on the views in context with --record: every check passes, the goals fail only on the stale pending row of the power goal (199.43 mW against 212.0), which was removed; signed off again: SIGNOFF PASS (30 checks, no release bars)
+     - +0.396 (sign-off)
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 159,703
+     - lowpower_7_clock_leaves.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -496,5 +514,7 @@ building anything:
      - the derivative slice signed off (run 5)
    * - lowpower_6_top.rst
      - the derivative's top runs 1 to 3, the fixes of its tree and forwarded clock, and the block's power
+   * - lowpower_7_clock_leaves.rst
+     - the clock tree's leaf buffers as the cause of the missed goal, the trial, slice run 6 and top run 4, and the power after
    * - grade_120_reset_trace.rst
      - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage

@@ -41,14 +41,13 @@ derivative). Its RTL, bench and model changes are files and patches in
 `lowpower/` on the release 1.1 sources, the wrapper's port schedule is
 proved by SBY for every request sequence that the specification allows, and
 both levels are laid out in release 1.0's outline with the grade's stage
-scripts at 8.68 ns. The slice's run 5 gives SIGNOFF PASS without the
-release bars at 49.99 mW against its goal of 50.0 mW. The top's run 3 gives
-SIGNOFF OPEN: every check passes but the block's power, 213.44 mW against
-212.0 mW, which stands in signoff/pending. The release is not declared: no run of record has been
-made, and the derivative's own checks, views in context and gate-level runs
-with delays, which `make signoff` runs, have not run yet. The routed top of
-top run 2 is pictured in `runs/mce_top_low_power_final_small.png`; run 3
-differs from it only in the clock tree's repair.
+scripts at 8.68 ns. The slice's run 6 gives SIGNOFF PASS without the
+release bars at 46.50 mW against its goal of 50.0 mW, and the top's run 4
+gives SIGNOFF PASS on the slice views in context, with the block at 199.43
+mW against 212.0 mW: the clock tree's leaf buffers, left at buf_16 by the
+tree builder, drew 4.9 mW a slice and are now buf_4
+(`runs/lowpower_7_clock_leaves.rst`). The release is not declared until
+its run of record.
 
 **Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
@@ -137,20 +136,19 @@ come every 8 cycles and a second angle unit is needed.
 
 ### Release 1.4 derivative, figures so far
 
-Each figure names its run: slice run 3 (`runs/lowpower_3_slice_run.rst`),
-slice run 5 (`runs/lowpower_5_slice_signoff.rst`) and top run 3
-(`runs/lowpower_6_top.rst`). None is from a run of record.
+Each figure names its run: slice run 6 and top run 4
+(`runs/lowpower_7_clock_leaves.rst`). None is from a run of record.
 
 | target | limit | derivative |
 | --- | --- | --- |
-| workload power, slice | 50.0 mW | 49.99 mW (slice run 5; release 1.1 55.63 mW) |
-| workload power, block | 212.0 mW | 213.44 mW (top run 3), not met |
-| setup and hold, top sign-off | slack >= 0 | +0.351 and +0.076 ns (top run 3) |
-| static IR drop, top | 1.5% | 0.224% (top run 3) |
-| setup and hold, slice sign-off | slack >= 0 | +0.351 and +0.058 ns (slice run 5) |
-| slice utilization | 42% to 47% | 46.43% (slice run 5) |
-| static IR drop, slice | 1.5% | 0.113% (slice run 5) |
-| MBIST March C- over 24 banks | 8,000 cycles | 2,584 (bench, slice run 5) |
+| workload power, slice | 50.0 mW | 46.50 mW (slice run 6; release 1.1 55.63 mW) |
+| workload power, block | 212.0 mW | 199.43 mW (top run 4; release 1.1 235.4 mW) |
+| setup and hold, top sign-off | slack >= 0 | +0.396 and +0.093 ns (top run 4, slice views in context) |
+| static IR drop, top | 1.5% | 0.214% (top run 4) |
+| setup and hold, slice sign-off | slack >= 0 | +0.457 and +0.070 ns (slice run 6) |
+| slice utilization | 42% to 47% | 46.0% (slice run 6) |
+| static IR drop, slice | 1.5% | 0.085% (slice run 6) |
+| MBIST March C- over 24 banks | 8,000 cycles | 2,584 (bench) |
 | latency and throughput | 60 cycles, 8,192 cycles a tile | 50 and 8,192 (bench) |
 | write buffer use | none gap-free | 0 waits on the workload, 4,452 on the gaps run (`make lowpower-bank-checks`) |
 
@@ -187,17 +185,13 @@ themselves (`doc/integration.rst`, Files read by the chip).
 
 Open, each with its reason where it is described:
 
-- Release 1.4: the block's workload power is 213.44 mW against its goal of
-  212.0 mW (top run 3). The banks save 10.6 mW a slice, but the wrappers'
-  extra registers, the wider clock tree and the repair buffers of the
-  spread floorplan add 5.0 mW, and the top's own logic rose by 0.59 mW.
-  Clock gates on the wrappers' write-data and capture registers saved
-  0.27 mW a slice in a trial and skewed the tree on the reference read
-  path by 0.97 ns, so they are not in the design yet
-  (`runs/lowpower_3_slice_run.rst`).
-- Release 1.4: no run of record yet; the derivative's own checks
-  (`make checks-lowpower`), transition budget, views in context, hand-off
-  views and gate-level runs with delays have not run.
+- Release 1.4: no run of record yet; the gate-level runs with delays on
+  the derivative's final netlist have not run.
+- Release 1.4: the logic that the banks add (the wrappers' registers, the
+  wider clock tree and the spread floorplan's repair buffers) costs 5.0 mW
+  a slice against its budget of 0.2 mW; the smaller clock leaves, not a
+  smaller wrapper, pay for it (`runs/lowpower_3_slice_run.rst`,
+  `runs/lowpower_7_clock_leaves.rst`).
 - Release 1.4: one mutant of the derivative's slice survives the bench (a
   write buffer kept full after it drains) and is caught only by the
   wrapper's proof (`doc/testbench.rst`).
