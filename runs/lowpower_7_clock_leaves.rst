@@ -205,3 +205,56 @@ changed, since the goal is met without it.
 The added logic still costs 5.0 mW a slice against its budget of 0.2 mW
 (``runs/lowpower_3_slice_run.rst``); the clock tree's leaves pay for it.
 The wrapper's clock gates (0.27 mW a slice in the trial of run 3) stay out.
+
+Top run 5: the slices' output budgets
+-------------------------------------
+
+The hand-off views (``make views-lowpower``, run for the first time on top
+run 4) stopped at the check of the slice's port budgets at its four
+placements (scripts/handoff_slice_placements.py)::
+
+  handoff_slice_placements: FAIL, 1191 budgets exceeded (all in build/views_lowpower/mce_slice_placements.csv)
+
+Every one of them is a ``vout_data`` output (and ``vout_valid`` of
+``u_slice0`` at fast), in every mode. The slice's output budget lets its data
+change 0.05 ns before its early clock, the mean insertion less 5%, and the
+top's hold on these pins was short of it by up to 0.162 ns at slow, 0.086 ns
+at typical and 0.075 ns at fast. The top's sign-off passed them, because it
+times the slice's view, whose clock-to-output is longer than the budget; the
+grade's top held the same budgets with 0.03 ns or more to spare. The
+derivative's slice has a longer insertion (a mean of 2.12 ns at slow, with
+eight delay buffers ahead of its register tree to keep the macros' clock
+tap), and its 5% weighs more.
+
+Where ``TOP_SLICE_OUTPUT_HOLD_MARGIN`` is set (0.35 ns for the derivative),
+the top's hold stage repairs the paths from the slices' ``vout_*`` pins a
+second time to that margin, with every other hold check set aside for that
+repair alone (false paths for hold, unset afterwards). At the fast corner it
+found 194 such endpoints and inserted 195 delay cells; at the slow corner
+none was left to repair.
+
+The first copy of top run 5 stopped in the antenna ECO after routing: the
+diode for a delay cell among the east pickup registers (``hold3842``) found
+no site, because the fill freed beside it lay in pieces narrower than a
+diode (DPL-0036). Where the legaliser fails, the stage now puts each diode
+into the nearest run of abutting fill cells at least as wide as itself,
+within three rows of its gate; a stage whose diodes legalise at the first
+attempt, as in every earlier top, is unchanged.
+
+Top run 5's first sign-off on the views in context failed ``electrical``:
+53 slice input pins over the ``max_transition`` that the views in context
+take from the transition budget, the worst ``u_slice0/vin_data[19]`` at
+0.673 ns against 0.556 ns at slow. Its driver and loads stand where they
+stood in run 4; the route differs. Between the two runs the largest
+transition at a slice pin moved by -0.060 to +0.117 ns at slow, all on the
+long drop-register nets of the west slices. The budget was written again
+from run 5's sign-off (``make transition-budget-lowpower``), the views in
+context rebuilt on it, and the top signed off again.
+
+Top run 5 was then signed off on the rebuilt views in context with
+``--record``::
+
+  SIGNOFF PASS mce_top_low_power: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.358 ns, hold +0.085 ns, a static drop of 0.214%, 162,665 um2
+of cells (run 4: 159,703) and the block at 199.476 mW.

@@ -461,6 +461,15 @@ that the run did not measure the figure.
      - 0
      - 159,703
      - lowpower_7_clock_leaves.rst
+   * - mce_top_low_power 5
+     - run 4 with the paths from the slices' outputs repaired to a 0.35 ns hold margin, so that the top holds the slice's output budgets; the antenna ECO's diode placed into a run of fill cells; transition budget written again from its sign-off, views in context rebuilt; sign-off with --record: SIGNOFF PASS (30 checks, no release bars), 199.476 mW
+     - +0.358 (sign-off)
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 162,665
+     - lowpower_7_clock_leaves.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:

@@ -38,6 +38,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 global_route -start_incremental
 set touched {}
 set diodes {}
+set diode_gates [dict create]
 foreach pin $close {
   lassign $pin inst_name pin_name
   set inst [$block findInst $inst_name]
@@ -64,6 +65,7 @@ foreach pin $close {
   $diode setLocation [$box xMax] [$box yMin]
   $diode setPlacementStatus PLACED
   lappend diodes $diode
+  dict set diode_gates [$diode getName] [list $inst_name $pin_name]
   if {$net ni $touched} { lappend touched $net }
   puts "antenna_eco: [$diode getName] beside $inst_name/$pin_name on [$net getName]"
 }
@@ -95,7 +97,61 @@ foreach name $drc_nets {
 foreach inst [$block getInsts] {
   if {$inst ni $diodes && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
-detailed_placement
+# Where the fill freed beside a gate lies in pieces narrower than a diode, the legaliser finds no site (the
+# derivative's top, beside a delay cell among the pickup registers). Each diode then goes into the nearest run of
+# abutting fill cells at least as wide as itself, within three rows and 320 um of its gate. A stage that places
+# every diode at the first attempt is unchanged by this.
+proc diode_into_fill_gap {diode gate} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [[$diode getMaster] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set box [$gate getBBox]
+  foreach reach {20 40 80 160 320} {
+    set fills {}
+    foreach other [$block getInsts] {
+      if {![string match sg13g2_fill_* [[$other getMaster] getName]]} continue
+      set fill [$other getBBox]
+      if {abs([$fill yMin] - [$box yMin]) > 3 * $row_height} continue
+      if {[$fill xMax] < [$box xMin] - $reach * $dbu || [$fill xMin] > [$box xMax] + $reach * $dbu} continue
+      lappend fills [list [$fill yMin] [$fill xMin] [$fill xMax] $other]
+    }
+    set best {}
+    set run {}
+    foreach fill [lsort -integer -index 1 [lsort -integer -index 0 $fills]] {
+      lassign $fill y x0 x1 other
+      if {[llength $run] > 0 && [lindex $run 0] == $y && [lindex $run 2] == $x0} {
+        lset run 2 $x1
+        lappend run $other
+      } else {
+        set run [list $y $x0 $x1 $other]
+      }
+      if {[lindex $run 2] - [lindex $run 1] >= $width} {
+        set distance [expr {abs([lindex $run 1] - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance {*}$run] }
+      }
+    }
+    if {$best ne ""} {
+      lassign $best - y x0 x1
+      set orient [[lindex $best 4] getOrient]
+      foreach other [lrange $best 4 end] { odb::dbInst_destroy $other }
+      $diode setOrient $orient
+      $diode setLocation $x0 $y
+      $diode setPlacementStatus PLACED
+      return
+    }
+  }
+  error "antenna_eco: no run of fill cells as wide as a diode within 320 um of [$gate getName]"
+}
+if {[catch {detailed_placement} message]} {
+  puts "antenna_eco: detailed placement failed ($message); each diode goes into a run of fill cells"
+  foreach diode $diodes {
+    set gate [$block findInst [lindex [dict get $diode_gates [$diode getName]] 0]]
+    diode_into_fill_gap $diode $gate
+    puts "antenna_eco: [$diode getName] at [$diode getLocation]"
+  }
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }

@@ -58,6 +58,34 @@ if {[info exists ::env(TOP_CHANNEL_PLAIN)] && $::env(TOP_CHANNEL_PLAIN) ne ""} {
   puts "hold: channel rows blocked ([llength $boxes] rows), [llength $channel_locked] cells in them locked"
 }
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint
+
+# The slices' outputs
+# A slice's output budget lets its data change 0.05 ns before the slice's early clock (its mean insertion less 5%),
+# and the top must hold what the budget allows, not only what the slice's view gives. With the derivative's 2.1 ns
+# insertion, the top's hold on vout_data was up to 0.162 ns short of the budget at the slow corner (make
+# views-lowpower, handoff_slice_placements). Where TOP_SLICE_OUTPUT_HOLD_MARGIN is set, the paths from the slices'
+# output pins are repaired again to that hold margin, with every other hold check set aside for this repair alone.
+if {[info exists ::env(TOP_SLICE_OUTPUT_HOLD_MARGIN)] && $::env(TOP_SLICE_OUTPUT_HOLD_MARGIN) ne ""} {
+  set slice_outputs [get_pins -quiet u_slice*/vout_*]
+  if {[llength $slice_outputs] == 0} { error "hold: no slice output pin vout_* found" }
+  set output_end_names [dict create]
+  foreach path [find_timing_paths -path_delay min -through $slice_outputs -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    dict set output_end_names [get_full_name [get_property $path endpoint]] 1
+  }
+  if {[dict size $output_end_names] == 0} { error "hold: no path from the slices' outputs" }
+  set other_ends {}
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    if {![dict exists $output_end_names [get_full_name $pin]]} { lappend other_ends $pin }
+  }
+  puts "hold: [dict size $output_end_names] endpoints after the slices' outputs repaired to a hold margin of\
+    $::env(TOP_SLICE_OUTPUT_HOLD_MARGIN) ns, [llength $other_ends] other endpoints set aside"
+  set_false_path -hold -to $other_ends
+  set_false_path -hold -to [all_outputs]
+  repair_timing -hold -hold_margin $::env(TOP_SLICE_OUTPUT_HOLD_MARGIN) -match_cell_footprint
+  unset_path_exceptions -hold -to $other_ends
+  unset_path_exceptions -hold -to [all_outputs]
+}
 if {[llength $channel_blockages] > 0} {
   # a cell for a net at the channel's far end may lie 500 um from the spine
   detailed_placement -max_displacement {600 600}

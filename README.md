@@ -42,8 +42,8 @@ derivative). Its RTL, bench and model changes are files and patches in
 proved by SBY for every request sequence that the specification allows, and
 both levels are laid out in release 1.0's outline with the grade's stage
 scripts at 8.68 ns. The slice's run 6 gives SIGNOFF PASS without the
-release bars at 46.50 mW against its goal of 50.0 mW, and the top's run 4
-gives SIGNOFF PASS on the slice views in context, with the block at 199.43
+release bars at 46.50 mW against its goal of 50.0 mW, and the top's run 5
+gives SIGNOFF PASS on the slice views in context, with the block at 199.48
 mW against 212.0 mW: the clock tree's leaf buffers, left at buf_16 by the
 tree builder, drew 4.9 mW a slice and are now buf_4
 (`runs/lowpower_7_clock_leaves.rst`). The release is not declared until
@@ -136,15 +136,15 @@ come every 8 cycles and a second angle unit is needed.
 
 ### Release 1.4 derivative, figures so far
 
-Each figure names its run: slice run 6 and top run 4
+Each figure names its run: slice run 6 and top run 5
 (`runs/lowpower_7_clock_leaves.rst`). None is from a run of record.
 
 | target | limit | derivative |
 | --- | --- | --- |
 | workload power, slice | 50.0 mW | 46.50 mW (slice run 6; release 1.1 55.63 mW) |
-| workload power, block | 212.0 mW | 199.43 mW (top run 4; release 1.1 235.4 mW) |
-| setup and hold, top sign-off | slack >= 0 | +0.396 and +0.093 ns (top run 4, slice views in context) |
-| static IR drop, top | 1.5% | 0.214% (top run 4) |
+| workload power, block | 212.0 mW | 199.48 mW (top run 5; release 1.1 235.4 mW) |
+| setup and hold, top sign-off | slack >= 0 | +0.358 and +0.085 ns (top run 5, slice views in context) |
+| static IR drop, top | 1.5% | 0.214% (top run 5) |
 | setup and hold, slice sign-off | slack >= 0 | +0.457 and +0.070 ns (slice run 6) |
 | slice utilization | 42% to 47% | 46.0% (slice run 6) |
 | static IR drop, slice | 1.5% | 0.085% (slice run 6) |
