@@ -22,9 +22,10 @@ LP_BANK_CHANNEL ?=
 LP_REBUFFER_CHAIN := 6
 # The clock tree's leaf buffer. Left to the builder, every leaf was a buf_16 (4.9 mW of the slice's workload power).
 LP_CTS_SINK_BUFFER := sg13g2_buf_4
-# The top's hold margin on the paths from the slices' outputs, so that the top holds the slice's output budget at all
-# four placements (0.1 ns left vout_data up to 0.162 ns short of it at the slow corner in top run 4).
-LP_SLICE_OUTPUT_HOLD_MARGIN := 0.35
+# The slice's mean register clock insertion by corner (sign-off's clock_arrival_core_clk_func figures of slice run 6),
+# from which the top's hold stage derives the slice's output budgets (flow/mce_top/hold.tcl). A slice that changes its
+# tree needs new figures; the budget check at the four placements (make views-lowpower) fails otherwise.
+LP_SLICE_INSERTION := slow:2.029 typ:1.291 fast:0.886
 SLICE_LP_BUILD ?= $(BUILD)/mce_slice_low_power
 TOP_LP_BUILD = $(BUILD)/mce_top_low_power
 LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_DESIGN=designs/mce_slice_low_power.json \
@@ -33,14 +34,14 @@ LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_
   SLICE_ANTENNA_MARGIN=$(LP_ANTENNA_MARGIN) MCE_VIEW_OCV=$(LP_VIEW_OCV) SLICE_TRANSITION_BUDGET=$(LP_TRANSITION_BUDGET) \
   SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS) SLICE_BANK_CHANNEL=$(LP_BANK_CHANNEL) \
   MCE_REBUFFER_CHAIN=$(LP_REBUFFER_CHAIN) SLICE_CTS_SINK_BUFFER=$(LP_CTS_SINK_BUFFER) SLICE_CHAIN_ENDS_UNGATED=1 TOP_SINKS_ON_LEAVES=1 TOP_AXI_CLK_OUT_DELAYS=2 TOP_CHANNEL_PLAIN=1 \
-  TOP_SLICE_OUTPUT_HOLD_MARGIN=$(LP_SLICE_OUTPUT_HOLD_MARGIN)
+  TOP_SLICE_OUTPUT_INSERTION='$(LP_SLICE_INSERTION)'
 LP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_VARIABLES)
 
 # the derivative's own make: the bank settings reach the stage scripts, and the slice is held to its banks
 ifdef LP_SUBMAKE
 export SLICE_SRAM SLICE_MACROS SLICE_CORE_WIDTH SLICE_BANKS SLICE_BANK_CHANNEL MCE_REBUFFER_CHAIN SLICE_CHAIN_ENDS_UNGATED
 export SLICE_CTS_SINK_BUFFER
-export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS TOP_CHANNEL_PLAIN TOP_SLICE_OUTPUT_HOLD_MARGIN
+export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS TOP_CHANNEL_PLAIN TOP_SLICE_OUTPUT_INSERTION
 LP_SOUTH_ROW := u_ref/u_bank0,u_ref/u_bank1,u_acc_i/u_bank0,u_acc_i/u_bank1
 LP_BANK_ORIENT_facing := --macro-orient 'u_ref/*=MX' --macro-orient 'u_acc_i/*=MX' --macro-orient 'u_acc_q/*=R0' \
   --macro-pins 'u_ref/*=north' --macro-pins 'u_acc_i/*=north' --macro-pins 'u_acc_q/*=south'

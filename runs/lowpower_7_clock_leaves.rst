@@ -258,3 +258,20 @@ Top run 5 was then signed off on the rebuilt views in context with
 
 with setup +0.358 ns, hold +0.085 ns, a static drop of 0.214%, 162,665 um2
 of cells (run 4: 159,703) and the block at 199.476 mW.
+
+Top run 6: each output to its own budget
+----------------------------------------
+
+The budget check at the four placements, run directly on top run 5's
+sign-off, failed the other way: 120 outputs of the east slices used up to
+2.845 ns of their 2.2 ns maximum at slow, while every minimum held. The
+single margin of 0.35 ns at fast had delayed outputs whose budgets held
+already, by up to 0.66 ns at slow. The hold stage now takes the slice's
+mean insertion by corner (``LP_SLICE_INSERTION``, sign-off's
+``clock_arrival_core_clk_func`` figures of slice run 6: 2.029, 1.291 and
+0.886 ns) and gives each endpoint behind a slice output the hold margin at
+which its pin's budget holds with 0.05 ns to spare: the view's delay from
+``clk`` to the pin, less 0.95 times the insertion, less 0.05 ns. At fast on
+run 5's tree that asked for 0.15 to 0.46 ns and inserted 201 delay cells in
+eight steps of 0.05 ns; the slow session then found nothing short of its
+margins that it could repair.

@@ -60,31 +60,59 @@ if {[info exists ::env(TOP_CHANNEL_PLAIN)] && $::env(TOP_CHANNEL_PLAIN) ne ""} {
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint
 
 # The slices' outputs
-# A slice's output budget lets its data change 0.05 ns before the slice's early clock (its mean insertion less 5%),
-# and the top must hold what the budget allows, not only what the slice's view gives. With the derivative's 2.1 ns
-# insertion, the top's hold on vout_data was up to 0.162 ns short of the budget at the slow corner (make
-# views-lowpower, handoff_slice_placements). Where TOP_SLICE_OUTPUT_HOLD_MARGIN is set, the paths from the slices'
-# output pins are repaired again to that hold margin, with every other hold check set aside for this repair alone.
-if {[info exists ::env(TOP_SLICE_OUTPUT_HOLD_MARGIN)] && $::env(TOP_SLICE_OUTPUT_HOLD_MARGIN) ne ""} {
+# A slice's output budget lets its data change 0.05 ns before the slice's early clock, its mean register insertion
+# less 5%, and the top must hold what the budget allows, not only what the slice's view gives. With the derivative's
+# insertion of about 2 ns, the top's hold on vout_data was up to 0.162 ns short of the budget at the slow corner
+# (make views-lowpower, handoff_slice_placements). Where TOP_SLICE_OUTPUT_INSERTION gives the slice's mean insertion
+# by corner, each endpoint behind a slice output is repaired again to the hold margin at which the budget holds with
+# 0.05 ns to spare: the view's delay from clk to the pin less 0.95 times the insertion, less 0.05 ns. Endpoints are
+# repaired in steps of 0.05 ns of margin, each step with every other hold check set aside. A single margin for all of
+# them (0.35 ns) overshot: on the east slices, whose budgets held already, it pushed the setup side over its 2.2 ns.
+if {[info exists ::env(TOP_SLICE_OUTPUT_INSERTION)] && $::env(TOP_SLICE_OUTPUT_INSERTION) ne ""} {
+  set insertions [string map {: " "} $::env(TOP_SLICE_OUTPUT_INSERTION)]
+  if {![dict exists $insertions $corner]} { error "hold: TOP_SLICE_OUTPUT_INSERTION gives no insertion at $corner" }
+  set insertion [dict get $insertions $corner]
   set slice_outputs [get_pins -quiet u_slice*/vout_*]
   if {[llength $slice_outputs] == 0} { error "hold: no slice output pin vout_* found" }
-  set output_end_names [dict create]
-  foreach path [find_timing_paths -path_delay min -through $slice_outputs -group_path_count 100000 \
-    -endpoint_path_count 1] {
-    dict set output_end_names [get_full_name [get_property $path endpoint]] 1
+  set end_margins [dict create]
+  foreach pin $slice_outputs {
+    set pin_name [get_full_name $pin]
+    set clock_pin [get_pins [file dirname $pin_name]/clk]
+    set clock_arrival [get_property $clock_pin arrival_min_rise]
+    set arrival [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    set margin [expr {$arrival - $clock_arrival - 0.95 * $insertion - 0.05}]
+    if {$margin <= 0.1} continue
+    foreach path [find_timing_paths -path_delay min -through $pin -group_path_count 1000 -endpoint_path_count 1] {
+      set end [get_full_name [get_property $path endpoint]]
+      if {![dict exists $end_margins $end] || [dict get $end_margins $end] < $margin} {
+        dict set end_margins $end $margin
+      }
+    }
   }
-  if {[dict size $output_end_names] == 0} { error "hold: no path from the slices' outputs" }
-  set other_ends {}
-  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
-    if {![dict exists $output_end_names [get_full_name $pin]]} { lappend other_ends $pin }
+  set all_ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+  set top_margin 0.0
+  dict for {end margin} $end_margins { set top_margin [expr {max($top_margin, $margin)}] }
+  puts "hold: [dict size $end_margins] endpoints behind the slices' outputs need more than 0.1 ns, up to\
+    [format %.3f $top_margin] ns (insertion $insertion ns at $corner)"
+  for {set step 0.15} {$step < $top_margin + 0.05} {set step [expr {$step + 0.05}]} {
+    set others {}
+    set count 0
+    foreach pin $all_ends {
+      set name [get_full_name $pin]
+      if {[dict exists $end_margins $name] && [dict get $end_margins $name] > $step - 0.05} {
+        incr count
+      } else {
+        lappend others $pin
+      }
+    }
+    if {$count == 0} continue
+    puts "hold: $count endpoints repaired to a margin of [format %.2f $step] ns"
+    set_false_path -hold -to $others
+    set_false_path -hold -to [all_outputs]
+    repair_timing -hold -hold_margin $step -match_cell_footprint
+    unset_path_exceptions -hold -to $others
+    unset_path_exceptions -hold -to [all_outputs]
   }
-  puts "hold: [dict size $output_end_names] endpoints after the slices' outputs repaired to a hold margin of\
-    $::env(TOP_SLICE_OUTPUT_HOLD_MARGIN) ns, [llength $other_ends] other endpoints set aside"
-  set_false_path -hold -to $other_ends
-  set_false_path -hold -to [all_outputs]
-  repair_timing -hold -hold_margin $::env(TOP_SLICE_OUTPUT_HOLD_MARGIN) -match_cell_footprint
-  unset_path_exceptions -hold -to $other_ends
-  unset_path_exceptions -hold -to [all_outputs]
 }
 if {[llength $channel_blockages] > 0} {
   # a cell for a net at the channel's far end may lie 500 um from the spine
