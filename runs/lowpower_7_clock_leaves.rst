@@ -275,3 +275,32 @@ which its pin's budget holds with 0.05 ns to spare: the view's delay from
 run 5's tree that asked for 0.15 to 0.46 ns and inserted 201 delay cells in
 eight steps of 0.05 ns; the slow session then found nothing short of its
 margins that it could repair.
+
+Top run 6 was built with this stage (``make top-lowpower``), the transition
+budget written again from it and the views in context rebuilt. The budget
+check at the four placements, run directly on its sign-off, still fails on
+the same side::
+
+  handoff_slice_placements: func slow: u_slice3/vout_data[4] uses 2.756 ns of its 2.200 ns maximum
+  handoff_slice_placements: FAIL, 120 budgets exceeded (all in build/scratch_place/placements.csv)
+
+Every minimum holds now, at every corner and placement; 120 maxima of the
+east slices' ``vout_data`` at slow do not (up to 2.811 ns, 40 pins in each mode). The cause is the stage's own
+estimate. At the tree stage, with placement parasitics, the flow puts the
+east slices' clock pins at 0.79 ns and their pickup registers' clocks at
+2.37 ns at fast, where sign-off of run 4 put the slice pin at 0.486 ns and
+the register about 0.55 ns after it: the flow sees hold misses of -0.21 ns
+on paths that sign-off passes with 0.78 ns, and the repair, which must add
+its delay before routing, overshoots on the east slices. The window of
+these outputs is narrow at slow (the slice's budget allows -0.05 to
+2.2 ns, and run 4's top used -0.17 to 2.0 ns on the east slices), so a
+repair aimed at the minimum needs a timing that agrees with sign-off. The
+next attempt is a hold ECO on the routed top with sign-off's parasitics, as
+the slice's hold ECO does. Top run 6 stands as the candidate: its hold
+repairs every minimum, and its sign-off on the views in context, with
+``--record``, passes::
+
+  SIGNOFF PASS mce_top_low_power: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.391 ns, hold +0.075 ns, a static drop of 0.214%, 162,784 um2
+of cells and the block at 199.470 mW.

@@ -470,6 +470,15 @@ that the run did not measure the figure.
      - 0
      - 162,665
      - lowpower_7_clock_leaves.rst
+   * - mce_top_low_power 6
+     - run 5 with each endpoint behind a slice output repaired to its pin's output budget from the slice's insertion; transition budget and views in context again; sign-off with --record: SIGNOFF PASS (30 checks, no release bars), 199.470 mW; budgets at the four placements: minima held, 120 east-slice maxima over 2.2 ns at slow (up to 2.811 ns)
+     - +0.391 (sign-off)
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 162,784
+     - lowpower_7_clock_leaves.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:

@@ -110,16 +110,16 @@ mce_top_eco1,wire_length_um,1.03989e+06
 mce_top_low_power,bench_latency_cycles,50
 mce_top_low_power,bench_mbist_cycles,2584
 mce_top_low_power,bench_tile_cycles,8192
-mce_top_low_power,cell_area_um2,162665
+mce_top_low_power,cell_area_um2,162784
 mce_top_low_power,core_area_um2,8.8256e+06
 mce_top_low_power,die_area_um2,8.86049e+06
 mce_top_low_power,excepted_endpoints,1346
 mce_top_low_power,exceptions,8
-mce_top_low_power,hold_slack_ns,0.084798
+mce_top_low_power,hold_slack_ns,0.075082
 mce_top_low_power,max_delays_ns,8.68
 mce_top_low_power,period_ns,8.68
-mce_top_low_power,power_mw,199.476
-mce_top_low_power,setup_slack_ns,0.358495
+mce_top_low_power,power_mw,199.47
+mce_top_low_power,setup_slack_ns,0.390506
 mce_top_low_power,synth_cells,1744
 mce_top_low_power,timed_endpoints,8176
-mce_top_low_power,wire_length_um,1.09492e+06
+mce_top_low_power,wire_length_um,1.095e+06

@@ -42,12 +42,15 @@ derivative). Its RTL, bench and model changes are files and patches in
 proved by SBY for every request sequence that the specification allows, and
 both levels are laid out in release 1.0's outline with the grade's stage
 scripts at 8.68 ns. The slice's run 6 gives SIGNOFF PASS without the
-release bars at 46.50 mW against its goal of 50.0 mW, and the top's run 5
-gives SIGNOFF PASS on the slice views in context, with the block at 199.48
+release bars at 46.50 mW against its goal of 50.0 mW, and the top's run 6
+gives SIGNOFF PASS on the slice views in context, with the block at 199.47
 mW against 212.0 mW: the clock tree's leaf buffers, left at buf_16 by the
 tree builder, drew 4.9 mW a slice and are now buf_4
-(`runs/lowpower_7_clock_leaves.rst`). The release is not declared until
-its run of record.
+(`runs/lowpower_7_clock_leaves.rst`). The release is not declared: the
+check of the slice's port budgets at its four placements fails on 120
+outputs of the east slices at slow (the top's hold repair, aimed at the
+slice's output budget from placement estimates, overshoots there), and no
+run of record has been made.
 
 **Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
@@ -136,15 +139,16 @@ come every 8 cycles and a second angle unit is needed.
 
 ### Release 1.4 derivative, figures so far
 
-Each figure names its run: slice run 6 and top run 5
+Each figure names its run: slice run 6 and top run 6
 (`runs/lowpower_7_clock_leaves.rst`). None is from a run of record.
 
 | target | limit | derivative |
 | --- | --- | --- |
 | workload power, slice | 50.0 mW | 46.50 mW (slice run 6; release 1.1 55.63 mW) |
-| workload power, block | 212.0 mW | 199.48 mW (top run 5; release 1.1 235.4 mW) |
-| setup and hold, top sign-off | slack >= 0 | +0.358 and +0.085 ns (top run 5, slice views in context) |
-| static IR drop, top | 1.5% | 0.214% (top run 5) |
+| workload power, block | 212.0 mW | 199.47 mW (top run 6; release 1.1 235.4 mW) |
+| setup and hold, top sign-off | slack >= 0 | +0.391 and +0.075 ns (top run 6, slice views in context) |
+| static IR drop, top | 1.5% | 0.214% (top run 6) |
+| slice port budgets at the four placements in the top | within the budget | minima held; 120 maxima of the east slices' vout_data over 2.2 ns at slow, up to 2.811 ns (top run 6), not met |
 | setup and hold, slice sign-off | slack >= 0 | +0.457 and +0.070 ns (slice run 6) |
 | slice utilization | 42% to 47% | 46.0% (slice run 6) |
 | static IR drop, slice | 1.5% | 0.085% (slice run 6) |
@@ -185,8 +189,17 @@ themselves (`doc/integration.rst`, Files read by the chip).
 
 Open, each with its reason where it is described:
 
-- Release 1.4: no run of record yet; the gate-level runs with delays on
-  the derivative's final netlist have not run.
+- Release 1.4: the slice's port budgets at its four placements in the
+  derivative's top (`make views-lowpower`) fail on 120 outputs of the east
+  slices at slow: the top's hold stage repairs each slice output to the
+  slice's output budget, but from placement estimates that put the east
+  pickup registers' clocks far later than sign-off does, so it adds more
+  delay than needed and the setup side goes over its 2.2 ns. A hold ECO on
+  the routed top with sign-off's parasitics is the next attempt
+  (`runs/lowpower_7_clock_leaves.rst`). The hand-off views after that
+  check have not been built.
+- Release 1.4: no run of record yet. The full `mbist` gate-level run with
+  delays has not run on the derivative; ATSPEEDNOTE
 - Release 1.4: the logic that the banks add (the wrappers' registers, the
   wider clock tree and the spread floorplan's repair buffers) costs 5.0 mW
   a slice against its budget of 0.2 mW; the smaller clock leaves, not a
