@@ -304,3 +304,41 @@ repairs every minimum, and its sign-off on the views in context, with
 
 with setup +0.391 ns, hold +0.075 ns, a static drop of 0.214%, 162,784 um2
 of cells and the block at 199.470 mW.
+
+Own checks and gate-level runs on slice run 6 and top run 6
+-----------------------------------------------------------
+
+``make checks-lowpower`` passed every check: flat timing in the three modes
+at slow and fast, the IR split, the scan shift of every chain, the
+four-state reset, the slice's utilization (46.0%, window 42% to 47%) and
+chains, the channel (no logic beside the slices), TopMetal2 spacing and
+both levels' floorplans against release 1.0. ``make
+strict-antenna-lowpower`` passed on the GDS of top run 4 and of top run 6
+(no marker). In ``make -k views-lowpower``, the transition check passed
+(198 pins and corners within the budget) and the parent check passed (no
+port kinder in the parent than 0.005 ns against sign-off and flat timing,
+with no class allowance); the budgets at the four placements failed as
+above, so the hand-off folder was not written.
+
+Gate-level runs with back-annotated delays on the two sign-off netlists
+(scripts/atspeed_sim.py, ``build/atspeed_lowpower``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow_1p08V_125C
+     - fast_1p32V_m40C
+   * - ``mbist_fault``, bank fault 15
+     - PASS, 412 s
+     - PASS, 403 s
+   * - ``mbist_fault``, mask ff7fff
+     - PASS, 410 s
+     - PASS, 395 s
+   * - shift of 18 chains, 1,508 cycles at 50 ns
+     - PASS, 1,578 s
+     - PASS, 1,621 s
+
+No run reported a timing-check violation after the resets were released
+(133 before it at slow). The full ``mbist`` run (three MBIST runs around
+two tiles) was started at both corners with a limit of 5,400 s.

@@ -198,8 +198,13 @@ Open, each with its reason where it is described:
   the routed top with sign-off's parasitics is the next attempt
   (`runs/lowpower_7_clock_leaves.rst`). The hand-off views after that
   check have not been built.
-- Release 1.4: no run of record yet. The full `mbist` gate-level run with
-  delays has not run on the derivative; ATSPEEDNOTE
+- Release 1.4: no run of record yet. On the sign-off netlists of slice
+  run 6 and top run 6 with back-annotated delays, the two `mbist_fault`
+  runs (bank 15 and the mask ff7fff) pass at slow and fast, with no
+  timing-check violation after the resets are released, and the shift of
+  all 18 chains (1,508 cycles at 50 ns) passes at both corners. The full
+  `mbist` run was started at both corners with a 5,400 s limit and had not
+  ended when this was written.
 - Release 1.4: the logic that the banks add (the wrappers' registers, the
   wider clock tree and the spread floorplan's repair buffers) costs 5.0 mW
   a slice against its budget of 0.2 mW; the smaller clock leaves, not a
