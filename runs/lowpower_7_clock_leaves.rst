@@ -286,12 +286,13 @@ the same side::
 
 Every minimum holds now, at every corner and placement; 120 maxima of the
 east slices' ``vout_data`` at slow do not (up to 2.811 ns, 40 pins in each mode). The cause is the stage's own
-estimate. At the tree stage, with placement parasitics, the flow puts the
-east slices' clock pins at 0.79 ns and their pickup registers' clocks at
-2.37 ns at fast, where sign-off of run 4 put the slice pin at 0.486 ns and
-the register about 0.55 ns after it: the flow sees hold misses of -0.21 ns
-on paths that sign-off passes with 0.78 ns, and the repair, which must add
-its delay before routing, overshoots on the east slices. The window of
+estimate. At the tree stage, with placement parasitics, the flow puts
+``u_slice3/clk`` at 0.793 ns and the clock of its pickup register
+``u_collector.gen_lane[3].pickup_data_q[4]`` at 2.137 ns at fast, 1.344 ns
+apart; on the routed top with the flow's own fast SPEF they are 0.478 and
+1.450 ns, 0.972 ns apart. The hold stage, which must add its delay before
+routing, thus takes the capture 0.37 ns later than it is at fast (slow
+was not measured), and overshoots on the east slices. The window of
 these outputs is narrow at slow (the slice's budget allows -0.05 to
 2.2 ns, and run 4's top used -0.17 to 2.0 ns on the east slices), so a
 repair aimed at the minimum needs a timing that agrees with sign-off. The

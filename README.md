@@ -265,8 +265,9 @@ the derivative its lock, design, bench, coverage and mutation checks on
 both levels, the wrapper's proof with its two wrong copies, the wrapper
 checks around the bench, and its slice through placement with the
 floorplan, scan and bank supply checks and `signoff run --early`. These run
-in three lanes side by side. A clean clone of commit 2c6b999 with an empty
-HOME passed `.ci/run` in 1,277 s on an otherwise idle machine, and one of
+in three lanes side by side. A clean clone of commit f9b2dd8 with an empty
+HOME passed `.ci/run` in 1,365 s beside two gate-level simulations; one of
+commit 2c6b999 had passed in 1,277 s on an otherwise idle machine, and one of
 667c0cc in 1,434 s at lowered priority beside two slice layouts and a
 sign-off run of the derivative; a clean clone of 8df349d, before the
 derivative, had taken 1,404 s beside the run of record of release 1.3.
