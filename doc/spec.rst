@@ -965,6 +965,13 @@ of Metal4. The placement is ``flow/mce_slice/banks.tcl``. The slice's scan
 chains neither start nor end on a flop behind a clock gate, whose early
 clock would put it outside the scan ports' skew.
 
+The derivative's top keeps the channel beside the slices free of logic
+while it repairs hold, and repairs the paths from the slices' outputs to the
+slice's output budget, not only to the slice's view: the budget lets a
+slice output change 0.05 ns before the slice's early clock, its mean
+insertion less 5%, and with the derivative slice's insertion of about 2 ns
+at slow that 5% is about 0.1 ns.
+
 Utilization of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
