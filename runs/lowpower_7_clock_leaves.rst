@@ -196,9 +196,12 @@ digit at both levels):
 The leaves saved 3.33 mW of the clock tree and 0.16 mW elsewhere (the
 buf_4 inputs load the upper levels less, and the run's repairs differ), 3.50
 mW a slice in all, within 0.13 mW of the trial on run 5's layout. The
-block's 199.426 mW is four slices at 46.498 mW and 13.433 mW of the top's
-own (clock tree 5.699, distributor 2.672, collector 1.750, layout buffers
-2.427, MBIST controller 0.391 mW). Against release 1.1's 235.4 mW the block
+block's 199.426 mW in top run 4 is four slices at 46.498 mW and 13.433 mW
+of the top's own (clock tree 5.699, distributor 2.672, collector 1.750,
+layout buffers 2.427, MBIST controller 0.391 mW); in top run 6, with its
+extra delay cells, 199.470 mW and 13.477 mW of its own (clock tree 5.703,
+distributor 2.678, collector 1.750, layout buffers 2.461, MBIST controller
+0.390 mW). Against release 1.1's 235.4 mW the block
 draws 15.3% less. The top's own tree has the same buf_16 leaves; it was not
 changed, since the goal is met without it.
 
