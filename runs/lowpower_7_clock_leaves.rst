@@ -345,4 +345,8 @@ Gate-level runs with back-annotated delays on the two sign-off netlists
 
 No run reported a timing-check violation after the resets were released
 (133 before it at slow). The full ``mbist`` run (three MBIST runs around
-two tiles) was started at both corners with a limit of 5,400 s.
+two tiles) stopped at its limit of 5,400 s at both corners without the
+bench's verdict, after its first MBIST run had reported 2,584 cycles::
+
+  mbist slow_1p08V_125C mbist: FAIL in 5400 s, MBIST 2584 cycles
+  mbist fast_1p32V_m40C mbist: FAIL in 5400 s, MBIST 2584 cycles

@@ -203,8 +203,10 @@ Open, each with its reason where it is described:
   runs (bank 15 and the mask ff7fff) pass at slow and fast, with no
   timing-check violation after the resets are released, and the shift of
   all 18 chains (1,508 cycles at 50 ns) passes at both corners. The full
-  `mbist` run was started at both corners with a 5,400 s limit and had not
-  ended when this was written.
+  `mbist` run stopped at its 5,400 s limit at both corners without the
+  bench's verdict, after its first MBIST run had reported 2,584 cycles; it
+  is a listed miss until it runs to its end (the grade's took longer than
+  that).
 - Release 1.4: the logic that the banks add (the wrappers' registers, the
   wider clock tree and the spread floorplan's repair buffers) costs 5.0 mW
   a slice against its budget of 0.2 mW; the smaller clock leaves, not a
