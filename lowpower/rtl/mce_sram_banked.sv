@@ -47,6 +47,7 @@ module mce_sram_banked (
   logic        select_q;
 
   logic        collar_en_q;
+  logic [1:0]  collar_en_hold_q;
   logic        collar_read_q;
   logic        collar_write_q;
   logic        collar_data_q;
@@ -174,6 +175,13 @@ module mce_sram_banked (
     end
   end
 
+  // A core reset clears collar_en_q together with the bist enables. BIST_EN is held for two more cycles,
+  // with every enable low, so that a reset inside a run keeps the datasheet's guard cycles. These flops take
+  // no reset for that reason.
+  always_ff @(posedge clk) begin
+    collar_en_hold_q <= {collar_en_hold_q[0], collar_en_q};
+  end
+
   always_ff @(posedge clk) begin
     collar_data_q <= bist_data;
     collar_address_q <= bist_addr;
@@ -187,7 +195,7 @@ module mce_sram_banked (
 
   // test mode holds both banks in bist mode with every bist enable low, so that shift never
   // writes the array. the gating sits on the bist pins only, off every functional path.
-  assign macro_bist_en = collar_en_q | test_mode;
+  assign macro_bist_en = collar_en_q | (|collar_en_hold_q) | test_mode;
   assign macro_bist_enable = (collar_read_q | collar_write_q) & ~test_mode;
   assign macro_bist_read = collar_read_q & ~test_mode;
   assign macro_bist_write = collar_write_q & ~test_mode;
