@@ -149,7 +149,8 @@ them at any time.
      - leaves running
    * - ``core_rst_n``
      - 4 core_clk cycles (34.72 ns, 33.33 ns in release 1.2)
-     - stream logic, slices, MBIST controller, tile counter, core error bits
+     - stream logic, slices, MBIST controller, tile counter, error events
+       not yet in ERROR
      - divider, ``axi_clk_out``, register file
    * - ``axi_aresetn``
      - 4 ``axi_clk_out`` cycles (69.44 ns, 66.66 ns in release 1.2)
@@ -298,6 +299,14 @@ hold at slow, 0.104 ns on the scan ports' setup, and 0.27 ns on the
 AXI4-Lite ports, which are timed against ``axi_clk_out`` through the view's
 early and late output arcs. The whole table by corner is
 ``mce_top_parent_pessimism.csv``.
+
+Standard cells are timed with the sign-off command's Liberty, the ORFS
+platform's sg13g2_stdcell revision 0.1.3. On the kit's revision 0.1.4,
+release 1.1 gives flat setup +0.040 ns and hold +0.021 ns (run of record,
+commits 8ec6a35 and b845a22, ``runs/eco_1_release_1_1.rst``), and release
+1.0 the same (run of record, commit 93dec7a,
+``runs/record_1_clean_checkout.rst``). Releases 1.2 and 1.3 were not timed
+on it.
 
 Transition budgets
 ------------------
@@ -607,7 +616,8 @@ Figures of the runs
 
 The figures of these notes come from the sign-off runs of slice run 10 and
 top run 6, made by ``make signoff`` on commit 93dec7a, the run of record
-of release 1.0. No run of record of release 1.1 is given here. Its
+of release 1.0. Of release 1.1's run of record only the flat timing on the
+kit's Liberty is given here (section Timing views in a chip). Its
 layouts keep the outline and the placement of release 1.0, but its slacks,
 drop, power and wire length come from its own sign-off runs
 (``mce_slice_eco1`` and ``mce_top_eco1``) and may differ from the figures
@@ -615,7 +625,8 @@ below. None of the figures below applies to releases 1.2 and 1.3, whose
 figures are given in ``runs/grade_120_record.rst`` and
 ``runs/release_13_views.rst``, and whose clock arrivals differ from those in
 section Clocks. The figures of sections Transition budgets and Timing views
-in a chip come from the run of record of release 1.3 (commit 8df349d).
+in a chip come from the run of record of release 1.3 (commit 8df349d) where
+no other run is named.
 
 .. list-table::
    :header-rows: 1

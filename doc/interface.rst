@@ -91,11 +91,12 @@ Output stream
 voxels, lane ``n`` in bits ``[48n+47:48n]`` with I in bits ``[48n+23:48n]``
 and Q in bits ``[48n+47:48n+24]``, both 24-bit two's complement.
 ``out_first`` is high with the beat of position 0, the first output beat of
-a tile. Output beats leave in input order. A beat of a gap-free last emission
-leaves at most 60 cycles after it entered. A gap of ``g`` cycles in the input
-delays the kernel that it falls in by ``g`` cycles. A tile that is cut short
-(framing error, disable, reset or MBIST) may end with fewer than 512 output
-beats, and the next complete tile starts with ``out_first``.
+a tile. While ``out_valid`` is low, ``out_first`` is low and ``out_data`` has
+no meaning. Output beats leave in input order. A beat of a gap-free last
+emission leaves at most 60 cycles after it entered. A gap of ``g`` cycles in
+the input delays the kernel that it falls in by ``g`` cycles. A tile that is
+cut short (framing error, disable, reset or MBIST) may end with fewer than 512
+output beats, and the next complete tile starts with ``out_first``.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -177,8 +178,9 @@ Register map
    * - 0x08
      - STATUS
      - RO
-     - 0 stream_enable as the core sees it, 1 tile_active, 2 slices_idle,
-       3 core_in_reset
+     - 0 stream_enable as the core sees it, 1 tile_active (from a tile's
+       first beat until its last beat or the event that ends it),
+       2 slices_idle, 3 core_in_reset
      - see text
    * - 0x0C
      - ERROR
@@ -212,6 +214,10 @@ Register map
      - 7:0 KERNEL_LENGTH
      - 16
 
+Bits that the map does not name read 0, and writes to them are ignored.
+The core acts on a CONTROL write from the next core_clk edge, and a read
+shows the effect of a beat or a core event at most 4 core cycles after it.
+
 ID is the only register that differs between releases 1.0 and 1.1, so that
 software can tell them apart. Release 1.2, the 120 MHz grade of release 1.1,
 reads the same ID as 1.1, because its function is the same. Every other
@@ -239,12 +245,16 @@ Requests that meet
    * - a read and a write accepted in the same cycle, other addresses
      - both are served, each as if alone
    * - MBIST start while CONTROL.stream_enable is 1
-     - refused: no run, ``mbist_refused`` is set
+     - refused: no run, ``mbist_refused`` is set, and MBIST_STATUS and
+       MBIST_FAIL keep their values
    * - stream enabled while a run is requested or running
      - the run goes on; beats are dropped and ``mbist_drop`` is set until
        two cycles after ``bist_en`` falls
    * - MBIST start while a run is requested or running
-     - ignored
+     - ignored; ``mbist_refused`` is set if the stream is enabled, and the
+       run goes on
+   * - MBIST start written during a core reset
+     - lost
    * - stream disabled in the middle of a tile
      - the tile ends; complete kernels finish, the partial one is flushed
    * - a port A read and a port B write of one address of one macro in one

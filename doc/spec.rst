@@ -427,8 +427,8 @@ word with the expected one and keeps a sticky fail bit, which is cleared when
   blocked until two cycles after ``bist_en`` falls. Functional MEN is low on
   every macro in all of these cycles, as the macro datasheet requires around
   a change of BIST_EN, and the testbench asserts it at the pins.
-* Beats that arrive while a run is requested or running are dropped, and the
-  ``mbist_drop`` error bit is set.
+* Beats that arrive with the stream enabled while a run is requested or
+  running are dropped, and set the ``mbist_drop`` error bit.
 * ``done`` is set at the end and stays until the next start or a core reset.
   Fail bit ``3s+m`` belongs to slice ``s`` and macro ``m`` (0 reference, 1 I
   accumulator, 2 Q accumulator).
@@ -508,7 +508,7 @@ one more register stage in the top.
    * - core_rst_n
      - 4 core_clk cycles
      - sequencer, distributor, collector, slices, MBIST controller and its
-       status, tile counter, core error bits
+       status, tile counter, error events not yet in ERROR
      - divider, axi_clk, axi_clk_out, register file (it keeps answering)
    * - axi_aresetn
      - 4 axi_clk_out cycles

@@ -100,10 +100,17 @@ Release 1.1's figures come from its run of record (commits 8ec6a35 and
 b845a22, `runs/eco_1_release_1_1.rst`), the grade's from the run of record of
 release 1.2 (commit 52da2c3, `runs/grade_120_record.rst`) and, where a cell
 names release 1.3, from that release's run of record (commit 8df349d,
-`runs/release_13_views.rst`), whose layouts are release 1.2's byte for
-byte. The flat figures of release 1.1 are those of the
-corrected flat check (`runs/grade_120_trace.rst`). The SRAM macros are timed
-by the kit's Liberty views.
+`runs/release_13_views.rst`), whose layouts are release 1.2's byte for byte.
+Release 1.1's flat figures come from the flat check run again on the sign-off
+folders of its run of record (`runs/grade_120_trace.rst`). Standard cells are
+timed with the sign-off command's Liberty, the ORFS platform's sg13g2_stdcell
+revision 0.1.3, and the SRAM macros with the kit's Liberty views. On the
+kit's revision 0.1.4, release 1.1 gives flat setup +0.040 ns and hold +0.021
+ns (run of record, commits 8ec6a35 and b845a22,
+`runs/eco_1_release_1_1.rst`), and release 1.0 the same (run of record,
+commit 93dec7a, `runs/record_1_clean_checkout.rst`). No other release was
+timed on it, though the at-speed runs of every release take their
+back-annotated delays from it.
 
 | target | limit | release 1.1, 115.2 MHz | releases 1.2 and 1.3, 120 MHz |
 | --- | --- | --- | --- |
