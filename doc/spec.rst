@@ -520,8 +520,9 @@ the reset fan-out. An AXI reset disables the stream, which ends the current
 tile as a disable does. While a reset is asserted and for two cycles after
 its synchronized release, the ports behind it accept nothing: beats on
 ``in_*`` are discarded during a core reset, and AWREADY, WREADY and ARREADY
-are low during an AXI reset. The first access in the first axi_clk_out cycle
-after that is served normally.
+are low from the third rising edge of axi_clk_out after ``axi_aresetn``
+falls, once the synchronized reset has reached the register file. The first
+access in the first axi_clk_out cycle after that is served normally.
 
 In test mode every reset is taken from its pin. The bypass mux sits after the
 last register of each reset path, at each slice's ``rst_n`` too, so that no
@@ -947,6 +948,31 @@ bit ``6s + 2m + b`` of the top belongs to slice ``s``, array ``m`` (0
 reference, 1 I accumulator, 2 Q accumulator) and bank ``b``. The guard rules
 of release 1.0 hold at all 24 macros. The slice keeps its 9-bit
 ``bist_addr`` pin for pin compatibility, and the top drives its bit 8 low.
+
+Each collar drives its banks' BIST_EN from its enable register and from two
+flops without reset behind it, so BIST_EN falls two cycles after the
+collar's enable. A core reset clears the enable together with the BIST
+enables, so a run that the reset ends, at any point, still lowers BIST_EN
+only after two cycles with every enable low. MBIST_STATUS then reads 0. The
+stream stays blocked for at least two cycles after BIST_EN falls at the
+banks, because the controller holds it until eight cycles after it lowers
+``bist_en``. Releases 1.0 to 1.3 take BIST_EN from the enable register
+alone, so there a core reset during a run lowers BIST_EN in the cycle after
+a BIST operation, which the macro datasheet forbids.
+
+Resets of the derivative
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The AXI reset pin also gates BVALID and RVALID, so both are low from the
+pin's assertion and not only from the synchronized reset, which clears the
+register file two to three core cycles later. No register changes between
+clock edges. The path keeps the reset pins' bound of one core period, which
+after the 7.8 ns output budget leaves 0.88 ns from pin to pin, so the gates
+are placed beside the two output pins in the south-west corner, the only
+logic of the top outside the spine. Test mode holds them open, so in shift mode the
+pin reaches no output. In releases 1.0 to 1.3 BVALID and RVALID stay high
+until the synchronized reset reaches the register file, at up to two
+``axi_clk_out`` edges with the pin low.
 
 Floorplan of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -501,9 +501,6 @@ What the testbench does not cover
   because the specification gives no outcome for it. A slice register that
   loses its asynchronous reset, but whose input is low while the reset is
   asserted, is therefore not told apart from a correct one.
-* No core reset is driven during an MBIST run, because the guard rule cannot
-  hold when a reset ends a run in the middle of its operations, and the
-  specification does not say what the macros see then.
 * The cycle in which a framing error and its W1C clear meet is not visible
   at the ports. The sweep in the axi run shows that the bit is never lost for
   a beat at or after the clear and that the outcome changes only once over
@@ -518,13 +515,14 @@ The bench of the low-power derivative is the copy that ``make
 lowpower-source`` writes to ``build/lowpower/src``. It is the release 1.1
 bench with ``lowpower/bench.patch`` applied, and it runs with the model of
 ``RM_IHPSG13_1P_256x32_c2_bm_bist`` in ``lowpower/tb/models`` in place of the
-two-port model. Its cases and its twelve runs are those of release 1.1. The
-patch reads only ports. It expects the ID ``0x4D434C01`` and an mbist_cycles
-figure between 2,560 (10 x 256 operations) and 8,000, and it takes
-``+sram_fault=N`` with ``N`` from 0 to 23 and ``+sram_fault_mask`` values of
-up to 24 bits. The mbist and mbist_fault runs compare all of MBIST_FAIL, so a
-fail bit in the wrong place is an error. Every other run and check of
-release 1.1 is kept.
+two-port model. Its cases and its twelve runs are those of release 1.1, and
+the reset_core and reset_axi runs also drive the reset cases of release 1.4
+(see Resets of the derivative). The patch reads only ports. It expects the
+ID ``0x4D434C01`` and an mbist_cycles figure between 2,560 (10 x 256
+operations) and 8,000, and it takes ``+sram_fault=N`` with ``N`` from 0 to 23
+and ``+sram_fault_mask`` values of up to 24 bits. The mbist and mbist_fault
+runs compare all of MBIST_FAIL, so a fail bit in the wrong place is an error.
+Every other run and check of release 1.1 is kept.
 
 The checks of the derivative are placed as follows.
 
@@ -535,7 +533,8 @@ The checks of the derivative are placed as follows.
    * - place
      - checks
    * - ``lowpower/bench.patch`` (sign-off bench)
-     - ID, MBIST figures, fault ranges and masks, and the release 1.1
+     - ID, MBIST figures, fault ranges and masks, core resets during MBIST,
+       BVALID and RVALID while ``axi_aresetn`` is low, and the release 1.1
        checks at the ports
    * - macro model, at each of the 24 banks
      - ``A_DLY``, the guard cycles around ``A_BIST_EN``, reads of words
@@ -568,6 +567,170 @@ position 300 in bank 0 and position 301 in bank 1. The instance name must
 contain ``u_slice<s>``, one of ``u_ref``, ``u_acc_i`` and ``u_acc_q`` (``m``
 0, 1 and 2) and one of ``u_bank0`` and ``u_bank1`` (``b``), and
 ``N = 6s + 2m + b``, the fail bit of that bank.
+
+Resets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps BIST_EN high at the banks for two idle cycles after a core
+reset ends an MBIST run (Gauze-MCE specification, section MBIST of the
+derivative), and lowers BVALID and RVALID with the AXI reset pin (section
+Resets of the derivative). The reset_core and reset_axi runs end with cases
+for both.
+
+After its release 1.1 cases, the reset_core run disables the stream, clears
+ERROR and asserts a core reset of four cycles at ten points of an MBIST run.
+Nine lie at fixed offsets from the cycle ``a`` in which the start write is
+accepted, and one follows done. The reset clears the collars three cycles
+after its assertion. Without a reset the collars' enable is high in cycles
+``a+13`` to ``a+2576``, and the 2,560 operations of March C- are on the macro
+pins in cycles ``a+15`` to ``a+2574``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset asserted
+     - collars cleared
+   * - ``a+4``
+     - in the flush, before their enable rises
+   * - ``a+140``
+     - after 128 operations, in element 0 (w0, ascending)
+   * - ``a+524``
+     - after 512 operations, in element 1 (r0 w1, ascending)
+   * - ``a+1036``
+     - after 1,024 operations, in element 2 (r1 w0, ascending)
+   * - ``a+1548``
+     - after 1,536 operations, in element 3 (r0 w1, descending)
+   * - ``a+2060``
+     - after 2,048 operations, in element 4 (r1 w0, descending)
+   * - ``a+2444``
+     - after 2,432 operations, in element 5 (r0, ascending)
+   * - ``a+2572``
+     - in cycle ``a+2575``, the first idle cycle after the last operation
+   * - ``a+2573``
+     - in cycle ``a+2576``, the second idle cycle
+   * - after done
+     - after MBIST_STATUS has read done and pass
+
+A reset that is not asserted in its cycle fails the run. After each reset
+STATUS must read ``0x4`` within 40 cycles, and MBIST_STATUS and MBIST_FAIL
+must read 0. A complete MBIST run must then end with done and pass and
+MBIST_FAIL 0, and the clean tile must match, with TILE_COUNT 1 and ERROR 0.
+The guard cycles around BIST_EN are judged by the macro model at all 24
+banks throughout. The offsets were taken from a run of the RTL with the macro
+pins printed. The testbench cannot see the collars, so a change of the
+controller's latency would move the points without failing a run.
+
+A monitor checks at every rising edge of ``axi_clk_out`` at which
+``axi_aresetn`` is low that BVALID and RVALID are low in the sample half a
+core cycle before the edge. It is on in every run except test_mode, where the
+pin is kept off both outputs and the reset clears them at the first edge. The
+AXI resets of the release 1.1 cases in reset_axi and reset_both are therefore
+checked as well.
+
+After its release 1.1 cases, the reset_axi run asserts four more AXI resets
+of four ``axi_clk_out`` edges, two in each phase of ``axi_clk_out``. In the
+first phase the pin falls 1 ns after a core clock edge at which
+``axi_clk_out`` does not rise, and in the second 1 ns after one at which it
+rises. The phase is checked from the level of ``axi_clk_out`` at the fall.
+The first reset of each phase has a write of CONTROL and a read of ID
+accepted, with BREADY and RREADY held low, so that BVALID and RVALID are high
+at the last edge before the fall. The second has the slave idle with its
+three readies high. After each reset, a write of 1 to CONTROL must be
+accepted within as many edges as at the start of the run, and CONTROL must
+read 1.
+
+For each phase the run prints a line starting with ``AXI reset readies:``,
+which gives the first rising edge of ``axi_clk_out`` after the fall, counted
+from 1, at which AWREADY, WREADY and ARREADY are seen low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``axi_clk_out`` at the fall
+     - idle slave (AW, W, AR)
+     - responses held (AW, W, AR)
+   * - not rising
+     - 3, 3, 3
+     - 1, 1, 1
+   * - rising
+     - 3, 3, 3
+     - 1, 1, 1
+
+The readies of an idle slave fall with the synchronized reset, so they are
+still high at the first two edges with the pin low. With a response held,
+AWREADY and WREADY are already low because of BVALID, and ARREADY because of
+RVALID.
+
+Runs of the reset cases
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench was built with Verilator 5.046 as the bench check of the sign-off
+command builds it (``--timing``, unique initial values, C++ at ``-O1``, the
+kit cells from their Liberty functions), and each run was started with
+``+verilator+seed+1`` and ``+period_ns=8.68``. It ran on the derivative's
+sources and on a copy whose collar wrapper and register file are those before
+the two changes. The sign-off command's runs of the same bench are given in
+Runs of the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.4
+     - before the changes
+   * - workload
+     - pass, 0.67 s
+     - pass, 0.65 s
+   * - gaps
+     - pass, 0.49 s
+     - pass, 0.48 s
+   * - framing
+     - pass, 0.72 s
+     - pass, 0.74 s
+   * - extreme
+     - pass, 0.90 s
+     - pass, 0.88 s
+   * - mbist
+     - pass, 0.62 s
+     - pass, 0.67 s
+   * - mbist_fault, ``+sram_fault=15``
+     - pass, 0.11 s
+     - pass, 0.07 s
+   * - mbist_fault, ``+sram_fault_mask=fbd6d7``
+     - pass, 0.07 s
+     - pass, 0.08 s
+   * - reset_core
+     - pass, 3.60 s
+     - fail, 1.01 s
+   * - reset_axi
+     - pass, 0.51 s
+     - fail, 0.43 s
+   * - reset_both
+     - pass, 0.29 s
+     - fail, 0.32 s
+   * - axi
+     - pass, 0.10 s
+     - pass, 0.15 s
+   * - test_mode
+     - pass, 1.55 s
+     - pass, 1.34 s
+
+The times are wall times of single runs, three at a time. The twelve runs
+took 9.6 s together on release 1.4, against 6.0 s before the reset cases were
+added. Before the changes, reset_core stops at the reset of ``a+140`` with
+``A_BIST_EN changes from 1 to 0 with a MEN high within two cycles before or
+at the change`` at ``u_slice0.u_ref.u_bank0``. With
+``+verilator+error+limit+10000`` the run goes on and reports that error at
+all 24 banks for each of the eight resets from ``a+140`` to ``a+2573``, and at
+none for ``a+4`` and after done. reset_axi gives six errors, BVALID or RVALID
+high at edges 1 and 2 with the pin low, at the reset of its release 1.1 case
+(RVALID of the STATUS read that waits for RREADY) and at both resets with
+responses held. reset_both gives two, BVALID at edges 1 and 2, because its
+random traffic left a write response waiting at the reset. That depends on
+the seed. reset_core, reset_axi and reset_both were also run on two copies
+with only one of the changes undone, and only the runs of that change failed
+(reset_core for the collar, reset_axi and reset_both for the register file).
 
 Write buffer checks
 ~~~~~~~~~~~~~~~~~~~
@@ -701,29 +864,26 @@ Runs of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off groups lock, design, bench, coverage and mutants were run on
-both levels of the derivative with 4 jobs. Every group passed, and the
-design check no longer reports ``bench/inside``. The twelve runs took 4.0 s
-(slice) and 3.6 s (top) of simulation together. The times below are those
-of the whole command.
+both levels of the derivative with 4 jobs (``make ci-lowpower-function``),
+with the reset cases of Resets of the derivative in the bench, beside a
+layout run. Every group passed, and the design check does not report
+``bench/inside``.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - time
      - lines
      - branches
      - mutants, all
      - mutants, control
    * - mce_slice_low_power
-     - 4.0 min
-     - 99.6 % (479 of 481)
+     - 99.6 % (481 of 483)
      - 99.5 % (190 of 191)
      - 29 of 30
      - 18 of 20, 2 set aside
    * - mce_top_low_power
-     - 5.3 min
-     - 99.5 % (777 of 781)
+     - 99.5 % (779 of 783)
      - 99.4 % (326 of 328)
      - 28 of 30
      - 20 of 20
@@ -733,10 +893,10 @@ saturation of ``mce_rotator`` and, at the top, the default item of a case in
 ``mce_mbist``. The bench figures are tile_cycles
 8,192, latency_cycles 50 and mbist_cycles 2,584.
 
-``make lowpower-bank-checks`` passed in 67 s, with a build of 49 s. The
-workload, mbist and test_mode runs gave buffer_waits 0, and the gaps run
-4,452 (1,089 at each ``u_ref``, 12 at each accumulator).
-``make lowpower-bank-checks-bad`` passed in 24 s. The five kinds that it does
+``make lowpower-bank-checks`` and ``make lowpower-bank-checks-bad`` passed
+with the reset cases in the bench. The workload, mbist and test_mode runs
+gave buffer_waits 0, and the gaps run 4,452 (1,089 at each ``u_ref``, 12 at
+each accumulator). The five kinds that it does
 not run (read_bank, read_request, write_request, write_data and
 same_position) were run once by hand on the workload run, and each ended
 with ``BANK CHECKS FAIL`` and the rule in the table. The mbist_fault run
