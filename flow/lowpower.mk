@@ -26,6 +26,9 @@ LP_CTS_SINK_BUFFER := sg13g2_buf_4
 # from which the top's hold stage derives the slice's output budgets (flow/mce_top/hold.tcl). A slice that changes its
 # tree needs new figures; the budget check at the four placements (make views-lowpower) fails otherwise.
 LP_SLICE_INSERTION := slow:2.029 typ:1.291 fast:0.886
+# The AXI reset pin gates BVALID and RVALID, and those gates stand beside their pins (flow/mce_top/place.tcl).
+LP_PIN_GATE_SOURCE := axi_aresetn
+LP_PIN_GATES := s_axi_bvalid s_axi_rvalid
 SLICE_LP_BUILD ?= $(BUILD)/mce_slice_low_power
 TOP_LP_BUILD = $(BUILD)/mce_top_low_power
 LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_DESIGN=designs/mce_slice_low_power.json \
@@ -34,14 +37,14 @@ LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_
   SLICE_ANTENNA_MARGIN=$(LP_ANTENNA_MARGIN) MCE_VIEW_OCV=$(LP_VIEW_OCV) SLICE_TRANSITION_BUDGET=$(LP_TRANSITION_BUDGET) \
   SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS) SLICE_BANK_CHANNEL=$(LP_BANK_CHANNEL) \
   MCE_REBUFFER_CHAIN=$(LP_REBUFFER_CHAIN) SLICE_CTS_SINK_BUFFER=$(LP_CTS_SINK_BUFFER) SLICE_CHAIN_ENDS_UNGATED=1 TOP_SINKS_ON_LEAVES=1 TOP_AXI_CLK_OUT_DELAYS=2 TOP_CHANNEL_PLAIN=1 \
-  TOP_SLICE_OUTPUT_INSERTION='$(LP_SLICE_INSERTION)'
+  TOP_SLICE_OUTPUT_INSERTION='$(LP_SLICE_INSERTION)' TOP_PIN_GATES='$(LP_PIN_GATES)' TOP_PIN_GATE_SOURCE=$(LP_PIN_GATE_SOURCE)
 LP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_VARIABLES)
 
 # the derivative's own make: the bank settings reach the stage scripts, and the slice is held to its banks
 ifdef LP_SUBMAKE
 export SLICE_SRAM SLICE_MACROS SLICE_CORE_WIDTH SLICE_BANKS SLICE_BANK_CHANNEL MCE_REBUFFER_CHAIN SLICE_CHAIN_ENDS_UNGATED
 export SLICE_CTS_SINK_BUFFER
-export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS TOP_CHANNEL_PLAIN TOP_SLICE_OUTPUT_INSERTION
+export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS TOP_CHANNEL_PLAIN TOP_SLICE_OUTPUT_INSERTION TOP_PIN_GATES TOP_PIN_GATE_SOURCE
 LP_SOUTH_ROW := u_ref/u_bank0,u_ref/u_bank1,u_acc_i/u_bank0,u_acc_i/u_bank1
 LP_BANK_ORIENT_facing := --macro-orient 'u_ref/*=MX' --macro-orient 'u_acc_i/*=MX' --macro-orient 'u_acc_q/*=R0' \
   --macro-pins 'u_ref/*=north' --macro-pins 'u_acc_i/*=north' --macro-pins 'u_acc_q/*=south'

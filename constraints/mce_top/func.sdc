@@ -69,6 +69,8 @@ set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 $scan_outputs
 # resets
 set reset_pins [get_ports {core_rst_n axi_aresetn}]
 # Both reset pins are asynchronous to every clock and enter through two-flop synchronizers, so their paths get a
-# bound of one core_clk period from the pin instead of a clocked check, and no hold check.
+# bound of one core_clk period from the pin instead of a clocked check, and no hold check. In release 1.4 the AXI
+# reset pin also gates s_axi_bvalid and s_axi_rvalid, so that both fall with the pin. That path takes the same bound,
+# which leaves 0.88 ns from pin to pin after the 7.8 ns output budget.
 set_max_delay $reset_max_delay -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

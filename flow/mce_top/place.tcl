@@ -48,6 +48,116 @@ foreach bterm [$block getBTerms] {
 }
 puts "place: [llength $port_buffers] port buffers and ties held at their pins"
 
+# Where TOP_PIN_GATES names output ports, the logic on the paths from the input TOP_PIN_GATE_SOURCE to each of them
+# is held two rows above the output's buffer through global placement and left outside the spine. The derivative gates
+# BVALID and RVALID with the AXI reset pin, and the reset bound of one core period less the 7.8 ns output budget leaves
+# 0.88 ns from pin to pin, which a round trip to the spine cannot meet. A cell that also drives other logic (the pin's
+# inverter feeds the reset bypass in the spine) is copied, and the copy serves the gates, so that the bypass keeps its
+# own path.
+proc port_buffer {block name type} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne $type} { error "TOP_PIN_GATES: $name is no $type port" }
+  set iterm [expr {$type eq "OUTPUT" ? [[$bterm getNet] getFirstOutput] : [lindex [[$bterm getNet] getITerms] 0]}]
+  set buffer [$iterm getInst]
+  if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} { error "TOP_PIN_GATES: $name has no port buffer" }
+  return $buffer
+}
+
+set pin_gates {}
+if {[info exists ::env(TOP_PIN_GATES)] && $::env(TOP_PIN_GATES) ne ""} {
+  # cells reached from the source pin
+  set source_buffer [port_buffer $block $::env(TOP_PIN_GATE_SOURCE) INPUT]
+  set reached {}
+  set nets [list [[$source_buffer findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [lsearch -exact $reached $inst] >= 0} continue
+      lappend reached $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+
+  # of those, the cells behind each output
+  set cones {}
+  set output_buffers {}
+  foreach name $::env(TOP_PIN_GATES) {
+    set buffer [port_buffer $block $name OUTPUT]
+    lappend output_buffers $buffer
+    set nets [list [[$buffer findITerm A] getNet]]
+    set cone {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[lsearch -exact $reached $inst] < 0 || [lsearch -exact [concat $cone $pin_gates] $inst] >= 0} continue
+      lappend cone $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+      }
+    }
+    if {[llength $cone] > 4 || ([llength $cone] == 0 && [llength $pin_gates] == 0)} {
+      error "TOP_PIN_GATES: $name has [llength $cone] cells on its paths from $::env(TOP_PIN_GATE_SOURCE)"
+    }
+    dict set cones $name $cone
+    lappend pin_gates {*}$cone
+  }
+
+  # copies of shared cells
+  set copies 0
+  foreach name [dict keys $cones] {
+    set cone {}
+    foreach inst [dict get $cones $name] {
+      set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      set net [$output getNet]
+      set inside {}
+      set outside 0
+      foreach load [$net getITerms] {
+        if {$load eq $output} continue
+        if {[lsearch -exact [concat $pin_gates $output_buffers] [$load getInst]] >= 0} { lappend inside $load } else { incr outside }
+      }
+      if {$outside} {
+        set copy [odb::dbInst_create $block [$inst getMaster] pin_gate_copy_$copies]
+        set copy_net [odb::dbNet_create $block pin_gate_copy_net_$copies]
+        incr copies
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+          }
+        }
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach load $inside {
+          $load disconnect
+          $load connect $copy_net
+        }
+        puts "place: [$inst getName] drives $outside loads besides the gates, [$copy getName] serves [llength $inside]"
+        set inst $copy
+      }
+      lappend cone $inst
+    }
+    dict set cones $name $cone
+  }
+
+  set pin_gates {}
+  foreach name [dict keys $cones] {
+    lassign [[port_buffer $block $name OUTPUT] getLocation] x y
+    foreach inst [dict get $cones $name] {
+      $inst setLocation $x [expr {$y + round(2 * $row_height * $dbu)}]
+      $inst setPlacementStatus FIRM
+    }
+    lappend pin_gates {*}[dict get $cones $name]
+    puts "place: [join [lmap inst [dict get $cones $name] {concat [$inst getName] ([[$inst getMaster] getName])}] {, }] held at $name"
+  }
+}
+
 # register groups along the spine
 # Each group's flops are laid out in its box at half density, in name order, fixed while the rest is placed around
 # them, and then freed for legalization and repair. The boxes follow the data flow, so each lane crosses half the die
@@ -131,7 +241,7 @@ foreach cell $root_cells {
 
 # global placement
 global_placement -timing_driven -skip_io -density 0.45 -pad_left 1 -pad_right 1
-foreach inst [concat $groups $port_buffers] { $inst setPlacementStatus PLACED }
+foreach inst [concat $groups $port_buffers $pin_gates] { $inst setPlacementStatus PLACED }
 
 # Logic that global placement left beside the spine, drawn by the pins under the west margin, is moved onto the
 # spine's edge before legalization, so that only buffers stand outside the spine.
@@ -145,7 +255,7 @@ proc is_logic {inst} {
 }
 set moved 0
 foreach inst [$block getInsts] {
-  if {![is_logic $inst] || ![outside_spine $inst]} continue
+  if {![is_logic $inst] || ![outside_spine $inst] || [lsearch -exact $pin_gates $inst] >= 0} continue
   lassign [$inst getLocation] x y
   set y [expr {$y < $spine_bottom * $dbu ? round(($spine_bottom + 2.4) * $dbu) : round(($spine_top - 8.0) * $dbu)}]
   $inst setLocation $x $y
@@ -168,7 +278,9 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.4 -match_cell_footprint
 detailed_placement
 check_placement -verbose
-set stray [lmap inst [$block getInsts] { expr {[is_logic $inst] && [outside_spine $inst] ? [$inst getName] : [continue]} }]
+set stray [lmap inst [$block getInsts] {
+  expr {[is_logic $inst] && [outside_spine $inst] && [lsearch -exact $pin_gates $inst] < 0 ? [$inst getName] : [continue]}
+}]
 if {[llength $stray]} { error "logic outside the spine: [lrange $stray 0 9]" }
 
 global_connect
