@@ -956,9 +956,8 @@ enables, so a run that the reset ends, at any point, still lowers BIST_EN
 only after two cycles with every enable low. MBIST_STATUS then reads 0. The
 stream stays blocked for at least two cycles after BIST_EN falls at the
 banks, because the controller holds it until eight cycles after it lowers
-``bist_en``. Releases 1.0 to 1.3 take BIST_EN from the enable register
-alone, so there a core reset during a run lowers BIST_EN in the cycle after
-a BIST operation, which the macro datasheet forbids.
+``bist_en``, and after a core reset because the slices stay in reset for
+longer than that.
 
 Resets of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -969,10 +968,8 @@ register file two to three core cycles later. No register changes between
 clock edges. The path keeps the reset pins' bound of one core period, which
 after the 7.8 ns output budget leaves 0.88 ns from pin to pin, so the gates
 are placed beside the two output pins in the south-west corner, the only
-logic of the top outside the spine. Test mode holds them open, so in shift mode the
-pin reaches no output. In releases 1.0 to 1.3 BVALID and RVALID stay high
-until the synchronized reset reaches the register file, at up to two
-``axi_clk_out`` edges with the pin low.
+logic of the top outside the spine. Test mode holds them open, so in shift
+mode the pin reaches no output.
 
 Floorplan of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
