@@ -461,6 +461,17 @@ unless every VDD, VDDARRAY and VSS pin shape of all six banks is joined to
 a Metal5 strap by a via; it failed on a copy of the placed slice with the
 vias over one bank removed. All four run in CI.
 
+``make pin-gates-lowpower``, in ``make checks-lowpower``, times the paths
+from ``axi_aresetn`` through the gates beside the pins to ``s_axi_bvalid``
+and ``s_axi_rvalid`` on the top's final database, with sign-off's slow
+parasitics and the func constraints (``flow/mce_top/pin_gates_report.tcl``),
+and writes each path's arrival and slack. It fails on a negative slack and
+on a port with no path or with more than one. It was seen to fail with the
+core period set to 8.2 ns, which leaves 0.40 ns from pin to pin (-0.078 and
+-0.071 ns), and with ``s_axi_bresp[0]`` named in place of the two outputs
+(no path). Sign-off's slack check times the same paths; this report gives
+their figures. It does not run in CI, which builds no top layout.
+
 Hand-off folders
 ----------------
 

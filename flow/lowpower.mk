@@ -26,6 +26,11 @@ LP_CTS_SINK_BUFFER := sg13g2_buf_4
 # from which the top's hold stage derives the slice's output budgets (flow/mce_top/hold.tcl). A slice that changes its
 # tree needs new figures; the budget check at the four placements (make views-lowpower) fails otherwise.
 LP_SLICE_INSERTION := slow:2.029 typ:1.291 fast:0.886
+# Macro input pins that the slice's slew and antenna ECO gives a diode (flow/mce_slice/slew_eco.tcl): the strict
+# antenna deck read 243.3 against the project's 220 at u_ref/u_bank0/A_ADDR[5] on slice run 7, whose route came down
+# 52 um of Metal2 to the pin, with the macro's own Metal2 to its row register behind it and the driver 380 um away,
+# joined only on Metal5.
+LP_MACRO_DIODE_PINS := u_ref/u_bank0/A_ADDR[5]
 # The AXI reset pin gates BVALID and RVALID, and those gates stand beside their pins (flow/mce_top/place.tcl).
 LP_PIN_GATE_SOURCE := axi_aresetn
 LP_PIN_GATES := s_axi_bvalid s_axi_rvalid
@@ -37,13 +42,14 @@ LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_
   SLICE_ANTENNA_MARGIN=$(LP_ANTENNA_MARGIN) MCE_VIEW_OCV=$(LP_VIEW_OCV) SLICE_TRANSITION_BUDGET=$(LP_TRANSITION_BUDGET) \
   SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS) SLICE_BANK_CHANNEL=$(LP_BANK_CHANNEL) \
   MCE_REBUFFER_CHAIN=$(LP_REBUFFER_CHAIN) SLICE_CTS_SINK_BUFFER=$(LP_CTS_SINK_BUFFER) SLICE_CHAIN_ENDS_UNGATED=1 TOP_SINKS_ON_LEAVES=1 TOP_AXI_CLK_OUT_DELAYS=2 TOP_CHANNEL_PLAIN=1 \
-  TOP_SLICE_OUTPUT_INSERTION='$(LP_SLICE_INSERTION)' TOP_PIN_GATES='$(LP_PIN_GATES)' TOP_PIN_GATE_SOURCE=$(LP_PIN_GATE_SOURCE)
+  TOP_SLICE_OUTPUT_INSERTION='$(LP_SLICE_INSERTION)' TOP_PIN_GATES='$(LP_PIN_GATES)' TOP_PIN_GATE_SOURCE=$(LP_PIN_GATE_SOURCE) \
+  SLICE_MACRO_DIODE_PINS='$(LP_MACRO_DIODE_PINS)'
 LP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_VARIABLES)
 
 # the derivative's own make: the bank settings reach the stage scripts, and the slice is held to its banks
 ifdef LP_SUBMAKE
 export SLICE_SRAM SLICE_MACROS SLICE_CORE_WIDTH SLICE_BANKS SLICE_BANK_CHANNEL MCE_REBUFFER_CHAIN SLICE_CHAIN_ENDS_UNGATED
-export SLICE_CTS_SINK_BUFFER
+export SLICE_CTS_SINK_BUFFER SLICE_MACRO_DIODE_PINS
 export TOP_SINKS_ON_LEAVES TOP_AXI_CLK_OUT_DELAYS TOP_CHANNEL_PLAIN TOP_SLICE_OUTPUT_INSERTION TOP_PIN_GATES TOP_PIN_GATE_SOURCE
 LP_SOUTH_ROW := u_ref/u_bank0,u_ref/u_bank1,u_acc_i/u_bank0,u_acc_i/u_bank1
 LP_BANK_ORIENT_facing := --macro-orient 'u_ref/*=MX' --macro-orient 'u_acc_i/*=MX' --macro-orient 'u_acc_q/*=R0' \
@@ -172,6 +178,7 @@ checks-lowpower: lowpower-source
 	$(MAKE) --no-print-directory slice-lowpower-final-checks || status=1; \
 	$(MAKE) --no-print-directory top-lowpower-final-checks || status=1; \
 	$(MAKE) --no-print-directory floorplan-lowpower || status=1; \
+	$(MAKE) --no-print-directory pin-gates-lowpower || status=1; \
 	exit $$status
 
 # hand-off views of the derivative, as the grade's: a max and a min top view at each corner, the slice views in
@@ -243,3 +250,13 @@ $(filter atspeed-lowpower-mbist-%,$(LP_ATSPEED_TARGETS)): atspeed-lowpower-mbist
 $(filter atspeed-lowpower-shift-%,$(LP_ATSPEED_TARGETS)): atspeed-lowpower-shift-%: $(LP_ATSPEED)/sdf/mce_top_%.sdf
 	$(call LP_ATSPEED_SIM,$*) shift --out $(LP_ATSPEED)/shift_$* 2>&1 | tee $(LP_ATSPEED)/shift_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
+
+# the pin-to-pin paths through the gates beside the AXI reset pin, with sign-off's slow parasitics
+.PHONY: pin-gates-lowpower
+pin-gates-lowpower:
+	mkdir -p $(LP_CHECKS_BUILD)
+	TOP_BUILD=$(TOP_LP_BUILD) SLICE_VIEWS=$(SLICE_LP_BUILD)/views TOP_PIN_GATES='$(LP_PIN_GATES)' \
+	  TOP_PIN_GATE_SOURCE=$(LP_PIN_GATE_SOURCE) PIN_GATES_SPEF=$(BUILD)/signoff/mce_top_low_power/parasitics/slow_1p08V_125C.spef \
+	  PIN_GATES_REPORT=$(LP_CHECKS_BUILD)/pin_gates.txt openroad -no_init -no_splash -threads $(THREADS) -exit \
+	  flow/mce_top/pin_gates_report.tcl 2>&1 | tee $(LP_CHECKS_BUILD)/pin_gates.log; test $${PIPESTATUS[0]} -eq 0
+	cat $(LP_CHECKS_BUILD)/pin_gates.txt

@@ -26,6 +26,31 @@ if {$step eq "check"} {
     }
   }
   close $file
+  # SLICE_MACRO_DIODE_PINS names macro input pins that get a diode beside them although OpenROAD passes them: the
+  # macro's LEF gives each input only its gate area, while its own layout carries Metal2 from the pin to the first gate
+  # inside, which the kit's deck read in the stricter form of the project's check (scripts/strict_antenna.py) counts.
+  if {[info exists ::env(SLICE_MACRO_DIODE_PINS)]} {
+    foreach name $::env(SLICE_MACRO_DIODE_PINS) {
+      if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} { error "slew_eco: bad macro pin $name" }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || [$inst findITerm $pin_name] eq "NULL"} {
+        error "slew_eco: no macro pin $name"
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} { error "slew_eco: macro pin $name has no net" }
+      set protected 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} { set protected 1 }
+      }
+      if {$protected} {
+        puts "slew_eco: $name already has a diode on [$net getName]"
+        continue
+      }
+      set fault [list antenna $inst_name $pin_name]
+      if {$fault ni $found} { lappend found $fault }
+      puts "slew_eco: $name on [$net getName] listed for a diode"
+    }
+  }
   set margin [antenna_margin]
   if {$margin > 0} {
     foreach gate [gates_near_antenna_limit $build/reports/slew_eco_antennas_margin_$stage.rpt $margin] {
