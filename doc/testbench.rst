@@ -507,6 +507,11 @@ What the testbench does not cover
   the sweep.
 * An MBIST start swept against a core reset is not run. The core reset sweep
   uses CONTROL writes instead, whose outcome the specification fixes.
+* The bench of releases 1.0 to 1.3 drives no core reset during an MBIST
+  run and does not check BVALID and RVALID while ``axi_aresetn`` is low.
+  Those releases keep both reset faults (Gauze-MCE integration notes,
+  section Resets); the derivative's bench checks both (see Resets of the
+  derivative).
 
 Release 1.4 derivative
 ----------------------
