@@ -479,6 +479,33 @@ that the run did not measure the figure.
      - 0
      - 162,784
      - lowpower_7_clock_leaves.rst
+   * - mce_slice_low_power 7
+     - run 6 with the collars' BIST_EN held two cycles past a core reset (six flops a slice), from synthesis, and a diode that the slew and antenna ECO puts beside u_ref/u_bank0/A_ADDR[5] (strict antenna deck 243.3 without it, no marker with it); sign-off with --record: SIGNOFF PASS (29 checks, no release bars), 46.194 mW
+     - +0.461 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 515,409 without macros, 46.1%
+     - lowpower_8_reset_mends.rst
+   * - mce_top_low_power 7, attempts 1 and 2
+     - the AXI reset gates held beside their pins; the first held the shared test_mode inverter too (-3.15 ns at global routing in the flow's own timing of test_mode, stopped); the second held the pin's shared inverter, and the shift-mode reset bound missed by 0.026 ns at the timing ECO's check, whose repair stopped with RSZ-0074
+     - -0.026 (shift, timing ECO check)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - lowpower_8_reset_mends.rst
+   * - mce_top_low_power 7
+     - the gates' shared inverter copied; sign-off on the views in context of run 6's transition budget failed only slew at 41 slice inputs; budget written again from run 7, views rebuilt; GDS merged again with slice run 7 after its ECO; sign-off with --record: SIGNOFF PASS (30 checks, no release bars), block 198.285 mW
+     - +0.270 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 163,127
+     - lowpower_8_reset_mends.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -534,5 +561,7 @@ building anything:
      - the derivative's top runs 1 to 3, the fixes of its tree and forwarded clock, and the block's power
    * - lowpower_7_clock_leaves.rst
      - the clock tree's leaf buffers as the cause of the missed goal, the trial, slice run 6 and top run 4, and the power after
+   * - lowpower_8_reset_mends.rst
+     - the two reset faults mended in the derivative, their tests before and after, slice run 7 with its ECO diode for the strict antenna deck, and top run 7 with the AXI reset gates beside their pins
    * - grade_120_reset_trace.rst
      - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage

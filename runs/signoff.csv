@@ -47,18 +47,18 @@ mce_slice_eco1,wire_length_um,1.14993e+06
 mce_slice_low_power,bench_latency_cycles,50
 mce_slice_low_power,bench_mbist_cycles,2584
 mce_slice_low_power,bench_tile_cycles,8192
-mce_slice_low_power,cell_area_um2,513606
+mce_slice_low_power,cell_area_um2,515409
 mce_slice_low_power,core_area_um2,1.76224e+06
 mce_slice_low_power,die_area_um2,1.79421e+06
 mce_slice_low_power,excepted_endpoints,0
 mce_slice_low_power,exceptions,6
-mce_slice_low_power,hold_slack_ns,0.070034
+mce_slice_low_power,hold_slack_ns,0.053234
 mce_slice_low_power,period_ns,8.68
-mce_slice_low_power,power_mw,46.4984
-mce_slice_low_power,setup_slack_ns,0.457457
-mce_slice_low_power,synth_cells,33747
-mce_slice_low_power,timed_endpoints,21382
-mce_slice_low_power,wire_length_um,1.32608e+06
+mce_slice_low_power,power_mw,46.1938
+mce_slice_low_power,setup_slack_ns,0.460702
+mce_slice_low_power,synth_cells,33802
+mce_slice_low_power,timed_endpoints,21424
+mce_slice_low_power,wire_length_um,1.34584e+06
 mce_top,bench_latency_cycles,50
 mce_top,bench_mbist_cycles,5144
 mce_top,bench_tile_cycles,8192
@@ -110,16 +110,16 @@ mce_top_eco1,wire_length_um,1.03989e+06
 mce_top_low_power,bench_latency_cycles,50
 mce_top_low_power,bench_mbist_cycles,2584
 mce_top_low_power,bench_tile_cycles,8192
-mce_top_low_power,cell_area_um2,162784
+mce_top_low_power,cell_area_um2,163127
 mce_top_low_power,core_area_um2,8.8256e+06
 mce_top_low_power,die_area_um2,8.86049e+06
-mce_top_low_power,excepted_endpoints,1346
+mce_top_low_power,excepted_endpoints,1358
 mce_top_low_power,exceptions,8
-mce_top_low_power,hold_slack_ns,0.075082
+mce_top_low_power,hold_slack_ns,0.103162
 mce_top_low_power,max_delays_ns,8.68
 mce_top_low_power,period_ns,8.68
-mce_top_low_power,power_mw,199.47
-mce_top_low_power,setup_slack_ns,0.390506
-mce_top_low_power,synth_cells,1744
-mce_top_low_power,timed_endpoints,8176
-mce_top_low_power,wire_length_um,1.095e+06
+mce_top_low_power,power_mw,198.285
+mce_top_low_power,setup_slack_ns,0.270107
+mce_top_low_power,synth_cells,1723
+mce_top_low_power,timed_endpoints,8178
+mce_top_low_power,wire_length_um,1.09681e+06

@@ -41,16 +41,21 @@ derivative). Its RTL, bench and model changes are files and patches in
 `lowpower/` on the release 1.1 sources, the wrapper's port schedule is
 proved by SBY for every request sequence that the specification allows, and
 both levels are laid out in release 1.0's outline with the grade's stage
-scripts at 8.68 ns. The slice's run 6 gives SIGNOFF PASS without the
-release bars at 46.50 mW against its goal of 50.0 mW, and the top's run 6
-gives SIGNOFF PASS on the slice views in context, with the block at 199.47
-mW against 212.0 mW: the clock tree's leaf buffers, left at buf_16 by the
-tree builder, drew 4.9 mW a slice and are now buf_4
-(`runs/lowpower_7_clock_leaves.rst`). The release is not declared: the
-check of the slice's port budgets at its four placements fails on 120
-outputs of the east slices at slow (the top's hold repair, aimed at the
-slice's output budget from placement estimates, overshoots there), and no
-run of record has been made.
+scripts at 8.68 ns. Release 1.4 also mends the two reset faults of the
+delivered releases (below): BIST_EN outlasts a core reset by two idle
+cycles, and the AXI reset pin lowers BVALID and RVALID at once through
+gates beside the pins (specification, sections MBIST of the derivative and
+Resets of the derivative). Both levels were laid out again for it: slice
+run 7, with one diode added by ECO beside a bank's address pin for the
+strict antenna deck, gives SIGNOFF PASS without the release bars at 46.19
+mW against its goal of 50.0 mW, and top run 7 gives SIGNOFF PASS on the
+slice views in context, with the block at 198.28 mW against 212.0 mW
+(`runs/lowpower_8_reset_mends.rst`). The release is not declared: the check
+of the slice's port budgets at its four placements fails on 16 outputs at
+slow (the top's hold repair, aimed at the slice's output budget from
+placement estimates, overshoots on the east slices' outputs), the top's
+hand-off views stop at the new combinational arc of the AXI reset gates,
+and no run of record has been made.
 
 **Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
@@ -87,6 +92,17 @@ eco1` then `make slice-eco1-signoff top-eco1-signoff` (1.1), `make
 slice-120mhz top-120mhz` then `make slice-120mhz-signoff
 top-120mhz-signoff` and `make views-120mhz` (1.2 and 1.3; the top's
 sign-off builds the slice views in context first).
+
+**Reset faults kept by releases 1.0 to 1.3.** Every delivered release has
+two faults at its reset interfaces, which release 1.4 mends and which the
+delivered layouts keep. A core reset during an MBIST run lowers BIST_EN at
+all 12 macros in the cycle after a BIST operation, against the macro
+datasheet's guard rule, so a chip with these releases must not assert
+`core_rst_n` while MBIST_STATUS reads running. After `axi_aresetn` falls,
+BVALID and RVALID can stay high at up to two `axi_clk_out` edges with the
+pin low, until the synchronized reset reaches the register file, so the
+master must ignore them while it is in reset (Gauze-MCE integration notes,
+section Resets).
 
 **RTL freeze.** The RTL is frozen at commit ba0d099, the last commit that
 changed `rtl/`. Release 1.1's RTL, model and bench changes are patches in
@@ -146,19 +162,23 @@ come every 8 cycles and a second angle unit is needed.
 
 ### Release 1.4 derivative, figures so far
 
-Each figure names its run: slice run 6 and top run 6
-(`runs/lowpower_7_clock_leaves.rst`). None is from a run of record.
+Each figure names its run: slice run 7 and top run 7
+(`runs/lowpower_8_reset_mends.rst`), with the reset mends, unless it names
+top run 6 (`runs/lowpower_7_clock_leaves.rst`). None is from a run of
+record.
 
 | target | limit | derivative |
 | --- | --- | --- |
-| workload power, slice | 50.0 mW | 46.50 mW (slice run 6; release 1.1 55.63 mW) |
-| workload power, block | 212.0 mW | 199.47 mW (top run 6; release 1.1 235.4 mW) |
-| setup and hold, top sign-off | slack >= 0 | +0.391 and +0.075 ns (top run 6, slice views in context) |
-| static IR drop, top | 1.5% | 0.214% (top run 6) |
-| slice port budgets at the four placements in the top | within the budget | minima held; 120 maxima of the east slices' vout_data over 2.2 ns at slow, up to 2.811 ns (top run 6), not met |
-| setup and hold, slice sign-off | slack >= 0 | +0.457 and +0.070 ns (slice run 6) |
-| slice utilization | 42% to 47% | 46.0% (slice run 6) |
-| static IR drop, slice | 1.5% | 0.085% (slice run 6) |
+| workload power, slice | 50.0 mW | 46.19 mW (slice run 7; release 1.1 55.63 mW) |
+| workload power, block | 212.0 mW | 198.28 mW (top run 7; release 1.1 235.4 mW) |
+| setup and hold, top sign-off | slack >= 0 | +0.270 and +0.103 ns (top run 7, slice views in context) |
+| AXI reset pin to BVALID and RVALID | 0.88 ns (one core period less the output budget) | 0.478 and 0.471 ns, slack +0.402 and +0.409 ns (top run 7, `make pin-gates-lowpower`) |
+| antenna, strict deck on the merged GDS | ratio 200 (220 may stand) | no marker (top run 7, after the slice's ECO diode; 243.3 before it) |
+| static IR drop, top | 1.5% | 0.2135% (top run 7) |
+| slice port budgets at the four placements in the top | within the budget | not met: at slow, 15 maxima of the east slices' vout_data over 2.2 ns, up to 2.807 ns, and u_slice0/vout_data[46] at -0.060 ns under its -0.050 ns minimum (top run 7; top run 6: 120 maxima, up to 2.811 ns) |
+| setup and hold, slice sign-off | slack >= 0 | +0.461 and +0.053 ns (slice run 7) |
+| slice utilization | 42% to 47% | 46.1% (slice run 7) |
+| static IR drop, slice | 1.5% | 0.117% (slice run 7) |
 | MBIST March C- over 24 banks | 8,000 cycles | 2,584 (bench) |
 | latency and throughput | 60 cycles, 8,192 cycles a tile | 50 and 8,192 (bench) |
 | write buffer use | none gap-free | 0 waits on the workload, 4,452 on the gaps run (`make lowpower-bank-checks`) |
@@ -197,23 +217,33 @@ themselves (`doc/integration.rst`, Files read by the chip).
 Open, each with its reason where it is described:
 
 - Release 1.4: the slice's port budgets at its four placements in the
-  derivative's top (`make views-lowpower`) fail on 120 outputs of the east
-  slices at slow: the top's hold stage repairs each slice output to the
-  slice's output budget, but from placement estimates that put the east
-  pickup registers' clocks far later than sign-off does, so it adds more
-  delay than needed and the setup side goes over its 2.2 ns. A hold ECO on
-  the routed top with sign-off's parasitics is the next attempt
-  (`runs/lowpower_7_clock_leaves.rst`). The hand-off views after that
-  check have not been built.
+  derivative's top (`make views-lowpower`) fail at slow on top run 7 on 15
+  outputs of the east slices over their 2.2 ns maximum (up to 2.807 ns) and
+  on `u_slice0/vout_data[46]` at -0.060 ns under its -0.050 ns minimum, in
+  each mode (top run 6: 120 maxima, up to 2.811 ns). The top's hold stage
+  repairs each slice output to the slice's output budget, but from
+  placement estimates that put the east pickup registers' clocks far later
+  than sign-off does, so it adds more delay than needed. A hold ECO on the
+  routed top with sign-off's parasitics is the next attempt
+  (`runs/lowpower_7_clock_leaves.rst`, `runs/lowpower_8_reset_mends.rst`).
+- Release 1.4: the top's hand-off views cannot be written yet. The view
+  pair (`flow/mce_top/view_pair.tcl`) computes early tables only for
+  clocked output arcs, and the AXI reset gates give the top a combinational
+  arc from `axi_aresetn` to `s_axi_bvalid` and `s_axi_rvalid`, at which
+  `make views-lowpower` stops; the parent check and the hand-off folder of
+  release 1.4 have not run.
 - Release 1.4: no run of record yet. On the sign-off netlists of slice
-  run 6 and top run 6 with back-annotated delays, the two `mbist_fault`
-  runs (bank 15 and the mask ff7fff) pass at slow and fast, with no
-  timing-check violation after the resets are released, and the shift of
-  all 18 chains (1,508 cycles at 50 ns) passes at both corners. The full
-  `mbist` run stopped at its 5,400 s limit at both corners without the
-  bench's verdict, after its first MBIST run had reported 2,584 cycles; it
-  is a listed miss until it runs to its end (the grade's took longer than
-  that).
+  run 7 (after its ECO) and top run 7 with back-annotated delays, the two
+  `mbist_fault` runs (bank 15 and the mask ff7fff) pass at slow and fast,
+  with no timing-check violation after the resets are released, and the
+  shift of all 18 chains (1,512 cycles at 50 ns) passes at both corners;
+  in the shift runs the timed bank model reports at all 24 banks that its
+  pin checks never armed, which was not traced. The full `mbist` run
+  stopped at its 5,400 s limit at both corners on run 6 without the
+  bench's verdict, after its first MBIST run had reported 2,584 cycles,
+  and was not run on run 7; it is a listed miss until it runs to its end
+  (the grade's took longer than that). The reset cases run without delays
+  only, in sign-off's gatesim check on both netlists.
 - Release 1.4: the logic that the banks add (the wrappers' registers, the
   wider clock tree and the spread floorplan's repair buffers) costs 5.0 mW
   a slice against its budget of 0.2 mW; the smaller clock leaves, not a
