@@ -100,9 +100,10 @@ diode's contacts on the net), the slice's GDS has no marker::
 
   strict_antenna: PASS, no marker in build/mce_slice_low_power/final.gds
 
-The ECO ran from the hold ECO's database with the faults of run 7 (six gates
-within the 10% antenna margin, one slew) and the new pin, and its check
-found nothing left. The slice views written from it differ from those that
+The ECO ran from the hold ECO's database with the faults that its check
+found there, as in run 7 before (13 gates within the 10% antenna margin and
+one pin over its slew limit), and the new pin: 14 diodes and one driver
+upsized. Its check of the result found nothing left. The slice views written from it differ from those that
 the top was laid out on by at most 1.33 ps (the hold check of ``rst_n`` at
 slow; 0.43 ps at fast, 0.75 ps at typ), in 5 to 6 values a corner, and the
 LEF is the same, so the top was not laid out again: its GDS was merged again
@@ -285,11 +286,12 @@ all passed.
   pass;
 * pin-to-pin paths of the AXI reset gates (``make pin-gates-lowpower``):
   pass, 0.478 and 0.471 ns against 0.88 ns;
-* both levels' floorplans against release 1.0: not run, since release 1.0's
-  layouts, which it reads, had not been built on this machine (the make
-  failed on the missing files, as it should); the floorplan stages'
-  scripts and settings and the slices' ports are unchanged since run 6, on
-  which it passed.
+* both levels' floorplans against release 1.0: pass, after release 1.0's
+  slice and top were built on this machine for it (``make slice-views`` and
+  ``make build/mce_top/final.odb``); the slice's 126 pins and LEF pins match
+  but for the three added ``bist_fail`` pins, and the top's 468 pins and
+  four slice placements match. A first ``make checks-lowpower`` failed this
+  check on the missing release 1.0 files, as it should.
 
 ``make strict-antenna-lowpower`` on the merged top after the slice's ECO:
 no marker (before it: ten markers, 243.3, above).
