@@ -398,8 +398,12 @@ the spread of their early and late tables (section Views in a parent).
 
 ``write_timing_model`` relates an arc only to a clock on an input port, so
 the session removes ``axi_clk`` and ``axi_clk_out`` and times core_clk
-through the AXI clock gate. Every arc of the top view is therefore related to
-``clk``, those of the AXI4-Lite ports and of ``axi_clk_out`` included. The
+through the AXI clock gate. Every clocked arc of the top view is therefore
+related to ``clk``, those of the AXI4-Lite ports and of ``axi_clk_out``
+included. Where ``axi_aresetn`` gates ``s_axi_bvalid`` and ``s_axi_rvalid``
+(release 1.4 and the releases with the reset mends), each of the two outputs
+also has a combinational arc from ``axi_aresetn``, which the view pair
+carries late and early like the clock-to-output arcs. The
 register file takes only every second core_clk edge, so a parent that times
 the AXI4-Lite ports against ``axi_clk_out`` adds two-cycle paths between
 core_clk and ``axi_clk_out`` (Gauze-MCE integration notes, section Clocks).
@@ -559,7 +563,7 @@ flat timing and none in the parent at some corner.
 
 A pair is compared before it is timed. Its two files may differ only in
 their library names and in the values of the output arcs' delay and
-transition tables, and no value of the min view may exceed its value in the
+transition tables, clock-to-output and input-to-output, and no value of the min view may exceed its value in the
 max view by more than 0.02 ps. Every other difference stops the check, and
 so does any warning of the parent session that an arc of one file is not
 found in the other. OpenSTA, reading the max view first, takes a check arc

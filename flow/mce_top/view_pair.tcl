@@ -88,6 +88,8 @@ proc pair_lookup {table slew cap} {
 # write_timing_model takes, per clock edge and output edge, the arrival at the port without port loads, derates or
 # input delays, and adds the port driver's own table along the load axis less its delay at the extracted load. The
 # same is done here for both sides, each with its own slews, so the late side must give back the model's tables.
+# An input-to-output arc is built alike from the input's own paths, timed from the arrival at the input, with its
+# rise and fall at the input merged by output edge as in the model.
 proc pair_output_tables {clock kit_lib} {
   unset_timing_derate
   unset_input_delay [all_inputs]
@@ -115,12 +117,24 @@ proc pair_output_tables {clock kit_lib} {
     set input [get_pins $instance/[dict get $tables input_pin]]
     set load [expr {[$net capacitance $scene max] * 1e12}]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+
+    # inputs in the port's fanin, clock sources left out as in the model
+    set sources {}
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![$pin is_top_level_port] || [get_property $pin direction] ne "input" || [sta::is_clock_src $pin]} continue
+      lappend sources [get_full_name $pin]
+    }
+
     foreach side {max min} {
       set arrivals [dict create]
       foreach edge {rise fall} {
         set paths [$vertex path_iterator $edge $side]
         while {[$paths has_next]} {
           set path [$paths next]
+          # The input delays that view_check_arcs sets stay on the ports, because sdc.tcl refuses to unset those with a
+          # reference pin. Their paths are left out here, or an input's early arrival would become a clock edge's.
+          set start [[$path start_path] pin]
+          if {[$start is_top_level_port] && ![sta::is_clock_src $start]} continue
           if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } [$path tag] -> from mark]} {
             $paths finish
             error "unread path tag at $name: [$path tag]"
@@ -134,18 +148,39 @@ proc pair_output_tables {clock kit_lib} {
         }
         $paths finish
       }
-      foreach clock_edge {rise fall} {
-        if {![dict exists $arrivals [list $clock_edge rise]] && ![dict exists $arrivals [list $clock_edge fall]]} continue
+
+      # input-to-output paths, one input at a time
+      foreach source $sources {
+        foreach source_edge {rise fall} {
+          foreach edge {rise fall} {
+            set ends [find_timing_paths -unconstrained -${source_edge}_from [get_ports $source] -${edge}_to $port \
+              -path_delay $side -group_path_count 4 -endpoint_path_count 4]
+            foreach end $ends {
+              if {![$end is_unconstrained]} {
+                error "the path from $source to $name is constrained, so the timer's choice need not be its extreme arrival"
+              }
+              set path [$end path]
+              set time [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+              set key [list $source $edge]
+              if {[dict exists $arrivals $key]} { set time [tcl::mathfunc::$side $time [dict get $arrivals $key]] }
+              dict set arrivals $key $time
+            }
+          }
+        }
+      }
+
+      foreach arc [list rise fall {*}$sources] {
+        if {![dict exists $arrivals [list $arc rise]] && ![dict exists $arrivals [list $arc fall]]} continue
         foreach edge {rise fall} {
           set from_edge [expr {[dict get $tables sense] eq "positive_unate" ? $edge : ($edge eq "rise" ? "fall" : "rise")}]
-          if {![dict exists $arrivals [list $clock_edge $edge]]} {
-            dict set result $name $side $clock_edge $edge none
+          if {![dict exists $arrivals [list $arc $edge]]} {
+            dict set result $name $side $arc $edge none
             continue
           }
           set slew [get_property $input slew_${side}_${from_edge}]
           set delay_table [dict get $tables $edge delay]
           set slew_table [dict get $tables $edge slew]
-          set arrival [dict get $arrivals [list $clock_edge $edge]]
+          set arrival [dict get $arrivals [list $arc $edge]]
           set own [pair_lookup $delay_table $slew $load]
           set delays {}
           set slews {}
@@ -153,7 +188,7 @@ proc pair_output_tables {clock kit_lib} {
             lappend delays [expr {$arrival + [pair_lookup $delay_table $slew $cap] - $own}]
             lappend slews [pair_lookup $slew_table $slew $cap]
           }
-          dict set result $name $side $clock_edge $edge [list $delays $slews]
+          dict set result $name $side $arc $edge [list $delays $slews]
         }
       }
     }
@@ -162,7 +197,8 @@ proc pair_output_tables {clock kit_lib} {
 }
 
 # view text by pin, with the output arcs' tables replaced by those of one side
-# Every late table must match the model's within 0.02 ps, and every output arc must have been computed.
+# Every late table must match the model's within 0.02 ps, and every output arc must have been computed. Clocked arcs
+# are keyed by clock edge, input-to-output arcs by their input.
 proc pair_replace_tables {text tables side} {
   set tolerance 2e-5
   set starts {}
@@ -174,6 +210,7 @@ proc pair_replace_tables {text tables side} {
   set done 0
   set replaced 0
   set kept 0
+  set combinational 0
   set used [dict create]
   set worst 0.0
   foreach {start pin} [lrange $starts 0 end-2] {next -} [lrange $starts 2 end] {
@@ -182,8 +219,20 @@ proc pair_replace_tables {text tables side} {
     set from 0
     while {[regexp -indices -start $from {timing_type\s*:\s*(rising|falling|combinational)\w*\s*;} $body match type]} {
       set type [string range $body {*}$type]
-      if {$type eq "combinational"} { error "pair_replace_tables: $pin has a combinational arc, which has no early side here" }
-      set clock_edge [expr {$type eq "rising" ? "rise" : "fall"}]
+      if {$type eq "combinational"} {
+        set before [string range $body 0 [lindex $match 0]]
+        set group [lindex [regexp -all -inline -indices {timing\s*\(\s*\)\s*\{} $before] end 0]
+        set related {}
+        if {$group ne ""} { set related [regexp -all -inline {related_pin\s*:\s*"([^"]+)"\s*;} [string range $before $group end]] }
+        if {[llength $related] != 2} { error "pair_replace_tables: combinational arc on $pin without one related_pin" }
+        set arc [lindex $related 1]
+        set label "$arc to"
+        set what "combinational from $arc"
+      } else {
+        set arc [expr {$type eq "rising" ? "rise" : "fall"}]
+        set label "clock $arc to"
+        set what $type
+      }
       set from [expr {[lindex $match 1] + 1}]
       foreach {name edge kind} {cell_rise rise 0 rise_transition rise 1 cell_fall fall 0 fall_transition fall 1} {
         set pattern "\\A(\\s*\\w+\\(\\w+\\)\\s*\\{\\s*index_1\\(\"\[^\"\]*\"\\);\\s*values\\(\")(\[^\"\]*)\"\\);\\s*\\}"
@@ -191,34 +240,36 @@ proc pair_replace_tables {text tables side} {
           error "pair_replace_tables: unread $type arc on $pin"
         }
         if {![regexp "^\\s*$name\\(" [string range $body {*}$block]]} { error "pair_replace_tables: $pin $type arc has no $name next" }
-        if {![dict exists $tables $pin max $clock_edge $edge] || ![dict exists $tables $pin $side $clock_edge $edge]} {
-          error "pair_replace_tables: no computed $clock_edge to $edge table for $pin"
+        if {![dict exists $tables $pin max $arc $edge] || ![dict exists $tables $pin $side $arc $edge]} {
+          error "pair_replace_tables: no computed $label $edge table for $pin"
         }
-        dict set used $pin $clock_edge 1
+        dict set used $pin $arc 1
         # An output edge that no path from this clock edge reaches (the other edge of axi_clk_out) keeps the
-        # model's placeholder in both views.
-        if {[dict get $tables $pin max $clock_edge $edge] eq "none"} {
+        # model's placeholder in both views. An input-to-output edge has a table only where the model found a path.
+        if {[dict get $tables $pin max $arc $edge] eq "none"} {
+          if {$type eq "combinational"} { error "pair_replace_tables: $pin has a $name table and no path from $arc" }
           incr kept
           set from [expr {[lindex $block 1] + 1}]
           continue
         }
-        if {[dict get $tables $pin $side $clock_edge $edge] eq "none"} {
-          error "pair_replace_tables: $pin has a late $clock_edge to $edge path and no $side one"
+        if {[dict get $tables $pin $side $arc $edge] eq "none"} {
+          error "pair_replace_tables: $pin has a late $label $edge path and no $side one"
         }
         set model [split [string range $body {*}$values] ,]
-        set late [lindex [dict get $tables $pin max $clock_edge $edge] $kind]
+        set late [lindex [dict get $tables $pin max $arc $edge] $kind]
         if {[llength $model] != [llength $late]} { error "pair_replace_tables: $pin $name has [llength $model] values" }
         foreach written $model computed $late {
           set difference [expr {abs($written - $computed)}]
           if {$difference > $tolerance} {
-            error "pair_replace_tables: $pin $type $name is $written in the model and [format %.6f $computed] computed"
+            error "pair_replace_tables: $pin $what $name is $written in the model and [format %.6f $computed] computed"
           }
           set worst [expr {max($worst, $difference)}]
         }
-        set values_text [join [lmap value [lindex [dict get $tables $pin $side $clock_edge $edge] $kind] { format %.5f $value }] ,]
+        set values_text [join [lmap value [lindex [dict get $tables $pin $side $arc $edge] $kind] { format %.5f $value }] ,]
         set body [string replace $body [lindex $values 0] [lindex $values 1] $values_text]
         set from [expr {[lindex $block 1] + 1 + [string length $values_text] - ([lindex $values 1] - [lindex $values 0] + 1)}]
         incr replaced
+        if {$type eq "combinational"} { incr combinational }
       }
     }
     append result $body
@@ -226,12 +277,14 @@ proc pair_replace_tables {text tables side} {
   }
   append result [string range $text $done end]
   dict for {pin sides} $tables {
-    foreach clock_edge [dict keys [dict get $sides max]] {
-      if {![dict exists $used $pin $clock_edge]} { error "pair_replace_tables: the model has no ${clock_edge} edge arc on $pin" }
+    foreach arc [dict keys [dict get $sides max]] {
+      if {[dict exists $used $pin $arc]} continue
+      if {$arc in {rise fall}} { error "pair_replace_tables: the model has no ${arc} edge arc on $pin" }
+      error "pair_replace_tables: the model has no combinational arc from $arc on $pin"
     }
   }
-  puts [format "pair_replace_tables: %s side, %d output tables replaced, %d without a path kept, model and computed\
-    late tables within %.6f ns" $side $replaced $kept $worst]
+  puts [format "pair_replace_tables: %s side, %d output tables replaced, %d of them input to output, %d without a path\
+    kept, model and computed late tables within %.6f ns" $side $replaced $combinational $kept $worst]
   return $result
 }
 
@@ -252,6 +305,7 @@ proc pair_max_transitions {text budgets} {
 }
 
 # the two files of a pair may differ only in the library name and the output arcs' tables, early never above late
+# A timing group without its own timing_type line is read as unknown, so its tables may not differ.
 proc pair_compare {max_file min_file} {
   set tolerance 2e-5
   set late [split [exec cat $max_file] \n]
@@ -267,13 +321,13 @@ proc pair_compare {max_file min_file} {
   set number 0
   foreach line $late other $early {
     incr number
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { set type "" }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin] || [regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} { set type "" }
     regexp {timing_type\s*:\s*(\w+)\s*;} $line -> type
     regexp {^\s*(\w+)\((?:\w+)\)\s*\{} $line -> table
     if {$line eq $other} continue
     incr differing
     if {$number == 1 && [regexp {^library \((\S+)_max\) \{$} $line -> name] && $other eq "library (${name}_min) \{"} continue
-    if {$type ni {rising_edge falling_edge} || $table ni {cell_rise cell_fall rise_transition fall_transition} ||
+    if {$type ni {rising_edge falling_edge combinational} || $table ni {cell_rise cell_fall rise_transition fall_transition} ||
         ![regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail] ||
         ![regexp {^(\s*values\(")([^"]*)("\);)$} $other -> other_head other_values other_tail] ||
         $head ne $other_head || $tail ne $other_tail} {

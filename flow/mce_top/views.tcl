@@ -259,7 +259,14 @@ set related [dict create]
 foreach {pin start} [lrange $starts 0 end-2] {next end} [lrange $starts 2 end] {
   set body [string range $text $start [expr {$end - 1}]]
   dict set arcs $pin [lmap {match type} [regexp -all -inline {timing_type\s*:\s*"?(\w+)"?} $body] { set type }]
-  dict set related $pin [lsort -unique [lmap {match clock} [regexp -all -inline {related_pin\s*:\s*"?([^";\s]+)"?} $body] { set clock }]]
+  # An input-to-output arc (the AXI reset gates of release 1.4) is related to its input, so it is left out here.
+  set groups [regexp -all -inline \
+    {related_pin\s*:\s*"?([^";\s]+)"?\s*;(?:\s*timing_sense\s*:\s*\w+\s*;)?\s*timing_type\s*:\s*"?(\w+)"?} $body]
+  if {[llength $groups] != 3 * [regexp -all {related_pin\s*:} $body]} { error "$liberty: unread timing group on $pin" }
+  dict set related $pin [lsort -unique [lmap {match clock type} $groups {
+    if {$type eq "combinational"} continue
+    set clock
+  }]]
 }
 
 set ports 0
