@@ -34,6 +34,10 @@ LP_MACRO_DIODE_PINS := u_ref/u_bank0/A_ADDR[5]
 # The AXI reset pin gates BVALID and RVALID, and those gates stand beside their pins (flow/mce_top/place.tcl).
 LP_PIN_GATE_SOURCE := axi_aresetn
 LP_PIN_GATES := s_axi_bvalid s_axi_rvalid
+# Slice outputs whose registers in the top take a delay cell after the timing ECO (flow/mce_top/budget_eco.tcl): on
+# top run 7 the slice's output budget at u_slice0/vout_data[46] read -0.060 ns against its minimum of -0.050 ns at
+# slow, the only pin under it, with the pickup register taking the pin's net directly.
+LP_BUDGET_HOLD_PINS := u_slice0/vout_data[46]
 SLICE_LP_BUILD ?= $(BUILD)/mce_slice_low_power
 TOP_LP_BUILD = $(BUILD)/mce_top_low_power
 LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_DESIGN=designs/mce_slice_low_power.json \
@@ -43,7 +47,7 @@ LP_VARIABLES = MCE_CORE_PERIOD=$(LP_PERIOD) SLICE_BUILD=$(SLICE_LP_BUILD) SLICE_
   SLICE_SRAM=$(LP_SRAM) SLICE_MACROS=flow/mce_slice/banks.tcl SLICE_CORE_WIDTH=$(LP_CORE_WIDTH) SLICE_BANKS=$(LP_BANKS) SLICE_BANK_CHANNEL=$(LP_BANK_CHANNEL) \
   MCE_REBUFFER_CHAIN=$(LP_REBUFFER_CHAIN) SLICE_CTS_SINK_BUFFER=$(LP_CTS_SINK_BUFFER) SLICE_CHAIN_ENDS_UNGATED=1 TOP_SINKS_ON_LEAVES=1 TOP_AXI_CLK_OUT_DELAYS=2 TOP_CHANNEL_PLAIN=1 \
   TOP_SLICE_OUTPUT_INSERTION='$(LP_SLICE_INSERTION)' TOP_PIN_GATES='$(LP_PIN_GATES)' TOP_PIN_GATE_SOURCE=$(LP_PIN_GATE_SOURCE) \
-  SLICE_MACRO_DIODE_PINS='$(LP_MACRO_DIODE_PINS)'
+  SLICE_MACRO_DIODE_PINS='$(LP_MACRO_DIODE_PINS)' TOP_BUDGET_HOLD_PINS='$(LP_BUDGET_HOLD_PINS)'
 LP_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(LP_VARIABLES)
 
 # the derivative's own make: the bank settings reach the stage scripts, and the slice is held to its banks

@@ -1,5 +1,5 @@
 source flow/mce_top/common.tcl
-read_stage eco_timing slow
+read_stage eco_budget slow
 set ::clock_tree_built 1
 read_sdc constraints/mce_top/flow.sdc
 set_propagated_clock [all_clocks]

@@ -126,8 +126,18 @@ $(TOP_BUILD)/eco_timing.odb: $(TOP_BUILD)/eco.odb $(TOP_FLOW)/timing_eco.tcl
 	  echo "timing_eco: setup still missed"; cat $(TOP_BUILD)/reports/timing_eco_eco_timing_*.txt; rm -f $@; exit 1; \
 	fi
 
+# a delay cell in front of the registers behind each slice output named in TOP_BUDGET_HOLD_PINS (set only by the
+# derivative); otherwise a copy of eco_timing.odb
+TOP_BUDGET_HOLD_PINS ?=
+$(TOP_BUILD)/eco_budget.odb: $(TOP_BUILD)/eco_timing.odb $(TOP_FLOW)/budget_eco.tcl
+	if [ -z "$(strip $(TOP_BUDGET_HOLD_PINS))" ]; then \
+	  cp $(TOP_BUILD)/eco_timing.def $(TOP_BUILD)/eco_budget.def; cp $(TOP_BUILD)/eco_timing.odb $@; exit 0; \
+	fi; \
+	TOP_BUDGET_HOLD_PINS='$(TOP_BUDGET_HOLD_PINS)' ROUTE_THREADS=$(LAYOUT_THREADS) $(TOP_SESSION) $(TOP_FLOW)/budget_eco.tcl 2>&1 \
+	  | tee $(TOP_BUILD)/logs/budget_eco.log; test $${PIPESTATUS[0]} -eq 0
+
 # extracted timing one corner a session, as sign-off times it
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_timing.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/final_report.tcl
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco_budget.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/final_report.tcl
 	$(TOP_SESSION) $(TOP_FLOW)/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/final.log; test $${PIPESTATUS[0]} -eq 0
 	for corner in slow fast; do \
 	  TOP_REPORT_CORNER=$$corner $(TOP_SESSION) $(TOP_FLOW)/final_report.tcl 2>&1 | tee $(TOP_BUILD)/logs/final_report_$$corner.log; \
