@@ -31,6 +31,7 @@ include flow/atspeed.mk flow/risks.mk flow/proofs.mk
 include eco/eco1/source.mk eco/eco1/rules.mk
 include lowpower/source.mk lowpower/rules.mk lowpower/proof/rules.mk
 include flow/grade_120mhz.mk
+include eco/reset/source.mk eco/reset/rules.mk eco/reset/cases.mk
 include flow/power.mk
 include flow/lowpower.mk
 
@@ -43,39 +44,48 @@ SIGNOFF_BARS ?=
 signoff: export SIGNOFF_BARS = --release
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source lowpower-source slice-120mhz || exit 1; \
+	$(MAKE) --no-print-directory -j2 slice-gds slice-views eco1-source reset-source lowpower-source slice-120mhz \
+	  || exit 1; \
 	$(MAKE) --no-print-directory -k -j5 slice-signoff top-gds slice-eco1 slice-120mhz-signoff top-120mhz \
-	  slice-lowpower || status=1; \
+	  slice-lowpower slice-reset slice-120mhz_reset || status=1; \
 	$(MAKE) --no-print-directory -k -j5 top-signoff check-strict-antenna slice-final-checks top-final-checks \
-	  slice-eco1-signoff top-eco1 top-120mhz-signoff slice-lowpower-signoff top-lowpower || status=1; \
+	  slice-eco1-signoff top-eco1 top-120mhz-signoff slice-lowpower-signoff top-lowpower slice-reset-signoff top-reset \
+	  slice-eco1_reset slice-120mhz_reset-signoff top-120mhz_reset || status=1; \
 	$(MAKE) --no-print-directory -k -j4 top-eco1-signoff eco1-strict-antenna check-flat-timing strict-antenna-120mhz \
-	  top-lowpower-signoff strict-antenna-lowpower || status=1; \
+	  top-lowpower-signoff strict-antenna-lowpower top-reset-signoff slice-eco1_reset-signoff top-eco1_reset \
+	  top-120mhz_reset-signoff || status=1; \
+	$(MAKE) --no-print-directory -k top-eco1_reset-signoff || status=1; \
 	$(MAKE) --no-print-directory -k check-scan-shift check-four-state check-ir-split || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
 	$(MAKE) --no-print-directory -k checks-120mhz || status=1; \
 	$(MAKE) --no-print-directory -k checks-lowpower || status=1; \
+	$(MAKE) --no-print-directory -k reset-checks reset-cases-on-base || status=1; \
 	$(MAKE) --no-print-directory -k views handoff-checks picture-120mhz || status=1; \
 	$(MAKE) --no-print-directory -k views-lowpower picture-lowpower || status=1; \
 	exit $$status
 
-# the release bars of all six levels, on the layouts that make signoff left
+# the release bars of the delivered and mended levels, on the layouts that make signoff left
 release:
 	$(MAKE) --no-print-directory -k -j3 slice-release top-release slice-120mhz-release
 	$(MAKE) --no-print-directory -k -j3 slice-eco1-release top-eco1-release top-120mhz-release
+	$(MAKE) --no-print-directory -k -j3 slice-reset-release top-reset-release slice-120mhz_reset-release
+	$(MAKE) --no-print-directory -k -j3 slice-eco1_reset-release top-eco1_reset-release top-120mhz_reset-release
 
 clean:
 	rm -rf $(BUILD)/mce_slice $(BUILD)/mce_top $(BUILD)/mce_slice_eco1 $(BUILD)/mce_top_eco1 $(BUILD)/eco1 \
-	  $(BUILD)/mce_slice_120mhz $(BUILD)/mce_top_120mhz
+	  $(BUILD)/mce_slice_120mhz $(BUILD)/mce_top_120mhz $(BUILD)/reset $(BUILD)/eco1_reset \
+	  $(foreach level,reset eco1_reset 120mhz_reset,$(BUILD)/mce_slice_$(level) $(BUILD)/mce_top_$(level))
 
 # CI: the function checks of every level, the model, the proofs, the slice through placement with its checks, the top
-# through placement from those views, and the derivative's slice through placement. Three lanes run side by side
+# through placement from those views, and the derivative's slice through placement. Four lanes run side by side
 # after the shared sources are written, each sign-off run with four threads, so that CI stays near 20 minutes.
 CI_THREADS ?= 4
 ci:
-	$(MAKE) --no-print-directory eco1-source lowpower-source
-	$(MAKE) --no-print-directory -k -j3 THREADS=$(CI_THREADS) ci-lane-releases ci-lane-lowpower ci-lane-flow
+	$(MAKE) --no-print-directory eco1-source reset-source lowpower-source
+	$(MAKE) --no-print-directory -k -j4 THREADS=$(CI_THREADS) ci-lane-releases ci-lane-lowpower ci-lane-flow \
+	  ci-lane-reset
 
-.PHONY: ci-lane-releases ci-lane-lowpower ci-lane-flow
+.PHONY: ci-lane-releases ci-lane-lowpower ci-lane-flow ci-lane-reset
 ci-lane-releases:
 	$(MAKE) --no-print-directory ci-function
 	$(MAKE) --no-print-directory ci-eco1-function
@@ -84,6 +94,12 @@ ci-lane-releases:
 ci-lane-lowpower:
 	$(MAKE) --no-print-directory ci-lowpower-function
 	$(MAKE) --no-print-directory lowpower-proof lowpower-proof-bad
+
+# the mended releases' lock, design and testbench checks on the top of each RTL line, with the new reset cases
+ci-lane-reset:
+	signoff run signoff/mce_top_reset.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci_top_reset_function
+	signoff run signoff/mce_top_eco1_reset.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(BUILD)/signoff/ci_top_eco1_reset_function
 
 ci-lane-flow:
 	$(MAKE) --no-print-directory ci-model proofs atspeed-checks-test atspeed-paths-test

@@ -507,11 +507,62 @@ What the testbench does not cover
   the sweep.
 * An MBIST start swept against a core reset is not run. The core reset sweep
   uses CONTROL writes instead, whose outcome the specification fixes.
-* The bench of releases 1.0 to 1.3 drives no core reset during an MBIST
-  run and does not check BVALID and RVALID while ``axi_aresetn`` is low.
-  Those releases keep both reset faults (Gauze-MCE integration notes,
-  section Resets); the derivative's bench checks both (see Resets of the
-  derivative).
+* The locked bench of releases 1.0 to 1.3 drives no core reset during an
+  MBIST run and does not check BVALID and RVALID while ``axi_aresetn`` is
+  low. The bench of releases 1.0.1 to 1.3.1 does both (see Resets of
+  releases 1.0.1 to 1.3.1), as does the derivative's.
+
+Resets of releases 1.0.1 to 1.3.1
+---------------------------------
+
+The bench of releases 1.0.1 to 1.3.1 is the release 1.0 or 1.1 bench with
+``eco/reset/bench.patch``, in the copies that ``make reset-source`` writes to
+``build/reset/src`` and ``build/eco1_reset/src``. The patch adds the reset
+cases of the derivative (see Resets of the derivative) to reset_core and
+reset_axi, with the offsets of the two-port March C-, and the BVALID and
+RVALID monitor to every run. The checks after each reset and the AXI resets
+are those of the derivative. Without a reset the collars' enable is high in
+cycles ``a+13`` to ``a+5136``, and the 5,120 operations are on the macro
+pins in cycles ``a+15`` to ``a+5134``, with the elements changing at
+``a+527``, ``a+1551``, ``a+2575``, ``a+3599`` and ``a+4623``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset asserted
+     - collars cleared
+   * - ``a+4``
+     - in the flush, before their enable rises
+   * - ``a+12``
+     - in cycle ``a+15``, the cycle of the first operation
+   * - ``a+268``
+     - in element 0 (w0, ascending)
+   * - ``a+1036``
+     - in element 1 (r0 w1, ascending)
+   * - ``a+2060``
+     - in element 2 (r1 w0, ascending)
+   * - ``a+3084``
+     - in element 3 (r0 w1, descending)
+   * - ``a+4108``
+     - in element 4 (r1 w0, descending)
+   * - ``a+4876``
+     - in element 5 (r0, ascending)
+   * - ``a+5132``
+     - in cycle ``a+5135``, the first idle cycle after the last operation
+   * - ``a+5133``
+     - in cycle ``a+5136``, the second idle cycle
+   * - after done
+     - after MBIST_STATUS has read done and pass
+
+``make reset-cases-on-base`` runs the new cases on the RTL of releases 1.0
+and 1.1 without the mend and, as the control, with it. Without the mend
+reset_core must stop on the macro model's BIST_EN rule, and with the error
+limit raised every reset from ``a+13`` to ``a+5133`` must break the rule at
+all 12 macros, while reset_axi must fail on BVALID and RVALID high with the
+pin low in both phases. With the mend reset_core, reset_axi and reset_both
+must pass with every case run. reset_both passes on both, because no
+response is waiting at its reset with the default seed.
 
 Release 1.4 derivative
 ----------------------
