@@ -147,7 +147,7 @@ reset-checks: reset-checks-$(1)
 reset-checks-$(1):
 	@status=0; \
 	$$(RESET_ENV_$(1)) $$(MAKE) --no-print-directory -k check-flat-timing check-scan-shift check-ir-split check-strict-antenna \
-	  CHECK_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_$(1) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_$(1) \
+	  MCE_CORE_PERIOD=$(4) CHECK_SLICE_SIGNOFF=$(BUILD)/signoff/mce_slice_$(1) CHECK_TOP_SIGNOFF=$(BUILD)/signoff/mce_top_$(1) \
 	  CHECK_TOP_GDS=$(BUILD)/mce_top_$(1)/final.gds CHECKS_BUILD=$(BUILD)/checks_$(1) || status=1; \
 	$$(RESET_ENV_$(1)) python3 scripts/four_state_reset.py --rtl --design designs/mce_top_$(1).json \
 	  --top-netlist $(BUILD)/signoff/mce_top_$(1)/layout/final.v --slice-netlist $(BUILD)/signoff/mce_slice_$(1)/layout/final.v \

@@ -61,32 +61,25 @@ global_route -start_incremental
 set touched {}
 set added {}
 
-# The AXI reset pin lowers BVALID and RVALID through an sg13g2_nor2_2 of the pin and test_mode, and an
-# sg13g2_nor2b_2 of it and the valid in front of each output buffer. The NOR has a buffer of its own on the pin's net,
-# so that the path from pin to pin stays within the reset bound of one core period less the output budget (0.533 ns
-# at 120 MHz). On the 120 MHz grade it took 0.726 ns through the pin's input buffer, an OR and an AND, which also
-# drives the reset synchronizers 900 um away, and 0.571 ns through an sg13g2_or2_2 and an sg13g2_and2_2 on the pin's
-# net, where sign-off wants a buffer between port and logic. An a21o with test_mode on its own AND was faster, but
-# test_mode's constant then no longer blocks the pin's path in shift, where the path missed by 12 ns.
+# The AXI reset pin lowers BVALID and RVALID through an sg13g2_nor2_2 of the pin and test_mode and an
+# sg13g2_nor2b_2 of it and the valid, both in front of each output buffer, so that the path from pin to pin stays
+# within the reset bound of one core period less the output budget (0.533 ns at 120 MHz). The NORs take the pin
+# through a buffer of their own, because the pin's input buffer also drives the reset synchronizers 900 um away. On
+# the 120 MHz grade the path took 0.726 ns through that buffer, an OR and an AND, and 0.534 ns with one NOR for
+# both valids behind an sg13g2_buf_8. An a21o with test_mode on its own AND was faster, but test_mode's constant then
+# no longer blocks the pin's path in shift, where the path missed by 12 ns. Sign-off wants a buffer between a port and
+# its logic.
 set reset_net [[$block findBTerm axi_aresetn] getNet]
-set bvalid_x [lindex [[port_buffer s_axi_bvalid] getLocation] 0]
-set rvalid_x [lindex [[port_buffer s_axi_rvalid] getLocation] 0]
-lassign [[port_buffer s_axi_bvalid] getLocation] x y
-set x [expr {($bvalid_x + $rvalid_x) / 2}]
-set enable_net [new_net valid_disable]
-set enable [new_inst sg13g2_nor2_2 valid_disable_nor $x $y]
-lassign [[port_buffer axi_aresetn] getLocation] reset_x reset_y
+lassign [[port_buffer axi_aresetn] getLocation] x y
 set reset_buffered [new_net valid_reset]
-set reset_buffer [new_inst sg13g2_buf_8 valid_reset_buffer $reset_x $reset_y]
+set reset_buffer [new_inst sg13g2_buf_4 valid_reset_buffer $x $y]
 connect $reset_buffer A $reset_net
 connect $reset_buffer X $reset_buffered
-connect $enable A $reset_buffered
-connect $enable Y $enable_net
-lappend added $reset_buffer $enable
+lappend added $reset_buffer
 lappend touched $reset_net
 
 # test_mode is tapped where it reaches u_slice0's pin on the spine and runs west along the spine and south down the
-# rows beside the west edge, through a buffer every 350 um or less, the last one beside the NOR. It is a constant in
+# rows beside the west edge, through a buffer every 350 um or less, the last one beside the output buffers. It is a constant in
 # every sign-off mode, so the chain only has to meet the slew and antenna limits. The buffers are sg13g2_buf_8 for the
 # gate area of their input: in trials a run of about 300 um on Metal2 left an sg13g2_buf_2 input at an antenna ratio
 # of 281 against 200 (120 MHz grade), and 344 um an OR's input at 383 with a diode beside it (release 1.1).
@@ -117,8 +110,6 @@ for {set step 1} {$step <= $steps} {incr step} {
 }
 lappend touched $test_net
 
-connect $enable B $previous
-
 # Each valid's net comes 900 um from the register file and ended at the output buffer's sg13g2_buf_4 input. On the
 # 120 MHz grade its new loads stood over the antenna ratio there, so the net now ends at an sg13g2_buf_8 in front of
 # its gate, whose input gate area is the larger.
@@ -130,15 +121,20 @@ foreach port {s_axi_bvalid s_axi_rvalid} {
   set valid_net [new_net ${port}_valid]
   set valid_buffer [new_inst sg13g2_buf_8 ${port}_valid_buffer $x $y]
   connect $valid_buffer X $valid_net
+  set disable_net [new_net ${port}_disable]
+  set disable [new_inst sg13g2_nor2_2 ${port}_disable_nor $x $y]
+  connect $disable A $reset_buffered
+  connect $disable B $previous
+  connect $disable Y $disable_net
   set gated_net [new_net ${port}_gated]
   set gate [new_inst sg13g2_nor2b_2 ${port}_gate $x $y]
-  connect $gate A $enable_net
+  connect $gate A $disable_net
   connect $gate B_N $valid_net
   connect $gate Y $gated_net
   $input disconnect
   $input connect $gated_net
   connect $valid_buffer A $long_net
-  lappend added $valid_buffer $gate
+  lappend added $valid_buffer $disable $gate
   lappend touched $long_net
 }
 
