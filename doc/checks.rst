@@ -443,6 +443,27 @@ min pair, compares the two files before timing them and fails a port class
 that flat timing checks and the parent does not (Gauze-MCE hand-off views,
 section Views in a parent).
 
+Releases 1.0.1 to 1.3.1
+-----------------------
+
+``make reset-checks`` runs the flat timing, the scan shift, the IR-drop
+split, the strict antenna deck, the four-state reset on the patched RTL and
+the mended netlists, the slice's floorplan and chains, TopMetal2 spacing
+and the channel on each of the three mended layouts, with the inputs taken
+from the sign-off folders of the ``_reset`` levels, the core period of the
+base and the output in ``build/checks_reset``, ``build/checks_eco1_reset``
+and ``build/checks_120mhz_reset``. The hand-off checks of each run in ``make
+views``. Release 1.2.1's slice pins are checked against its own transition
+budget (``constraints/mce_slice/transitions_120mhz_reset.csv``), which
+``make transition-budget-120mhz_reset`` writes.
+
+``make reset-cases-on-base`` builds the bench of each RTL line with and
+without the mend and passes only when every new reset case fails without it
+for its own reason and passes with it (Gauze-MCE testbench, section Resets
+of releases 1.0.1 to 1.3.1). With the mended and unmended benches swapped,
+eight of its ten lines read WRONG and it failed. It does not run in CI,
+which does not wait for its four Verilator builds.
+
 Release 1.4 derivative
 ----------------------
 

@@ -158,21 +158,23 @@ them at any time.
      - core logic, ``axi_clk_out``
 
 Each reset pin is bounded by one core_clk period (8.68 ns, 8.333 ns in
-release 1.2) from the pin to its synchronizer, with no hold check. In
-release 1.4 ``axi_aresetn`` also reaches ``s_axi_bvalid`` and
-``s_axi_rvalid`` through a gate beside the pins, under the same bound, which
-leaves 0.88 ns from pin to pin after the outputs' 7.8 ns budget. In test
-mode every reset is taken from its pin, so the tester holds both inactive
-through shift.
+releases 1.2 and 1.2.1) from the pin to its synchronizer, with no hold
+check. ``axi_aresetn`` also reaches ``s_axi_bvalid`` and ``s_axi_rvalid``
+through a gate beside the pins, under the same bound, which leaves 0.88 ns
+from pin to pin after the outputs' 7.8 ns budget (0.533 ns at 120 MHz). In
+test mode every reset is taken from its pin, so the tester holds both
+inactive through shift.
 
-Releases 1.0 to 1.3 keep two reset faults that release 1.4 mends. A core
-reset during an MBIST run lowers BIST_EN at every macro in the cycle after a
-BIST operation, which the macro datasheet forbids, so a chip with those
-releases must not assert ``core_rst_n`` while MBIST_STATUS reads running.
-After ``axi_aresetn`` falls, BVALID and RVALID can stay high at up to two
-``axi_clk_out`` edges, so the master must ignore them while it is in reset,
-as AXI4 lets it. The specification
-(Gauze-MCE specification, section Resets) gives the behaviour in full.
+Either reset may be asserted at any time in releases 1.0.1, 1.1.1, 1.2.1,
+1.3.1 and 1.4. Releases 1.0 to 1.3 as delivered keep two reset faults, which
+those releases mend (Gauze-MCE specification, sections MBIST, Resets and
+Releases 1.0.1 to 1.3.1). A core reset during an MBIST run lowers BIST_EN at
+every macro in the cycle after a BIST operation, which the macro datasheet
+forbids, so a chip that keeps one of them must not assert ``core_rst_n``
+while MBIST_STATUS reads running. After ``axi_aresetn`` falls, BVALID and
+RVALID can stay high at up to two ``axi_clk_out`` edges, so its master must
+ignore them while it is in reset. Neither restriction restores the rule
+that it works around, and a new chip takes a mended release.
 
 Port budgets
 ------------

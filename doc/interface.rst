@@ -266,12 +266,13 @@ Requests that meet
    * - an AXI reset during a tile
      - the stream is disabled and the tile ends as on a disable
    * - an AXI reset while BVALID or RVALID is high
-     - both fall with the pin, within 0.88 ns (release 1.4; releases 1.0
-       to 1.3 differ, Gauze-MCE integration notes, section Resets)
+     - both fall with the pin, within 0.88 ns (0.533 ns at 120 MHz); the
+       delivered releases 1.0 to 1.3 differ (Gauze-MCE integration notes,
+       section Resets)
    * - a core reset during an MBIST run
-     - the run ends and MBIST_STATUS reads 0; BIST_EN falls at the banks
-       after two cycles with every enable low (release 1.4; releases 1.0
-       to 1.3 differ, Gauze-MCE integration notes, section Resets)
+     - the run ends and MBIST_STATUS reads 0; BIST_EN falls at the macros
+       after two cycles with every enable low; the delivered releases 1.0
+       to 1.3 differ (Gauze-MCE integration notes, section Resets)
 
 Slice ports
 -----------

@@ -433,6 +433,19 @@ word with the expected one and keeps a sticky fail bit, which is cleared when
   Fail bit ``3s+m`` belongs to slice ``s`` and macro ``m`` (0 reference, 1 I
   accumulator, 2 Q accumulator).
 
+Each collar drives its macros' BIST_EN from its enable register and from two
+flops without reset behind it, so BIST_EN falls two cycles after the
+collar's enable. A core reset clears the enable together with the BIST
+enables, so a run that the reset ends, at any point, still lowers BIST_EN
+only after two cycles with every enable low, and MBIST_STATUS then reads 0.
+The stream stays blocked for at least two cycles after BIST_EN falls at the
+macros, because the controller holds it until eight cycles after it lowers
+``bist_en``, and after a core reset because the slices stay in reset for
+longer than that. Releases 1.0 to 1.3 as delivered lack the two flops, so
+there a core reset during a run lowers BIST_EN at every macro directly after
+a cycle with a BIST enable high, against the macro datasheet's guard rule
+(section Releases 1.0.1 to 1.3.1).
+
 A run takes about 5,140 cycles from the start request to ``done``, against the
 limit of 8,000.
 
@@ -523,6 +536,17 @@ its synchronized release, the ports behind it accept nothing: beats on
 are low from the third rising edge of axi_clk_out after ``axi_aresetn``
 falls, once the synchronized reset has reached the register file. The first
 access in the first axi_clk_out cycle after that is served normally.
+
+The AXI reset pin also gates BVALID and RVALID, so both are low from the
+pin's assertion and not only from the synchronized reset, which clears the
+register file two to three core cycles later. No register changes between
+clock edges. The path keeps the reset pins' bound of one core period, which
+after the 7.8 ns output budget leaves 0.88 ns from pin to pin (0.533 ns in
+the 120 MHz grade), so the gates are placed beside the two output pins in
+the south-west corner. Test mode holds them open, so in shift mode the pin
+reaches no output. In releases 1.0 to 1.3 as delivered the gates are
+missing, and BVALID and RVALID can stay high at up to two rising edges of
+axi_clk_out with the pin low.
 
 In test mode every reset is taken from its pin. The bypass mux sits after the
 last register of each reset path, at each slice's ``rst_n`` too, so that no
@@ -762,6 +786,77 @@ as a max and min pair by corner (Gauze-MCE hand-off views, section Views in
 context). Releases 1.0 and 1.1 keep their views, sign-off inputs and
 allowances as released.
 
+Releases 1.0.1 to 1.3.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0.1, 1.1.1 and 1.2.1 are the layouts of releases 1.0, 1.1 and 1.2
+with the two reset mends of sections MBIST and Resets, each made by one
+engineering change order on the base's routed databases in the same make
+run. Release 1.3.1 hands over release 1.2.1 with the views of release 1.3.
+Function, clocks, ports, pin positions, the floorplan and the locked limits
+are those of the base. The RTL change is ``eco/reset/rtl.patch``, which make
+applies alike to a copy of release 1.0's sources (``build/reset/src``) and
+to a copy of release 1.1's (``build/eco1_reset/src``), the testbench's new
+cases are ``eco/reset/bench.patch``, and the stages are
+``eco/reset/slice_eco.tcl`` and ``eco/reset/top_eco.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - slice
+     - top
+     - base
+   * - 1.0.1
+     - ``mce_slice_reset``
+     - ``mce_top_reset``
+     - release 1.0
+   * - 1.1.1
+     - ``mce_slice_eco1_reset``
+     - ``mce_top_eco1_reset``
+     - release 1.1
+   * - 1.2.1 and 1.3.1
+     - ``mce_slice_120mhz_reset``
+     - ``mce_top_120mhz_reset``
+     - release 1.2
+
+Each ECO adds these cells to its base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - change
+   * - slice
+     - In each collar two scan flops without reset follow ``collar_en_q``,
+       with a tie cell on their reset pins, and an sg13g2_or3_1 of the three
+       takes ``collar_en_q``'s place at the OR that drives BIST_EN. The
+       flops join the scan chain directly behind ``collar_en_q``, whose
+       output is both their data and their scan input, so a chain grows by
+       two flops for each collar on it. They take the nearest clock leaf
+       and scan enable buffer of the same trees that drive fewer than seven
+       loads, because every such buffer drives eight at most. Twelve cells
+       are legalized into free sites beside ``collar_en_q`` and no other
+       cell moves.
+   * - top
+     - In front of the output buffer of each of ``s_axi_bvalid`` and
+       ``s_axi_rvalid``, an sg13g2_nor2_2 of ``axi_aresetn`` and
+       ``test_mode`` and an sg13g2_nor2b_2 that passes the valid where that
+       NOR is low. The NORs take the reset pin through an sg13g2_buf_4 of
+       their own beside the pin, because the pin's input buffer also drives
+       the reset synchronizers 900 um away. Each valid's net, which comes
+       900 um from the register file, ends at a new sg13g2_buf_8 in front
+       of its gate. ``test_mode`` is taken where it reaches ``u_slice0`` on
+       the spine, and sg13g2_buf_8 at most 350 um apart (six in releases
+       1.0.1 and 1.1.1, seven in 1.2.1) carry it west along the spine and
+       down the rows beside the west edge. Thirteen or fourteen cells are
+       legalized into free sites and no other cell moves.
+
+Each level is signed off with the limits of its base and a frozen table
+whose start is the base's final database. Ports, pins, pin order, outline
+and placement are kept, and the clock tree too, but for the six new flops
+of the slice, which are new sinks of its leaves.
+
 Release 1.4 derivative
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -949,27 +1044,17 @@ reference, 1 I accumulator, 2 Q accumulator) and bank ``b``. The guard rules
 of release 1.0 hold at all 24 macros. The slice keeps its 9-bit
 ``bist_addr`` pin for pin compatibility, and the top drives its bit 8 low.
 
-Each collar drives its banks' BIST_EN from its enable register and from two
-flops without reset behind it, so BIST_EN falls two cycles after the
-collar's enable. A core reset clears the enable together with the BIST
-enables, so a run that the reset ends, at any point, still lowers BIST_EN
-only after two cycles with every enable low. MBIST_STATUS then reads 0. The
-stream stays blocked for at least two cycles after BIST_EN falls at the
-banks, because the controller holds it until eight cycles after it lowers
-``bist_en``, and after a core reset because the slices stay in reset for
-longer than that.
+Each collar holds its banks' BIST_EN for two cycles after its enable, with
+the same two flops as the two-port collar (section MBIST), so a core reset
+during a run keeps the guard cycles at all 24 macros.
 
 Resets of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The AXI reset pin also gates BVALID and RVALID, so both are low from the
-pin's assertion and not only from the synchronized reset, which clears the
-register file two to three core cycles later. No register changes between
-clock edges. The path keeps the reset pins' bound of one core period, which
-after the 7.8 ns output budget leaves 0.88 ns from pin to pin, so the gates
-are placed beside the two output pins in the south-west corner, the only
-logic of the top outside the spine. Test mode holds them open, so in shift
-mode the pin reaches no output.
+The AXI reset pin gates BVALID and RVALID as in section Resets. The top
+flow places the two gates beside their output pins and a copy of the pin's
+inverter beside the pin, the only logic of the derivative's top outside the
+spine.
 
 Floorplan of the derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

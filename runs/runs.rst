@@ -506,6 +506,87 @@ that the run did not measure the figure.
      - 0
      - 163,127
      - lowpower_8_reset_mends.rst
+   * - mce_top_low_power 7, budget ECO
+     - a delay cell in front of u_slice0/vout_data[46]'s pickup register (-0.060 ns under its -0.050 ns output minimum at slow before, +0.164 after); six slice input transitions up to 0.27 ps under the budget, which was written again; sign-off with --record on the views in context from it: SIGNOFF PASS (30 checks, no release bars)
+     - +0.270 (sign-off)
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 163,142
+     - lowpower_9_budget_eco.rst
+   * - mce_slice_reset, mce_slice_eco1_reset, mce_slice_120mhz_reset, trial
+     - the reset ECO's hold flops on collar_en_q's own clock leaf and scan enable: electrical fails the fanout limit (10 against 8) in every mode; equivalence stops on a cell and a net of one name
+     - +0.357 (release 1.0.1)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - reset_1_releases.rst
+   * - mce_slice_reset
+     - release 1.0's final slice with the reset ECO: 12 cells, 24 nets routed again; sign-off with --record: SIGNOFF PASS (30 checks, no release bars), 55.67 mW
+     - +0.357 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 467,547, 52.2%
+     - reset_1_releases.rst
+   * - mce_slice_eco1_reset
+     - release 1.1's final slice with the reset ECO: SIGNOFF PASS (30 checks, --record)
+     - +0.357 (sign-off)
+     - 0
+     - +0.036
+     - 0
+     - 0
+     - 467,547, 52.2%
+     - reset_1_releases.rst
+   * - mce_slice_120mhz_reset
+     - the grade's final slice with the reset ECO: SIGNOFF PASS (30 checks, --record), 58.79 mW
+     - +0.442 (sign-off)
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 481,242, 53.0%
+     - reset_1_releases.rst
+   * - mce_top_reset, mce_top_eco1_reset, mce_top_120mhz_reset, trials
+     - the top ECO's gates and test_mode chain: chain legalized into the spine; antenna ratios 383 and 281 on the chain and 1.0 to 1.2's valid nets; the grade's pin to pin 0.726 ns, then 0.571 ns and 0.534 ns against 0.533 ns; an a21o missed by 12 ns in shift; a gate on the port net fails port_buffers; a cell and a net of one name
+     - -0.193 to -0.001 (grade, reset path)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - reset_1_releases.rst
+   * - mce_top_reset
+     - release 1.0's final top with the reset ECO: 13 cells; sign-off with --record: SIGNOFF PASS (31 checks, no release bars), 235.56 mW
+     - +0.218 (sign-off)
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 143,742
+     - reset_1_releases.rst
+   * - mce_top_eco1_reset
+     - release 1.1's final top with the reset ECO: SIGNOFF PASS (31 checks, --record)
+     - +0.218 (sign-off)
+     - 0
+     - +0.032
+     - 0
+     - 0
+     - 143,775
+     - reset_1_releases.rst
+   * - mce_top_120mhz_reset
+     - the grade's final top with the reset ECO, 14 cells; transition budget written from its sign-off timing and the slice views in context from it; SIGNOFF PASS (31 checks, --record), 249.00 mW
+     - +0.023 (sign-off, axi_aresetn to s_axi_rvalid)
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 155,244
+     - reset_1_releases.rst
 
 Records made on the run of record (slice run 10 and top run 6) without
 building anything:
@@ -563,5 +644,9 @@ building anything:
      - the clock tree's leaf buffers as the cause of the missed goal, the trial, slice run 6 and top run 4, and the power after
    * - lowpower_8_reset_mends.rst
      - the two reset faults mended in the derivative, their tests before and after, slice run 7 with its ECO diode for the strict antenna deck, and top run 7 with the AXI reset gates beside their pins
+   * - lowpower_9_budget_eco.rst
+     - the derivative top's delay cell for the slice's output minimum at u_slice0/vout_data[46], the transition budget written again, and the top views' input-to-output arc
+   * - reset_1_releases.rst
+     - the reset mends of releases 1.0 to 1.3 by ECO: the tests before and after, the trials of both stages, and the six levels signed off
    * - grade_120_reset_trace.rst
      - the grade's flat worst of 672f32e (a scan input) and the slice reset path, stage by stage

@@ -32,6 +32,28 @@ and all six give SIGNOFF PASS. Every own check passes on the three
 releases, the new transition budget check and the grade's parent check at
 5 ps included, and make ended with success.
 
+**Releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1.** Every delivered release had
+two faults at its reset interfaces: a core reset during an MBIST run
+lowered BIST_EN at all 12 macros in the cycle after a BIST operation,
+against the macro datasheet's guard rule, and BVALID and RVALID could stay
+high at up to two `axi_clk_out` edges with `axi_aresetn` low, against AXI4.
+These releases mend both by one ECO (`eco/reset`) on the routed databases
+of releases 1.0, 1.1 and 1.2 that the same make run builds: in each collar
+two flops without reset hold BIST_EN for two idle cycles after the enable
+(12 cells a slice), and the AXI reset pin gates both valids beside their
+pins (13 or 14 cells in the top). Release 1.3.1 is release 1.2.1 with the
+views of release 1.3 (Gauze-MCE specification, section Releases 1.0.1 to
+1.3.1). The new reset cases fail on the RTL of releases 1.0 and 1.1 and
+pass with the mend (`make reset-cases-on-base`). All six levels give SIGNOFF
+PASS with `--record`, without the release bars, on layouts that keep every
+cell, pin and the outline of their base in place (`runs/reset_1_releases.rst`). The
+grade's reset path from pin to pin leaves +0.023 ns against its 0.533 ns,
+now the grade top's worst setup. Their hand-off views are built (`make
+views-reset`, `views-eco1_reset`, `views-120mhz_reset`), and the slice
+budgets at the four placements and the parent check pass on all three.
+There is no run of record of these releases yet, and the gate-level runs
+with delays were not made on them.
+
 **Release 1.4, in progress.** Release 1.4 is a pin-compatible low-power
 derivative of release 1.1 (`mce_slice_low_power`, `mce_top_low_power`),
 whose three arrays a slice are each split into two single-port 256-word
@@ -41,21 +63,18 @@ derivative). Its RTL, bench and model changes are files and patches in
 `lowpower/` on the release 1.1 sources, the wrapper's port schedule is
 proved by SBY for every request sequence that the specification allows, and
 both levels are laid out in release 1.0's outline with the grade's stage
-scripts at 8.68 ns. Release 1.4 also mends the two reset faults of the
-delivered releases (below): BIST_EN outlasts a core reset by two idle
-cycles, and the AXI reset pin lowers BVALID and RVALID at once through
-gates beside the pins (specification, sections MBIST of the derivative and
-Resets of the derivative). Both levels were laid out again for it: slice
-run 7, with one diode added by ECO beside a bank's address pin for the
-strict antenna deck, gives SIGNOFF PASS without the release bars at 46.19
-mW against its goal of 50.0 mW, and top run 7 gives SIGNOFF PASS on the
-slice views in context, with the block at 198.28 mW against 212.0 mW
-(`runs/lowpower_8_reset_mends.rst`). The release is not declared: the check
-of the slice's port budgets at its four placements fails on 16 outputs at
-slow (the top's hold repair, aimed at the slice's output budget from
-placement estimates, overshoots on the east slices' outputs), the top's
-hand-off views stop at the new combinational arc of the AXI reset gates,
-and no run of record has been made.
+scripts at 8.68 ns. Its own RTL carries the same reset mends. Slice run 7, with one diode added by
+ECO beside a bank's address pin for the strict antenna deck, gives SIGNOFF
+PASS without the release bars at 46.19 mW against its goal of 50.0 mW. Top
+run 7, with a delay cell added by ECO in front of the pickup register of
+`u_slice0/vout_data[46]`, gives SIGNOFF PASS on the slice views in context,
+with the block at 198.29 mW against 212.0 mW (`runs/lowpower_8_reset_mends.rst`,
+`runs/lowpower_9_budget_eco.rst`). Its hand-off views carry the AXI reset
+arc late and early, and their parent check passes. The release is not
+declared: the check of the slice's port budgets at its four placements
+fails on 15 east-slice maxima at slow (the top's hold repair, aimed at the
+slice's output budget from placement estimates, overshoots there), and no
+run of record has been made.
 
 **Release 1.2** adds the 120 MHz speed grade: the
 release 1.1 function with core_clk at 8.333 ns and the AXI4-Lite clock at
@@ -93,20 +112,19 @@ slice-120mhz top-120mhz` then `make slice-120mhz-signoff
 top-120mhz-signoff` and `make views-120mhz` (1.2 and 1.3; the top's
 sign-off builds the slice views in context first).
 
-**Reset faults kept by releases 1.0 to 1.3.** Every delivered release has
-two faults at its reset interfaces, which release 1.4 mends and which the
-delivered layouts keep. A core reset during an MBIST run lowers BIST_EN at
-all 12 macros in the cycle after a BIST operation, against the macro
-datasheet's guard rule, so a chip with these releases must not assert
-`core_rst_n` while MBIST_STATUS reads running. After `axi_aresetn` falls,
-BVALID and RVALID can stay high at up to two `axi_clk_out` edges with the
-pin low, until the synchronized reset reaches the register file, so the
-master must ignore them while it is in reset (Gauze-MCE integration notes,
-section Resets).
+**Reset faults of releases 1.0 to 1.3 as delivered.** A chip that keeps
+one of the delivered layouts keeps both faults, so it must not assert
+`core_rst_n` while MBIST_STATUS reads running, and its master must ignore
+BVALID and RVALID while it is in reset. Neither restores the rule that it
+works around, and a new chip takes a mended release (Gauze-MCE integration
+notes, section Resets).
 
 **RTL freeze.** The RTL is frozen at commit ba0d099, the last commit that
 changed `rtl/`. Release 1.1's RTL, model and bench changes are patches in
-`eco/eco1`, which `make eco1-source` applies to a copy in `build/eco1/src`.
+`eco/eco1`, which `make eco1-source` applies to a copy in `build/eco1/src`,
+and the reset mends' RTL and bench changes are patches in `eco/reset`, which
+`make reset-source` applies to copies of releases 1.0 and 1.1 in
+`build/reset/src` and `build/eco1_reset/src`.
 The bench's line and branch coverage (at least 90% of each, judged by the
 sign-off command in CI) stays in CI for both releases.
 
@@ -160,12 +178,36 @@ most of the slice, while the top's own logic is mostly its 870 spine and
 register flops. Kernel length 8 gives a larger slice, because kernels then
 come every 8 cycles and a second angle unit is needed.
 
+### Releases 1.0.1 to 1.3.1, figures
+
+From the sign-off runs of `runs/reset_1_releases.rst`, none of them a run of
+record. Release 1.3.1's views are release 1.2.1's layouts with release 1.3's
+view flow.
+
+| target | limit | 1.0.1 | 1.1.1 | 1.2.1 and 1.3.1 (120 MHz) |
+| --- | --- | --- | --- | --- |
+| setup, slow corner with 5% OCV | slack >= 0 | slice +0.357 ns, top +0.218 ns | slice +0.357 ns, top +0.218 ns | slice +0.442 ns, top +0.023 ns (axi_aresetn to s_axi_rvalid) |
+| hold, all corners | slack >= 0 | slice +0.036 ns, top +0.037 ns | slice +0.036 ns, top +0.032 ns | slice +0.065 ns, top +0.058 ns |
+| AXI reset pin to BVALID and RVALID | one core period less 7.8 ns | 0.523 ns of 0.88 ns | 0.523 ns of 0.88 ns | 0.510 ns of 0.533 ns |
+| cells added by the ECO | | slice 12, top 13 | slice 12, top 13 | slice 12, top 14 |
+| slice utilization | 52% | 52.2% | 52.2% | 53.0% |
+| static IR drop | 1.5% a level | slice 0.099%, top 0.248% | slice 0.099%, top 0.248% | slice 0.084%, top 0.262% |
+| power, workload | | slice 55.67 mW, top 235.56 mW | slice 55.67 mW, top 235.56 mW | slice 58.79 mW, top 249.00 mW |
+| MBIST core reset and AXI reset cases | fail before, pass after | pass (RTL and sign-off gatesim) | pass | pass at 8.333 ns |
+
+The project's own checks pass on all three mended layouts (`make
+reset-checks`): flat timing across both levels in three modes (setup
++0.108, +0.108 and +0.023 ns, hold +0.037, +0.032 and +0.058 ns), the IR
+split, the scan shift of 18 chains of 10,978 flops (longest 636), the
+four-state check, the slice's floorplan and chains, TopMetal2 spacing, the
+channel and the strict antenna deck on the merged GDS (no marker).
+
 ### Release 1.4 derivative, figures so far
 
-Each figure names its run: slice run 7 and top run 7
-(`runs/lowpower_8_reset_mends.rst`), with the reset mends, unless it names
-top run 6 (`runs/lowpower_7_clock_leaves.rst`). None is from a run of
-record.
+Each figure names its run: slice run 7 and top run 7 with the budget ECO
+(`runs/lowpower_8_reset_mends.rst`, `runs/lowpower_9_budget_eco.rst`), with
+the reset mends, unless it names top run 6
+(`runs/lowpower_7_clock_leaves.rst`). None is from a run of record.
 
 | target | limit | derivative |
 | --- | --- | --- |
@@ -175,7 +217,8 @@ record.
 | AXI reset pin to BVALID and RVALID | 0.88 ns (one core period less the output budget) | 0.478 and 0.471 ns, slack +0.402 and +0.409 ns (top run 7, `make pin-gates-lowpower`) |
 | antenna, strict deck on the merged GDS | ratio 200 (220 may stand) | no marker (top run 7, after the slice's ECO diode; 243.3 before it) |
 | static IR drop, top | 1.5% | 0.2135% (top run 7) |
-| slice port budgets at the four placements in the top | within the budget | not met: at slow, 15 maxima of the east slices' vout_data over 2.2 ns, up to 2.807 ns, and u_slice0/vout_data[46] at -0.060 ns under its -0.050 ns minimum (top run 7; top run 6: 120 maxima, up to 2.811 ns) |
+| slice port budgets at the four placements in the top | within the budget | not met: at slow, 15 maxima of the east slices' vout_data over 2.2 ns, up to 2.807 ns; every minimum holds (top run 7 with the budget ECO; top run 6: 120 maxima, up to 2.811 ns) |
+| hand-off views in a parent | 5 ps, no allowance | pass, the AXI reset arc late and early (top run 7 with the budget ECO) |
 | setup and hold, slice sign-off | slack >= 0 | +0.461 and +0.053 ns (slice run 7) |
 | slice utilization | 42% to 47% | 46.1% (slice run 7) |
 | static IR drop, slice | 1.5% | 0.117% (slice run 7) |
@@ -214,36 +257,42 @@ at 5 ps (`runs/grade_120_view_trace.rst`); hand-off folders that hold each
 mode and corner's effective SDC from sign-off and read no file outside
 themselves (`doc/integration.rst`, Files read by the chip).
 
+Closed in releases 1.0.1 to 1.3.1: the two reset faults of every delivered
+release, mended by one ECO on each release's routed databases, with tests
+that fail on the delivered RTL and pass on the mended one, and six levels
+signed off with their bases' limits (`runs/reset_1_releases.rst`).
+
 Open, each with its reason where it is described:
 
+- Releases 1.0.1 to 1.3.1: no run of record. The at-speed runs with
+  back-annotated delays (MBIST, its fault runs and the scan shift) were not
+  run on their netlists; sign-off's gatesim runs every bench case on them
+  without delays. The grade's reset path leaves +0.023 ns at slow.
+
 - Release 1.4: the slice's port budgets at its four placements in the
-  derivative's top (`make views-lowpower`) fail at slow on top run 7 on 15
-  outputs of the east slices over their 2.2 ns maximum (up to 2.807 ns) and
-  on `u_slice0/vout_data[46]` at -0.060 ns under its -0.050 ns minimum, in
-  each mode (top run 6: 120 maxima, up to 2.811 ns). The top's hold stage
-  repairs each slice output to the slice's output budget, but from
-  placement estimates that put the east pickup registers' clocks far later
-  than sign-off does, so it adds more delay than needed. A hold ECO on the
-  routed top with sign-off's parasitics is the next attempt
-  (`runs/lowpower_7_clock_leaves.rst`, `runs/lowpower_8_reset_mends.rst`).
-- Release 1.4: the top's hand-off views cannot be written yet. The view
-  pair (`flow/mce_top/view_pair.tcl`) computes early tables only for
-  clocked output arcs, and the AXI reset gates give the top a combinational
-  arc from `axi_aresetn` to `s_axi_bvalid` and `s_axi_rvalid`, at which
-  `make views-lowpower` stops; the parent check and the hand-off folder of
-  release 1.4 have not run.
+  derivative's top (`make views-lowpower`) fail at slow on 15 outputs of
+  the east slices over their 2.2 ns maximum (up to 2.807 ns), in each mode
+  (top run 6: 120 maxima, up to 2.811 ns). The top's hold stage repairs each
+  slice output to the slice's output budget, but from placement estimates
+  that put the east pickup registers' clocks far later than sign-off does,
+  so it adds more delay than needed. A hold ECO on the routed top with
+  sign-off's parasitics, which takes delay out, is the next attempt
+  (`runs/lowpower_7_clock_leaves.rst`). The one minimum that read under its
+  budget on top run 7 holds since the budget ECO
+  (`runs/lowpower_9_budget_eco.rst`).
 - Release 1.4: no run of record yet. On the sign-off netlists of slice
-  run 7 (after its ECO) and top run 7 with back-annotated delays, the two
-  `mbist_fault` runs (bank 15 and the mask ff7fff) pass at slow and fast,
-  with no timing-check violation after the resets are released, and the
-  shift of all 18 chains (1,512 cycles at 50 ns) passes at both corners;
-  in the shift runs the timed bank model reports at all 24 banks that its
-  pin checks never armed, which was not traced. The full `mbist` run
-  stopped at its 5,400 s limit at both corners on run 6 without the
-  bench's verdict, after its first MBIST run had reported 2,584 cycles,
-  and was not run on run 7; it is a listed miss until it runs to its end
-  (the grade's took longer than that). The reset cases run without delays
-  only, in sign-off's gatesim check on both netlists.
+  run 7 (after its ECO) and top run 7 before the budget ECO, with
+  back-annotated delays, the two `mbist_fault` runs (bank 15 and the mask
+  ff7fff) pass at slow and fast, with no timing-check violation after the
+  resets are released, and the shift of all 18 chains (1,512 cycles at
+  50 ns) passes at both corners; they were not run again after the budget
+  ECO. In the shift runs the timed bank model reports at all 24 banks that
+  its pin checks never armed, which was not traced. The full `mbist` run
+  stopped at its 5,400 s limit at both corners on run 6 without the bench's
+  verdict, after its first MBIST run had reported 2,584 cycles, and was not
+  run on run 7; it is a listed miss until it runs to its end (the grade's
+  took longer than that). The reset cases run without delays only, in
+  sign-off's gatesim check on both netlists.
 - Release 1.4: the logic that the banks add (the wrappers' registers, the
   wider clock tree and the spread floorplan's repair buffers) costs 5.0 mW
   a slice against its budget of 0.2 mW; the smaller clock leaves, not a
@@ -297,15 +346,18 @@ It runs the model's tests, the unit proofs, the at-speed checker and
 cell-path tests, the sign-off command's lock, design, bench, coverage and
 mutation checks on both levels of releases 1.0 and 1.1 (release 1.1's on the
 patched copy that `make eco1-source` writes), the lock, design and bench
-checks of both grade levels, the slice flow through placement with its
+checks of both grade levels and of the tops of releases 1.0.1 and 1.1.1 (on
+the copies that `make reset-source` writes), the slice flow through placement with its
 floorplan and scan checks and `signoff run --early`, the slice views, and
 the top flow through placement with its own checks and early run, and for
 the derivative its lock, design, bench, coverage and mutation checks on
 both levels, the wrapper's proof with its two wrong copies, the wrapper
 checks around the bench, and its slice through placement with the
 floorplan, scan and bank supply checks and `signoff run --early`. These run
-in three lanes side by side. A clean clone of commit f9b2dd8 with an empty
-HOME passed `.ci/run` in 1,365 s beside two gate-level simulations; one of
+in four lanes side by side. A clean clone of commit b424fef with an empty
+HOME passed `.ci/run` in 1,821 s beside three sign-off runs and the ECO
+layouts of the mended releases; one of f9b2dd8 had passed in 1,365 s beside
+two gate-level simulations, one of
 commit 2c6b999 had passed in 1,277 s on an otherwise idle machine, and one of
 667c0cc in 1,434 s at lowered priority beside two slice layouts and a
 sign-off run of the derivative; a clean clone of 8df349d, before the
@@ -313,15 +365,17 @@ derivative, had taken 1,404 s beside the run of record of release 1.3.
 
 `make signoff` builds both levels of release 1.0 from their sources to GDS,
 applies the two ECOs of release 1.1 to their final databases, builds both
-levels of the 120 MHz grade, runs the sign-off command with the release
-bars on all six levels, the project's own checks on releases 1.0, 1.1 and
-the grade, the hand-off views of all three with their checks and the
-grade's layout picture. With THREADS=4 it took 6,405 s in the run of
+levels of the 120 MHz grade and the derivative, applies the reset ECO to the
+final databases of releases 1.0, 1.1 and 1.2, runs the sign-off command with
+the release bars on every level, the project's own checks on every release,
+the hand-off views of every release with their checks and the grade's layout
+picture. Before the derivative and the mended releases, with THREADS=4 it took 6,405 s in the run of
 record of release 1.3 (commit 8df349d), 6,219 s in that of release 1.2
 (commit 52da2c3) and 6,342 s in the failed run of commit 672f32e. Every layout stage runs at `LAYOUT_THREADS`, fixed at
 8 in the Makefile, because the placers' and routers' results follow the
 thread count; THREADS sets only the sign-off runs and the checks. `make
-release` runs the release bars of all six levels again on the layouts left.
+release` runs the release bars of the delivered and mended levels again on
+the layouts left.
 Other targets: `make slice-120mhz`, `make top-120mhz`, `make
 checks-120mhz` (the own checks on the grade), `make floorplan-120mhz`,
 `make views-120mhz`, `make slice-120mhz-context`, `make
@@ -330,7 +384,11 @@ slice's transition budget from the top's sign-off), `make atspeed-120mhz` (the g
 hours), `make eco1`, `make eco1-checks`, `make views-eco1`, `make
 atspeed-eco1`, `make eco1-cases-on-base`, `make check-own`, `make views`
 and `make handoff-checks` (`doc/handoff.rst`), `make risks`, `make proofs`,
-`make density`, `make atspeed` (release 1.0), and the stage targets of each
+`make density`, `make atspeed` (release 1.0), `make reset-source`, `make
+slice-reset top-reset` and `make slice-reset-signoff top-reset-signoff`
+(release 1.0.1, likewise with `eco1_reset` for 1.1.1 and `120mhz_reset` for
+1.2.1), `make reset-checks`, `make views-reset` (and the other two), `make
+transition-budget-120mhz_reset`, `make reset-cases-on-base`, and the stage targets of each
 level (`make slice-place`, `make top-stitch` and so on). The own checks are
 described in `doc/checks.rst`.
 
@@ -351,7 +409,7 @@ with numpy and pytest.
 | `tests/cases/` | generated test cases |
 | `constraints/` | SDC of each level by mode, and the grade's period with the figures derived from it |
 | `flow/` | synthesis configuration and Tcl stages of each level, the grade's make rules |
-| `eco/` | release 1.1: RTL, model and bench patches, ECO plans and stages |
+| `eco/` | release 1.1 (`eco1`) and the reset mends of releases 1.0.1 to 1.3.1 (`reset`): RTL, model and bench patches, ECO plans and stages |
 | `lowpower/` | release 1.4 derivative: the banked wrapper, its proof, the RTL and bench patches, the single-port models and the wrapper checks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
