@@ -210,9 +210,20 @@ The first flat run of 1.2.1 failed, as it must, on sign-off constraints
 written at 8.333 ns against the 8.68 ns that its sub-make had taken from
 the Makefile; the period now goes on the sub-make's command line.
 
-Not run: a run of record of these releases, the gate-level runs with
-back-annotated delays on their netlists (sign-off's gatesim ran every bench
-case on both netlists of each level without delays), and release 1.3.1's
+At speed, on the sign-off netlists with back-annotated delays (``make
+atspeed-reset``, ``make atspeed-120mhz_reset``)::
+
+  mbist slow_1p08V_125C mbist_fault_7: PASS in 564 s, 210 check violations before the resets were released
+  mbist fast_1p32V_m40C mbist_fault_f7f: PASS in 564 s, 0 check violations before the resets were released
+  shift slow_1p08V_125C shift: PASS in 1294 s, 18 chains, 1400 shift cycles at 50 ns
+
+Both fault runs and the shift pass at slow and fast on releases 1.0.1 and
+1.2.1, the grade's at 8.333 ns.
+
+Not run: a run of record of these releases, the full ``mbist`` run and the
+reset cases with back-annotated delays, any at-speed run on release 1.1.1
+(sign-off's gatesim ran every bench case on both netlists of each level
+without delays), and release 1.3.1's
 view paths against flat timing (``make view-paths-120mhz`` has no
 counterpart for it). The slices' frozen reason and a comment of their
 configurations were worded again after their runs, and no other key

@@ -13,7 +13,7 @@ ifndef ECO1_SUBMAKE
 
 # $(1) level suffix, $(2) and $(3) the base slice and top builds, $(4) the core period, $(5) the source stamp,
 # $(6) the base's own stage settings, $(7) the slice's final utilization range, $(8) the slice's transition budget
-# where the top is signed off on the slice views in context
+# where the top is signed off on the slice views in context, $(9) the patched sources
 define RESET_LEVELS
 RESET_SLICE_$(1) := $(BUILD)/mce_slice_$(1)
 RESET_TOP_$(1) := $(BUILD)/mce_top_$(1)
@@ -191,6 +191,35 @@ views-$(1): $$(if $(8),$$(RESET_CONTEXT_VIEWS_$(1)))
 	cp $(BUILD)/signoff/mce_slice_$(1)/layout/final.v $(BUILD)/views_$(1)/mce_slice.v
 	$$(call HANDOFF_CONSTRAINTS,$(BUILD)/views_$(1),$(4),$(BUILD)/signoff/mce_top_$(1),$(BUILD)/signoff/mce_slice_$(1))
 
+# at-speed runs on the mended netlists with back-annotated delays: both MBIST fault runs and the scan shift at each
+# corner; hours, so outside make signoff
+.PHONY: atspeed-$(1)
+atspeed-$(1): $(foreach corner,$(ATSPEED_CORNERS),atspeed-$(1)-mbist-$(corner) atspeed-$(1)-shift-$(corner))
+
+$(BUILD)/atspeed_$(1)/sdf/mce_top_%.sdf: $(BUILD)/signoff/mce_top_$(1)/parasitics/%.spef \
+  $(BUILD)/signoff/mce_slice_$(1)/parasitics/%.spef scripts/sdf_write.tcl
+	mkdir -p $(BUILD)/atspeed_$(1)/sdf
+	rm -f $$@ $(BUILD)/atspeed_$(1)/sdf/arrival_$$*.txt
+	SDF_CORNER=$$* SDF_OUT=$(BUILD)/atspeed_$(1)/sdf SDF_TOP_NETLIST=$(BUILD)/signoff/mce_top_$(1)/layout/final.v \
+	  SDF_SLICE_NETLIST=$(BUILD)/signoff/mce_slice_$(1)/layout/final.v \
+	  SDF_TOP_SPEF=$(BUILD)/signoff/mce_top_$(1)/parasitics/$$*.spef SDF_SLICE_SPEF=$(BUILD)/signoff/mce_slice_$(1)/parasitics/$$*.spef \
+	  /usr/bin/time -f "sdf_write: %e s, %M kB" sta -no_init -no_splash -threads 2 -exit scripts/sdf_write.tcl \
+	  2>&1 | tee $(BUILD)/atspeed_$(1)/sdf/sdf_$$*.log; test $$$${PIPESTATUS[0]} -eq 0
+	test -s $$@ && test -s $(BUILD)/atspeed_$(1)/sdf/arrival_$$*.txt
+
+RESET_ATSPEED_SIM_$(1) = MCE_CORE_PERIOD=$(4) python3 scripts/atspeed_sim.py --sdf $(BUILD)/atspeed_$(1)/sdf/mce_top_$$(1).sdf \
+  --arrival $(BUILD)/atspeed_$(1)/sdf/arrival_$$(1).txt --top-netlist $(BUILD)/signoff/mce_top_$(1)/layout/final.v \
+  --slice-netlist $(BUILD)/signoff/mce_slice_$(1)/layout/final.v --corner $$(1) --jobs $$(ATSPEED_JOBS) \
+  --timeout $$(ATSPEED_TIMEOUT) --bench $(9)/tb/mce_tb.sv --cases $(9)/tests/cases
+
+$(foreach corner,$(ATSPEED_CORNERS),atspeed-$(1)-mbist-$(corner)): atspeed-$(1)-mbist-%: $(BUILD)/atspeed_$(1)/sdf/mce_top_%.sdf
+	$$(call RESET_ATSPEED_SIM_$(1),$$*) mbist --runs mbist_fault_7 mbist_fault_f7f --out $(BUILD)/atspeed_$(1)/mbist_$$* 2>&1 \
+	  | tee $(BUILD)/atspeed_$(1)/mbist_$$*.log; test $$$${PIPESTATUS[0]} -eq 0
+
+$(foreach corner,$(ATSPEED_CORNERS),atspeed-$(1)-shift-$(corner)): atspeed-$(1)-shift-%: $(BUILD)/atspeed_$(1)/sdf/mce_top_%.sdf
+	$$(call RESET_ATSPEED_SIM_$(1),$$*) shift --out $(BUILD)/atspeed_$(1)/shift_$$* 2>&1 \
+	  | tee $(BUILD)/atspeed_$(1)/shift_$$*.log; test $$$${PIPESTATUS[0]} -eq 0
+
 slice-$(1)-release: slice-$(1)
 	signoff run signoff/mce_slice_$(1).toml --release -j $$(THREADS) --out $(BUILD)/signoff/mce_slice_$(1)_release
 
@@ -198,11 +227,11 @@ top-$(1)-release: top-$(1)
 	signoff run signoff/mce_top_$(1).toml --release -j $$(THREADS) --out $(BUILD)/signoff/mce_top_$(1)_release
 endef
 
-$(eval $(call RESET_LEVELS,reset,$(BUILD)/mce_slice,$(BUILD)/mce_top,8.68,$(RESET_BASE_BUILD)/src.sha256,,50:54))
-$(eval $(call RESET_LEVELS,eco1_reset,$(BUILD)/mce_slice_eco1,$(BUILD)/mce_top_eco1,8.68,$(RESET_ECO1_BUILD)/src.sha256,,50:54))
+$(eval $(call RESET_LEVELS,reset,$(BUILD)/mce_slice,$(BUILD)/mce_top,8.68,$(RESET_BASE_BUILD)/src.sha256,,50:54,,$(RESET_BASE_SOURCE)))
+$(eval $(call RESET_LEVELS,eco1_reset,$(BUILD)/mce_slice_eco1,$(BUILD)/mce_top_eco1,8.68,$(RESET_ECO1_BUILD)/src.sha256,,50:54,,$(RESET_ECO1_SOURCE)))
 $(eval $(call RESET_LEVELS,120mhz_reset,$(BUILD)/mce_slice_120mhz,$(BUILD)/mce_top_120mhz,$(G120_PERIOD),\
   $(RESET_ECO1_BUILD)/src.sha256,MCE_RC_SPREAD='$(G120_RC_SPREAD)' SLICE_ANTENNA_MARGIN=$(G120_ANTENNA_MARGIN) \
-  MCE_VIEW_OCV=$(G120_VIEW_OCV),50:54,constraints/mce_slice/transitions_120mhz_reset.csv))
+  MCE_VIEW_OCV=$(G120_VIEW_OCV),50:54,constraints/mce_slice/transitions_120mhz_reset.csv,$(RESET_ECO1_SOURCE)))
 
 $(RESET_BASE_BUILD)/src.sha256: reset-base-source ;
 $(RESET_ECO1_BUILD)/src.sha256: reset-eco1-source ;

@@ -51,8 +51,10 @@ grade's reset path from pin to pin leaves +0.023 ns against its 0.533 ns,
 now the grade top's worst setup. Their hand-off views are built (`make
 views-reset`, `views-eco1_reset`, `views-120mhz_reset`), and the slice
 budgets at the four placements and the parent check pass on all three.
-There is no run of record of these releases yet, and the gate-level runs
-with delays were not made on them.
+On the sign-off netlists of releases 1.0.1 and 1.2.1 with back-annotated
+delays, both `mbist_fault` runs and the shift of all 18 chains pass at slow
+and fast (`make atspeed-reset`, `make atspeed-120mhz_reset`). There is no
+run of record of these releases yet.
 
 **Release 1.4, in progress.** Release 1.4 is a pin-compatible low-power
 derivative of release 1.1 (`mce_slice_low_power`, `mce_top_low_power`),
@@ -194,6 +196,7 @@ view flow.
 | static IR drop | 1.5% a level | slice 0.099%, top 0.248% | slice 0.099%, top 0.248% | slice 0.084%, top 0.262% |
 | power, workload | | slice 55.67 mW, top 235.56 mW | slice 55.67 mW, top 235.56 mW | slice 58.79 mW, top 249.00 mW |
 | MBIST core reset and AXI reset cases | fail before, pass after | pass (RTL and sign-off gatesim) | pass | pass at 8.333 ns |
+| MBIST and scan shift at speed, final netlist with back-annotated delays | MBIST as in RTL, every chain read back | both `mbist_fault` runs and the shift of 18 chains pass at slow and fast | not run | the same as 1.0.1, at 8.333 ns |
 
 The project's own checks pass on all three mended layouts (`make
 reset-checks`): flat timing across both levels in three modes (setup
@@ -264,10 +267,11 @@ signed off with their bases' limits (`runs/reset_1_releases.rst`).
 
 Open, each with its reason where it is described:
 
-- Releases 1.0.1 to 1.3.1: no run of record. The at-speed runs with
-  back-annotated delays (MBIST, its fault runs and the scan shift) were not
-  run on their netlists; sign-off's gatesim runs every bench case on them
-  without delays. The grade's reset path leaves +0.023 ns at slow.
+- Releases 1.0.1 to 1.3.1: no run of record. With back-annotated delays
+  only the two `mbist_fault` runs and the scan shift were run, on releases
+  1.0.1 and 1.2.1; the full `mbist` run and the reset cases were not, and
+  release 1.1.1 had none. Sign-off's gatesim runs every bench case on each
+  netlist without delays. The grade's reset path leaves +0.023 ns at slow.
 
 - Release 1.4: the slice's port budgets at its four placements in the
   derivative's top (`make views-lowpower`) fail at slow on 15 outputs of
