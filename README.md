@@ -358,10 +358,10 @@ the derivative its lock, design, bench, coverage and mutation checks on
 both levels, the wrapper's proof with its two wrong copies, the wrapper
 checks around the bench, and its slice through placement with the
 floorplan, scan and bank supply checks and `signoff run --early`. These run
-in four lanes side by side. A clean clone of commit 59af8ed with an empty
-HOME passed `.ci/run` in 1,265 s on an otherwise idle machine, and one of
-b424fef in 1,821 s beside three sign-off runs and the ECO layouts of the
-mended releases; one of f9b2dd8 had passed in 1,365 s beside two gate-level
+in four lanes side by side. A clean clone of commit 71e2262 with an empty
+HOME passed `.ci/run` in 1,243 s on an otherwise idle machine, one of
+59af8ed in 1,265 s, and one of b424fef in 1,821 s beside three sign-off runs
+and the ECO layouts of the mended releases; one of f9b2dd8 had passed in 1,365 s beside two gate-level
 simulations, one of
 commit 2c6b999 had passed in 1,277 s on an otherwise idle machine, and one of
 667c0cc in 1,434 s at lowered priority beside two slice layouts and a
